@@ -1,0 +1,68 @@
+{
+  "top": "s2ac_bank",
+  "files": [
+    "rtl/s2ac_pkg.sv",
+    "rtl/s2ac_sram_256x64.sv",
+    "rtl/s2ac_clock_gate.sv",
+    "rtl/s2ac_tag_compare.sv",
+    "rtl/s2ac_region_table.sv",
+    "rtl/s2ac_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "s2ac_tb",
+    "files": [
+      "rtl/s2ac_sram_128x64.sv",
+      "rtl/s2ac_sync.sv",
+      "rtl/s2ac_reset_sync.sv",
+      "rtl/s2ac_distributor.sv",
+      "rtl/s2ac_miss_queue.sv",
+      "rtl/s2ac_miss_merge.sv",
+      "rtl/s2ac_domain_cache.sv",
+      "rtl/s2ac_response_merge.sv",
+      "rtl/s2ac_ahb_regs.sv",
+      "rtl/s2ac_top.sv",
+      "model/s2ac_ref_pkg.sv",
+      "tb/s2ac_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/s2ac_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/s2ac_bank.settings.tcl",
+    "sdc": [
+      "constraints/s2ac_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

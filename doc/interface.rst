@@ -1,0 +1,433 @@
+S2AC interface
+=============
+
+S2AC answers every upstream DMA request from the four root-port transaction
+layers with one 24-bit attribute word on the port that the request came in on.
+The word gives the guest-physical page's memory type, permissions and the final
+snoop and cacheability decision. This page specifies what you see at the ports
+and registers, in enough detail to build a checker from it. The field positions
+are also kept in ``rtl/s2ac_pkg.sv``.
+
+Ports
+-----
+
+Every port except the AHB-Lite group and ``fabric_clk``/``fabric_rst_n`` is
+sampled on the rising edge of ``core_clk``.
+
+=====================  =====  =========  ==============================================
+Port                   Dir    Width      Function
+=====================  =====  =========  ==============================================
+``core_clk``           in     1          core clock, 1.06 GHz
+``core_rst_n``         in     1          core-domain reset, active low, asynchronous
+``fabric_clk``         in     1          AHB-Lite clock, 400 MHz, asynchronous to core
+``fabric_rst_n``       in     1          fabric-domain reset, active low, asynchronous
+``reqN_valid``         in     1          request N (N = 0 to 3) is offered
+``reqN_ready``         out    1          request N can be accepted
+``reqN_data``          in     96         request word
+``attrN_valid``        out    1          attribute word N is valid this cycle
+``attrN_data``         out    24         attribute word
+``walk_req_valid``     out    1          walk request or invalidation acknowledgement
+``walk_req_ready``     in     1          the walker takes it
+``walk_req_data``      out    72         walk request word
+``walk_rsp_valid``     in     1          walk result or invalidation
+``walk_rsp_ready``     out    1          S2AC takes it
+``walk_rsp_data``      in     96         walk response word
+``ahb_hsel``           in     1          AHB-Lite select
+``ahb_haddr``          in     12         byte address within the register window
+``ahb_htrans``         in     2          transfer type
+``ahb_hwrite``         in     1          write
+``ahb_hsize``          in     3          transfer size
+``ahb_hwdata``         in     32         write data
+``ahb_hready``         in     1          previous transfer has ended
+``ahb_hreadyout``      out    1          this slave's transfer has ended
+``ahb_hrdata``         out    32         read data
+``ahb_hresp``          out    1          error response
+``scan_en``            in     1          scan shift enable, 0 in functional mode
+``scan_in``            in     24         scan chain inputs
+``scan_out``           out    24         scan chain outputs
+=====================  =====  =========  ==============================================
+
+A transfer on a valid/ready link takes place on a rising edge at which both
+valid and ready are high. The sender must hold valid and the word until then.
+``attrN_valid`` has no ready, and the translation pipeline must take every word.
+
+Request word
+~~~~~~~~~~~~
+
+=========  ===========  ==========================================================
+Bits       Field        Meaning
+=========  ===========  ==========================================================
+9:0        tag          returned unchanged in the attribute word
+49:10      page         guest-physical address bits 51 to 12
+65:50      domain       stage-2 domain
+66         no_snoop     PCIe No Snoop attribute of the request
+67         allow        the domain allows No Snoop to be honored (used by revision A1)
+69:68      access       0 read, 1 write, 2 atomic (read and write), 3 treated as atomic
+85:70      requester    PCIe requester ID, not used by S2AC
+95:86      reserved     ignored
+=========  ===========  ==========================================================
+
+Attribute word
+~~~~~~~~~~~~~~
+
+=========  ============  =========================================================
+Bits       Field         Meaning
+=========  ============  =========================================================
+9:0        tag           the request's tag
+11:10      type          memory type: 0 UC, 1 WC, 2 WT, 3 WB
+12         snoop         1 when the access must be snooped
+13         cacheable     1 when the access may be cached
+14         read          read permission of the entry
+15         write         write permission of the entry
+16         perm_fault    the access type is not permitted
+17         xlate_fault   the walker reported a translation fault for the page
+19:18      size          0 4 KB page, 1 2 MB block, 2 1 GB block
+23:20      reserved      always 0
+=========  ============  =========================================================
+
+Resolution
+~~~~~~~~~~
+
+The entry that answers a lookup holds the type, a snoop override bit, a
+cacheable bit, the read and write permissions and a translation fault bit.
+The attribute word is resolved from the entry and the request as follows
+(base revision).
+
+==============  ====================================================================
+Field           Rule
+==============  ====================================================================
+honored         ``no_snoop and not snoop_override``
+snoop           ``not honored``
+cacheable       ``entry.cacheable and snoop and type is WT or WB``
+perm_fault      ``not xlate_fault and ((access reads and not read) or (access writes and not write))``
+xlate_fault     ``entry.fault``
+==============  ====================================================================
+
+A read access reads, a write access writes and an atomic access does both.
+Revision A1 (ECO A) changes only the first row to
+``no_snoop and not snoop_override and allow and type is UC or WC``.
+
+Walk request word
+~~~~~~~~~~~~~~~~~
+
+=========  ============  =========================================================
+Bits       Field         Meaning
+=========  ============  =========================================================
+0          kind          0 walk request, 1 invalidation acknowledgement
+1          context       walk only: the domain context is not cached, return it
+5:2        walk_id       walk only: identifier, returned with the result
+21:6       domain        walk only
+61:22      page          walk only: guest-physical address bits 51 to 12
+63:62      access        walk only: access type of the miss that started the walk
+71:64      sequence      acknowledgement only: the invalidation's sequence number
+=========  ============  =========================================================
+
+Fields that the kind does not use are 0.
+
+Walk response word
+~~~~~~~~~~~~~~~~~~
+
+=========  ============  =========================================================
+Bits       Field         Meaning
+=========  ============  =========================================================
+1:0        kind          0 walk result, 1 invalidate page, 2 invalidate domain,
+                         3 invalidate all
+5:2        walk_id       result only
+21:6       domain        result, page and domain invalidation
+61:22      page          result and page invalidation
+63:62      size          result only: 0 4 KB, 1 2 MB, 2 1 GB, 3 treated as 4 KB
+65:64      type          result only: memory type
+66         use_default   result only: take the type from the domain context
+67         snoop_ovr     result only: snoop override
+68         cacheable     result only
+69         read          result only
+70         write         result only
+71         fault         result only: translation fault, cached like any entry
+72         ctx_present   result only: bits 75 to 73 hold the domain context
+74:73      ctx_type      domain's default memory type
+75         ctx_snoop     domain forces snooping
+83:76      sequence      invalidation only: returned in its acknowledgement
+95:84      reserved      ignored
+=========  ============  =========================================================
+
+The entry written by a result takes its type from the domain context when
+``use_default`` is set, and its snoop override is ``snoop_ovr or ctx_snoop``.
+The context is the one that the walk entry read from the domain context cache
+when the walk was issued, or, when the walk asked for it, the one that the
+result returns. A result to a walk that asked for the context and has
+``ctx_present`` clear uses type UC with snooping forced, and writes nothing into
+the domain context cache.
+
+Hit path
+--------
+
+A request accepted at rising edge *n* without contention has its attribute
+word on the same port with ``attrN_valid`` high at edge *n* + 8. This is the
+fixed slot in which the translation pipeline merges it. The latency is 8 core
+cycles against the 9 that the requirements allow.
+
+Each request maps to bank ``page[1:0] ^ page[3:2] ^ ... ^ page[15:14]`` and
+to set ``page[9:2]`` in that bank. Each bank takes one operation a cycle, so
+hits spread over the banks sustain four lookups a cycle. ``reqN_ready`` depends
+only on registered state: each port buffers two requests. Responses carry the
+tag, and the words of one port may return in another order than the requests.
+
+Bank slots
+~~~~~~~~~~
+
+Each cycle each bank's input slot goes to the first of:
+
+1. the head of the bank's fill buffer (a fill or an invalidation),
+2. the head of the bank's replay buffer,
+3. the ports whose oldest request maps to the bank, in round-robin order.
+
+Two ports that pick one bank in the same cycle are served in round-robin order
+and the loser waits in its buffer. A port's oldest request blocks the port's
+younger one. A fill takes two consecutive slots of its bank, because the bank
+reads the set before it writes the merged attribute word. An invalidation takes
+one.
+
+In any one cycle at most one operation (a request or a replay) is issued for
+each port across all banks, so that no two words meet on one attribute port.
+A replay for port *N* therefore takes the cycle's slot away from port *N*'s own
+request. When two banks hold replays for one port, the lower-numbered bank
+goes first.
+
+Credits
+~~~~~~~
+
+The distributor holds 8 credits for each bank and issues a request to a bank
+only while it holds one of that bank's credits. A request keeps its credit
+until the lookup that answers it hits: a miss carries the credit through the
+miss queue, the miss-merge table and its replay, and a replay needs no new
+credit. So at most 8 requests of one bank are outstanding anywhere in S2AC,
+and the bank's miss queue of 8 can never overflow. The credit returns when the
+hit leaves the bank.
+
+Misses, walks and replays
+-------------------------
+
+A lookup that hits neither the page cache nor the region table leaves the bank
+as a miss record and waits in the bank's 8-entry miss queue.
+
+The miss-merge table holds 16 walk entries. Each cycle it takes at most two
+misses from the heads of the four queues. Each miss is compared with every
+entry of the same domain and page that is waiting for its walk or its fill and
+is not stale. A miss that matches is parked in the entry's segment. A miss that
+matches nothing allocates a free entry, is parked there, and the entry issues
+one walk. An entry allocated in one cycle is matched by a miss in the next, so
+back-to-back misses to one page issue a single walk. A miss that finds no free
+entry stays at the head of its queue.
+
+Parked misses are held in two single-port 128x64 SRAMs, 16 slots for each walk
+entry. Entries 0 to 7 park in the first SRAM and entries 8 to 15 in the second.
+Each SRAM takes one access a cycle, and a read-out takes its SRAM first. The
+first miss of a cycle is taken only when its SRAM is not being read, and the
+second only when its slot lies in the other SRAM and that SRAM is not being
+read.
+
+When an entry issues its walk, it reads the domain context cache once and
+keeps the context bits. On a context miss the walk request sets ``context``.
+The order in which walk requests go out is free.
+
+A walk result is combined with the entry's context into an entry attribute and
+sent as a fill through the bank's fill buffer. A 4 KB result fills the page
+cache, and a 2 MB or 1 GB result fills the bank's region table. The fill
+carries a marker through the bank, which arrives at the top after the fill has
+been written. On its arrival every miss in that bank's queue with the marker's
+domain and page is flagged, and the walk entry's parked misses are read out one
+a cycle. Each read-out miss and each flagged miss that reaches the head of its
+queue is replayed through its bank as a lookup, which then hits. The walk entry
+becomes free once its last parked miss has been read out. In the cycle in which
+a marker of bank *B* arrives, the table takes no miss from bank *B*'s queue.
+
+Every response, first-time hit or replay, is resolved in the bank.
+
+Invalidations
+~~~~~~~~~~~~~
+
+An invalidation is taken from ``walk_rsp`` only when every bank's fill buffer
+has room and fewer than 4 invalidations are waiting for their
+acknowledgements. It enters all four fill buffers in the same cycle, behind the
+fills already there.
+
+============  ===========================================  ====================================
+Kind          Bank                                          Walk entries and context cache
+============  ===========================================  ====================================
+page          clears the page-cache way with the domain     entries of the domain whose page
+              and page, and region entries of the domain    lies in the same 1 GB block become
+              that contain the page                          stale
+domain        clears every page-cache entry and the         entries of the domain become stale,
+              region entries of the domain                  the context line of the domain
+                                                            is cleared
+all           clears every page-cache and region entry      every entry becomes stale, every
+                                                            context line is cleared
+============  ===========================================  ====================================
+
+Clearing more than was asked is always safe. A stale entry is not matched by
+later misses, which allocate a new entry. Its result is neither filled nor
+written into the context cache, and its parked misses are replayed at once,
+miss again and start a new walk.
+
+The acknowledgement, with the invalidation's sequence number, is sent on
+``walk_req`` once the invalidation has left every bank and passed the response
+merge. From then on no attribute word that was read before the invalidation
+can reach a port. Acknowledgements take ``walk_req`` before walk requests, in
+the order of the invalidations.
+
+Page cache and region table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has a 4-way, 256-set page cache and a 24-entry region table. A page
+fill writes the way that already holds the domain and page, else the lowest
+invalid way, else the pseudo-LRU way. A region fill writes the entry that
+already holds the same block, else the lowest invalid entry, else the entry
+that a round-robin pointer names. A 2 MB entry matches pages with the same
+page bits 39 to 9, and a 1 GB entry pages with the same bits 39 to 18, in its
+domain. When several entries match, the page cache goes before the region
+table and the lower region entry before a higher one. Which way or entry is
+evicted is otherwise not specified, so a checker must not depend on it.
+
+Every operation in a bank sees the effect of every operation that took an
+earlier slot of that bank.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+===========================================  ==================================================
+Case                                         Outcome
+===========================================  ==================================================
+two ports on one bank in one cycle           round-robin between the ports; the loser waits,
+                                             and its word is late by the wait
+a replay and a new request of one port       the replay goes first, the request waits a cycle
+back-to-back misses to one page              one walk; the second miss is parked with the first
+a fill against lookups to its page           lookups that took an earlier slot miss and are
+                                             replayed; lookups in later slots hit
+an invalidation against an outstanding walk  the walk entry becomes stale and its result is
+                                             dropped; its parked misses walk again
+an invalidation against a fill in flight     the fill is written first, then cleared; the
+                                             acknowledgement follows both
+an invalidation against a replay drain       replays that took a slot before the invalidation
+                                             hit the old entry and leave before the
+                                             acknowledgement; later ones miss and walk again
+two misses on one parking SRAM               the second waits in its queue for a later cycle
+a read-out against a miss on one SRAM        the read-out goes first
+a walk result and an invalidation            in the order in which ``walk_rsp`` delivers them
+a fill buffer that is full                   ``walk_rsp_ready`` is low until it has room
+===========================================  ==================================================
+
+The order in which replays of one walk entry reach their port is free.
+
+Registers
+---------
+
+The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Only 32-bit accesses
+(``ahb_hsize`` = 2) to word addresses listed here complete with OKAY. Any other
+access gets the two-cycle ERROR response. Registers marked core are held in
+the core domain and reached through a toggle handshake, so their accesses take
+several wait states.
+
+=======  ============  ======  ======  ==========  ==================================================
+Offset   Name          Domain  Access  Reset       Function
+=======  ============  ======  ======  ==========  ==================================================
+0x000    ID            fabric  RO      0x5332_4143 identifies the block; writes are ignored
+0x004    STATUS        fabric  RO      0           bit 0 CORE_READY: the core domain is out of reset
+0x010    CONTROL       core    RW      0x1         bit 0 COUNT_EN: the counters count
+0x014    SCRATCH       core    RW      0           free for software
+0x018    WALKS         core    RO      0           bits 4:0 walk entries in use
+0x020    HIT_COUNT     core    RW      0           hits, replays included; a write clears it
+0x024    MISS_COUNT    core    RW      0           misses; a write clears it
+0x028    WALK_COUNT    core    RW      0           walks issued; a write clears it
+0x02C    INVAL_COUNT   core    RW      0           invalidations taken; a write clears it
+=======  ============  ======  ======  ==========  ==================================================
+
+Counters wrap at 2\ :sup:`32`. An access to a core register while CORE_READY
+reads 0 gets the ERROR response.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released on its own
+clock through a two-stage synchronizer. Both clocks must run during a reset.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 20 ns, which is 8 ``fabric_clk``
+cycles and 21 ``core_clk`` cycles. This covers the release synchronizers of
+both domains, the copy of each reset that is synchronized into the other
+domain, and the reset pipeline of the banks.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+All core-domain state is cleared: the page caches, region tables, miss queues,
+walk entries, domain context lines, pending acknowledgements, counters,
+CONTROL and SCRATCH. Requests and walk results in flight are lost, so the
+walker and the translation pipeline must be reset with the core domain. While
+the core domain is in reset, ``reqN_ready``, ``attrN_valid``,
+``walk_req_valid`` and ``walk_rsp_ready`` are low. ``reqN_ready`` rises within
+8 core cycles of the release of ``core_rst_n``, and a request in the first
+cycle in which it is high is accepted and served. An AHB-Lite access to a core
+register that is in flight when the core reset is seen ends with ERROR, and
+core registers answer with ERROR until STATUS.CORE_READY reads 1, which
+happens within 4 ``fabric_clk`` cycles of the release. ID and STATUS stay
+readable.
+
+Fabric reset alone
+~~~~~~~~~~~~~~~~~~
+
+The AHB-Lite slave and both ends of the handshake are reset. An access in
+flight is abandoned. Core registers keep their values and lookups go on
+undisturbed. An access in the first ``fabric_clk`` cycle after the release is
+served, to a core register with wait states.
+
+Both together
+~~~~~~~~~~~~~
+
+Everything is cleared. After both releases the block behaves as after power-up.
+
+Scan
+----
+
+``scan_en`` high shifts every scan chain by one bit a cycle of its domain's
+clock. Chains 0 to 15 run through the banks (bank *B* holds chains 4 *B* to
+4 *B* + 3), chains 16 to 22 through the top's core-domain registers and chain
+23 through its fabric-domain registers. The reset synchronizers are not on a
+chain. In functional mode ``scan_en`` must be 0.
+
+Bank partition ports
+--------------------
+
+``s2ac_bank`` is hardened once and placed four times. Its ports are listed
+here for integration.
+
+====================  =====  ======  ================================================
+Port                  Dir    Width   Function
+====================  =====  ======  ================================================
+``core_clk``          in     1       core clock
+``core_rst_n``        in     1       synchronized core reset, active low, synchronous
+``op_valid``          in     1       an operation takes this cycle's slot
+``op_kind``           in     3       lookup, fill page, fill region, invalidate page,
+                                     domain or all
+``op_data``           in     72      operation word
+``res_valid``         out    1       a result leaves the bank this cycle
+``res_kind``          out    2       hit, miss, marker or invalidation done
+``res_data``          out    72      result word
+``scan_en``           in     1       scan shift enable
+``scan_in``           in     4       scan chain inputs
+``scan_out``          out    4       scan chain outputs
+====================  =====  ======  ================================================
+
+The operation word holds the page in bits 39:0, the domain in bits 55:40 and a
+16-bit field in bits 71:56. For a lookup the field holds the tag (9:0), the
+port (11:10), ``no_snoop`` (12), ``allow`` (13) and the access type (15:14). For
+a fill it holds the entry attribute (6:0: type, snoop override, cacheable,
+read, write, fault), the block size (7: 0 for 2 MB, 1 for 1 GB) and the walk
+identifier (11:8). A result leaves exactly 4 cycles after its operation was
+presented (``op_valid`` sampled at edge *n*, ``res_valid`` sampled at edge
+*n* + 4). A hit carries the attribute word in bits 23:0 and the port in
+bits 67:66. A miss carries the lookup's operation word unchanged. A marker
+carries the fill's page, domain and walk identifier. An invalidation done
+carries nothing. A fill returns its marker 4 cycles after its first slot, and
+the slot after a fill must be left empty.

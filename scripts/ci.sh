@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# Run signoff and require its verdict line
+verdict() {
+    local log=$1
+    shift
+    signoff "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    local last
+    last=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1)
+    [ "$status" -eq 0 ] || return 1
+    case "$last" in
+        "SIGNOFF PASS"*|"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*) return 0 ;;
+        *) return 1 ;;
+    esac
+}
+
+mkdir -p build/ci
+
+# Check the locked limits
+step lock verdict build/ci/lock.log lock
+
+# Check the design description and the bench at both levels
+step bank_function verdict build/ci/bank_function.log run signoff/s2ac_bank.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/s2ac_bank
+step top_function verdict build/ci/top_function.log run signoff/s2ac_top.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/s2ac_top
+
+# Place the partition and hold it to the floorplan targets
+step bank_place make ci-flow
+step bank_targets make check-floorplan LEVEL=s2ac_bank
+
+# Hold every level's constraints to the specification
+step bank_early verdict build/ci/bank_early.log run signoff/s2ac_bank.toml -j "$jobs" --early build/s2ac_bank/3_place.odb --out build/ci/s2ac_bank.early
+step top_early verdict build/ci/top_early.log run signoff/s2ac_top.toml -j "$jobs" --early build/s2ac_top/1_synth.v --out build/ci/s2ac_top.early
+
+# Show that the floorplan check rejects a bad input
+step check_rejects make check-floorplan-fault
+
+if [ ${#failures[@]} -gt 0 ]; then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
