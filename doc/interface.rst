@@ -184,7 +184,8 @@ Each cycle each bank's input slot goes to the first of:
 Two ports that pick one bank in the same cycle are served in round-robin order
 and the loser waits in its buffer. A port's oldest request blocks the port's
 younger one. A fill takes two consecutive slots of its bank, because the bank
-reads the set before it writes the merged attribute word. An invalidation takes
+reads the set before it writes the merged attribute word, so the distributor
+issues nothing to the bank in the slot after a fill. An invalidation takes
 one.
 
 In any one cycle at most one operation (a request or a replay) is issued for
@@ -214,8 +215,8 @@ The miss-merge table holds 16 walk entries. Each cycle it takes at most two
 misses from the heads of the four queues. Each miss is compared with every
 entry of the same domain and page that is waiting for its walk or its fill and
 is not stale. A miss that matches is parked in the entry's segment. A miss that
-matches nothing allocates a free entry, is parked there, and the entry issues
-one walk. An entry allocated in one cycle is matched by a miss in the next, so
+matches nothing allocates the lowest free entry whose parking SRAM is not
+being read in that cycle, is parked there, and the entry issues one walk. An entry allocated in one cycle is matched by a miss in the next, so
 back-to-back misses to one page issue a single walk. A miss that finds no free
 entry stays at the head of its queue.
 
@@ -237,9 +238,15 @@ carries a marker through the bank, which arrives at the top after the fill has
 been written. On its arrival every miss in that bank's queue with the marker's
 domain and page is flagged, and the walk entry's parked misses are read out one
 a cycle. Each read-out miss and each flagged miss that reaches the head of its
-queue is replayed through its bank as a lookup, which then hits. The walk entry
-becomes free once its last parked miss has been read out. In the cycle in which
-a marker of bank *B* arrives, the table takes no miss from bank *B*'s queue.
+queue is replayed through its bank as a lookup. Both go through the bank's
+replay buffer, and the flagged head goes first when both are ready. At most
+one miss leaves a queue in a cycle, to the table or to the replay buffer. The
+walk entry becomes free once its last parked miss has been read out. In the
+cycle in which a marker of bank *B* arrives, the table takes no miss from bank
+*B*'s queue.
+
+A replay normally hits. It misses when its page was evicted or invalidated
+after the fill, and it is then an ordinary miss that keeps its credit.
 
 Every response, first-time hit or replay, is resolved in the bank.
 
@@ -264,10 +271,14 @@ all           clears every page-cache and region entry      every entry becomes 
                                                             context line is cleared
 ============  ===========================================  ====================================
 
-Clearing more than was asked is always safe. A stale entry is not matched by
-later misses, which allocate a new entry. Its result is neither filled nor
-written into the context cache, and its parked misses are replayed at once,
-miss again and start a new walk.
+Only entries whose result has not yet arrived become stale. An entry whose
+fill has been sent completes normally, because its fill reaches the bank ahead
+of the invalidation. Clearing more than was asked is always safe. A stale
+entry is not matched by later misses, which allocate a new entry. It stays
+allocated until its result arrives, so that no later walk reuses its
+identifier while the walker still holds it. The result is then neither filled
+nor written into the context cache, and the parked misses are read out and
+replayed, miss again and start a new walk.
 
 The acknowledgement, with the invalidation's sequence number, is sent on
 ``walk_req`` once the invalidation has left every bank and passed the response
@@ -429,5 +440,6 @@ presented (``op_valid`` sampled at edge *n*, ``res_valid`` sampled at edge
 *n* + 4). A hit carries the attribute word in bits 23:0 and the port in
 bits 67:66. A miss carries the lookup's operation word unchanged. A marker
 carries the fill's page, domain and walk identifier. An invalidation done
-carries nothing. A fill returns its marker 4 cycles after its first slot, and
-the slot after a fill must be left empty.
+carries nothing. A fill's second slot is the slot after its own, which the
+distributor leaves empty. The marker leaves 4 cycles after the fill's first
+slot.
