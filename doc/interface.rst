@@ -289,7 +289,7 @@ the order of the invalidations.
 Page cache and region table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank has a 4-way, 256-set page cache and a 24-entry region table. A page
+Each bank has a 4-way, 256-set page cache and a 28-entry region table. A page
 fill writes the way that already holds the domain and page, else the lowest
 invalid way, else the pseudo-LRU way. A region fill writes the entry that
 already holds the same block, else the lowest invalid entry, else the entry
@@ -437,9 +437,11 @@ a fill it holds the entry attribute (6:0: type, snoop override, cacheable,
 read, write, fault), the block size (7: 0 for 2 MB, 1 for 1 GB) and the walk
 identifier (11:8). A result leaves exactly 4 cycles after its operation was
 presented (``op_valid`` sampled at edge *n*, ``res_valid`` sampled at edge
-*n* + 4). A hit carries the attribute word in bits 23:0 and the port in
-bits 67:66. A miss carries the lookup's operation word unchanged. A marker
-carries the fill's page, domain and walk identifier. An invalidation done
-carries nothing. A fill's second slot is the slot after its own, which the
+*n* + 4). A hit carries the attribute word in bits 23:0 and the lookup's
+operation word above it, so the port is in bits 67:66. A miss carries the
+lookup's operation word unchanged. A marker carries the fill's operation word,
+so its page, domain and walk identifier (bits 67:64) are where the fill had
+them. An invalidation done carries the invalidation's word, which the top
+does not read. ``op_kind`` values 6 and 7 are reserved and must not be sent. A fill's second slot is the slot after its own, which the
 distributor leaves empty. The marker leaves 4 cycles after the fill's first
 slot.
