@@ -37,13 +37,27 @@
       "model/s2ac_ref_pkg.sv",
       "tb/s2ac_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=contention",
+      "+test=misses",
+      "+test=fills",
+      "+test=invalidations",
+      "+test=miss_in_stream",
+      "+test=walker_stalls",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=both_resets",
+      "+test=mixed +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/s2ac_ref_pkg.sv",

@@ -1,0 +1,827 @@
+// Miss-merge table
+module s2ac_miss_merge
+  import s2ac_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset_n,
+  input  logic                          scan_en,
+
+  // Walker link
+  output logic                          walk_req_valid,
+  input  logic                          walk_req_ready,
+  output logic [71:0]                   walk_req_data,
+  input  logic                          walk_rsp_valid,
+  output logic                          walk_rsp_ready,
+  input  logic [95:0]                   walk_rsp_data,
+
+  // Miss queue heads
+  input  logic [BANKS-1:0]              head_valid,
+  input  logic [BANKS-1:0][OP_BITS-1:0] head_data,
+  output logic [BANKS-1:0]              head_taken,
+
+  // Markers from the merge input register
+  input  logic [BANKS-1:0]              result_valid,
+  input  logic [BANKS-1:0][1:0]         result_kind,
+  input  logic [BANKS-1:0][OP_BITS-1:0] result_data,
+
+  // Parked misses read out for replay
+  input  logic [BANKS-1:0]              readout_room,
+  output logic [BANKS-1:0]              readout_start,
+  output logic [BANKS-1:0]              readout_valid,
+  output logic [OP_BITS-1:0]            readout_data,
+
+  // Fills and invalidations to the distributor
+  output logic [BANKS-1:0]              fill_valid,
+  output logic [BANKS-1:0][2:0]         fill_kind,
+  output logic [BANKS-1:0][OP_BITS-1:0] fill_data,
+  input  logic [BANKS-1:0]              fill_credit,
+
+  // Invalidation acknowledgements
+  output logic                          inval_taken,
+  output logic [7:0]                    inval_sequence,
+  input  logic                          ack_valid,
+  input  logic [7:0]                    ack_sequence,
+  output logic                          ack_taken,
+
+  // Domain context cache
+  output logic                          context_lookup,
+  input  logic                          context_ready,
+  output logic [15:0]                   context_domain,
+  input  logic                          context_valid,
+  input  logic                          context_hit,
+  input  logic [1:0]                    context_type,
+  input  logic                          context_snoop,
+  output logic                          context_write,
+  output logic [15:0]                   context_write_domain,
+  output logic [1:0]                    context_write_type,
+  output logic                          context_write_snoop,
+  output logic                          context_clear,
+  output logic                          context_clear_all,
+  output logic [7:0]                    context_clear_index,
+
+  // Register events
+  output logic                          walk_event,
+  output logic                          inval_event,
+  output logic [4:0]                    walks_in_use
+);
+
+  localparam int ENTRIES = WALKS;
+  localparam int HALF = ENTRIES / 2;
+  localparam int KEY_BITS = 56;
+
+  typedef enum logic [2:0] {
+    FREE,
+    ISSUE,
+    WALK,
+    FILL,
+    DRAIN
+  } entry_state_t;
+
+  // Walk entries. A segment never holds more than 8 misses, because all of
+  // them come from one bank and each holds one of its credits.
+  entry_state_t [ENTRIES-1:0]         state;
+  logic [ENTRIES-1:0]                 owed;
+  logic [ENTRIES-1:0]                 context_known;
+  logic [ENTRIES-1:0][2:0]            context_bits;
+  logic [ENTRIES-1:0][3:0]            parked;
+  logic [ENTRIES-1:0][3:0]            read_slot;
+  logic [ENTRIES-1:0][KEY_BITS-1:0]   key;
+  logic [ENTRIES-1:0][15:0]           key_domain;
+  logic [ENTRIES-1:0][21:0]           key_block;
+  logic [ENTRIES-1:0][1:0]            access;
+  logic [ENTRIES-1:0][1:0]            entry_bank;
+
+  // Parking SRAM read-out
+  logic [ENTRIES-1:0]                 drain_ready;
+  logic                               readout_go;
+  logic [3:0]                         readout_entry;
+  logic [1:0]                         busy;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      drain_ready[entry] = (state[entry] == DRAIN) & (read_slot[entry] != parked[entry]) & readout_room[entry_bank[entry]];
+    end
+    readout_go = 1'b0;
+    readout_entry = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (drain_ready[entry]) begin
+        readout_go = 1'b1;
+        readout_entry = 4'(entry);
+      end
+    end
+    busy = '0;
+    if (readout_go) begin
+      busy[readout_entry[3]] = 1'b1;
+    end
+    readout_start = '0;
+    if (readout_go) begin
+      readout_start[entry_bank[readout_entry]] = 1'b1;
+    end
+  end
+
+  // Free entries in each parking SRAM
+  logic [ENTRIES-1:0] free;
+  logic [1:0]         free_any;
+  logic [1:0][2:0]    free_index;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      free[entry] = state[entry] == FREE;
+    end
+    for (int half = 0; half < 2; half++) begin
+      free_any[half] = 1'b0;
+      free_index[half] = '0;
+      for (int slot = HALF - 1; slot >= 0; slot--) begin
+        if (free[half * HALF + slot]) begin
+          free_any[half] = 1'b1;
+          free_index[half] = 3'(slot);
+        end
+      end
+    end
+  end
+
+  // Pick one candidate miss from banks 0 and 1, another from banks 2 and 3
+  logic [1:0]                    pair_turn;
+  logic [1:0]                    candidate_valid;
+  logic [1:0]                    candidate_bank [2];
+  logic [OP_BITS-1:0]            candidate_data [2];
+  logic [ENTRIES-1:0]            match [2];
+  logic [1:0]                    matched;
+  logic [1:0]                    matched_sram;
+  logic [1:0][2:0]               matched_index;
+  logic [1:0][3:0]               matched_slot;
+
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      logic upper;
+      upper = head_valid[2 * pair + 1] & (~head_valid[2 * pair] | pair_turn[pair]);
+      candidate_valid[pair] = head_valid[2 * pair] | head_valid[2 * pair + 1];
+      candidate_bank[pair] = {1'(pair), upper};
+      candidate_data[pair] = upper ? head_data[2 * pair + 1] : head_data[2 * pair];
+    end
+  end
+
+  // Compare each candidate with every entry waiting for its walk or fill
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      logic [ENTRIES-1:0] hit;
+      logic [3:0]         slot;
+      logic [2:0]         index;
+      slot = '0;
+      index = '0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        hit[entry] = (state[entry] == ISSUE || state[entry] == WALK || state[entry] == FILL) & (key[entry] == candidate_data[pair][KEY_BITS-1:0]);
+        slot = slot | ({4{hit[entry]}} & parked[entry]);
+        index = index | ({3{hit[entry]}} & 3'(entry % HALF));
+      end
+      match[pair] = hit;
+      matched_slot[pair] = slot;
+      matched_index[pair] = index;
+      matched[pair] = |hit;
+      matched_sram[pair] = |hit[ENTRIES-1:HALF];
+    end
+  end
+
+  // Take the first candidate, then the second only on the other SRAM
+  logic [1:0]      take;
+  logic [1:0]      sram;
+  logic [1:0][1:0] blocked;
+
+  always_comb begin
+    blocked[0] = busy;
+    if (matched[0]) begin
+      sram[0] = matched_sram[0];
+      take[0] = candidate_valid[0] & ~blocked[0][matched_sram[0]];
+    end else begin
+      sram[0] = ~(free_any[0] & ~blocked[0][0]);
+      take[0] = candidate_valid[0] & ((free_any[0] & ~blocked[0][0]) | (free_any[1] & ~blocked[0][1]));
+    end
+
+    blocked[1] = busy;
+    if (take[0]) begin
+      blocked[1][sram[0]] = 1'b1;
+    end
+    if (matched[1]) begin
+      sram[1] = matched_sram[1];
+      take[1] = candidate_valid[1] & ~blocked[1][matched_sram[1]];
+    end else begin
+      sram[1] = ~(free_any[0] & ~blocked[1][0]);
+      take[1] = candidate_valid[1] & ((free_any[0] & ~blocked[1][0]) | (free_any[1] & ~blocked[1][1]));
+    end
+
+    head_taken = '0;
+    for (int pair = 0; pair < 2; pair++) begin
+      if (take[pair]) begin
+        head_taken[candidate_bank[pair]] = 1'b1;
+      end
+    end
+  end
+
+  // Entries written by a take
+  logic [ENTRIES-1:0] allocate [2];
+  logic [ENTRIES-1:0] append [2];
+
+  always_comb begin
+    for (int pair = 0; pair < 2; pair++) begin
+      allocate[pair] = '0;
+      append[pair] = '0;
+      if (take[pair] && matched[pair]) begin
+        append[pair] = match[pair];
+      end else if (take[pair]) begin
+        allocate[pair][{sram[pair], free_index[sram[pair]]}] = 1'b1;
+      end
+    end
+  end
+
+  // Parking SRAM input registers. The SRAM pins are driven from flops so that
+  // the match path ends at a register, and every access decided in a cycle
+  // reaches its SRAM one edge later, in the same order.
+  logic [1:0]        park_enable;
+  logic [1:0]        park_write;
+  logic [1:0][6:0]   park_address;
+  logic [1:0][15:0]  park_wdata;
+  logic [1:0][63:0]  park_rdata;
+  logic [1:0]        next_enable;
+  logic [1:0][6:0]   next_address;
+  logic [1:0][15:0]  next_wdata;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      next_enable[half] = busy[half];
+      next_address[half] = {readout_entry[2:0], read_slot[readout_entry]};
+      next_wdata[half] = candidate_data[0][OP_META_LSB +: 16];
+      for (int pair = 0; pair < 2; pair++) begin
+        if (take[pair] && sram[pair] == 1'(half)) begin
+          next_enable[half] = 1'b1;
+          next_address[half] = matched[pair] ? {matched_index[pair], matched_slot[pair]} : {free_index[half], 4'd0};
+          next_wdata[half] = candidate_data[pair][OP_META_LSB +: 16];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      park_enable <= '0;
+    end else begin
+      park_enable <= next_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    park_write <= ~busy;
+    park_address <= next_address;
+    park_wdata <= next_wdata;
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_park
+    s2ac_sram_128x64 u_sram (
+      .clk   (clk),
+      .ce    (park_enable[half]),
+      .we    (park_write[half]),
+      .addr  (park_address[half]),
+      .wdata ({48'd0, park_wdata[half]}),
+      .rdata (park_rdata[half])
+    );
+  end
+
+  // Read-out pipeline: SRAM input register, then SRAM output
+  logic [1:0]       readout_stage;
+  logic [1:0][3:0]  readout_stage_entry;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      readout_stage <= '0;
+    end else begin
+      readout_stage <= {readout_stage[0], readout_go};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    readout_stage_entry <= {readout_stage_entry[0], readout_entry};
+  end
+
+  always_comb begin
+    readout_valid = '0;
+    if (readout_stage[1]) begin
+      readout_valid[entry_bank[readout_stage_entry[1]]] = 1'b1;
+    end
+  end
+
+  assign readout_data[KEY_BITS-1:0] = key[readout_stage_entry[1]];
+  assign readout_data[OP_META_LSB +: 16] = 16'(park_rdata[readout_stage_entry[1][3]]);
+
+  // Markers
+  logic [ENTRIES-1:0] marker;
+
+  always_comb begin
+    marker = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [3:0] walk;
+      walk = 4'(result_data[bank] >> (OP_META_LSB + FMETA_WALK_LSB));
+      if (result_valid[bank] && result_kind[bank] == RES_MARKER) begin
+        marker[walk] = 1'b1;
+      end
+    end
+  end
+
+  // Walker response buffer
+  logic [1:0]        response_valid;
+  logic              response_ready;
+  logic              ack_sent;
+  logic              inval_accepted;
+  logic [2:0]        unacknowledged;
+  logic [2:0]        unacknowledged_next;
+  logic              response_pop;
+  logic [1:0]        response_after_pop;
+  logic [1:0]        response_push_at;
+
+  always_comb begin
+    response_after_pop[0] = response_pop ? response_valid[1] : response_valid[0];
+    response_after_pop[1] = response_pop ? 1'b0 : response_valid[1];
+    response_push_at[0] = walk_rsp_valid & response_ready & ~response_after_pop[0];
+    response_push_at[1] = walk_rsp_valid & response_ready & ~response_after_pop[1] & response_after_pop[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      response_valid <= '0;
+      response_ready <= 1'b0;
+    end else begin
+      response_valid <= response_after_pop | response_push_at;
+      response_ready <= ~(response_after_pop[1] | response_push_at[1]) & (unacknowledged_next < 3'(INVAL_PENDING));
+    end
+  end
+
+  // Count invalidations from the port to their acknowledgement. A word is
+  // accepted only while fewer than 4 are counted, because its kind is not
+  // known before it is taken.
+  assign inval_accepted = walk_rsp_valid & response_ready & (walk_rsp_data[WRSP_KIND_LSB +: 2] != RSP_RESULT);
+  assign unacknowledged_next = unacknowledged + 3'(inval_accepted) - 3'(ack_sent);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      unacknowledged <= '0;
+    end else begin
+      unacknowledged <= unacknowledged_next;
+    end
+  end
+
+  logic              response_head_clk;
+  logic              response_tail_clk;
+  logic [95:0]       response_head;
+  logic [95:0]       response_tail;
+
+  s2ac_clock_gate u_response_head_gate (
+    .clk         (clk),
+    .enable      ((response_pop & response_valid[1]) | response_push_at[0]),
+    .test_enable (scan_en),
+    .gated_clk   (response_head_clk)
+  );
+
+  s2ac_clock_gate u_response_tail_gate (
+    .clk         (clk),
+    .enable      (response_push_at[1]),
+    .test_enable (scan_en),
+    .gated_clk   (response_tail_clk)
+  );
+
+  always_ff @(posedge response_head_clk) begin
+    response_head <= (response_pop & response_valid[1]) ? response_tail : walk_rsp_data;
+  end
+
+  always_ff @(posedge response_tail_clk) begin
+    response_tail <= walk_rsp_data;
+  end
+
+
+  assign walk_rsp_ready = response_ready;
+
+  // Decode the response at the head
+  logic [95:0]        response;
+  logic [1:0]         response_kind;
+  logic [3:0]         response_walk;
+  logic               response_result;
+  logic               response_inval;
+  logic [1:0]         result_bank;
+  logic [3:0]         fill_credits [BANKS];
+  logic [BANKS-1:0]   fill_room;
+  logic               fill_room_all;
+
+  assign response = response_head;
+  assign response_kind = response[WRSP_KIND_LSB +: 2];
+  assign response_walk = response[WRSP_ID_LSB +: 4];
+  assign response_result = response_valid[0] & (response_kind == RSP_RESULT);
+  assign response_inval = response_valid[0] & (response_kind != RSP_RESULT);
+  assign result_bank = entry_bank[response_walk];
+
+  always_comb begin
+    fill_room_all = 1'b1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      fill_room[bank] = fill_credits[bank] != 4'd0;
+      fill_room_all = fill_room_all & fill_room[bank];
+    end
+  end
+
+  // A result to a live walk becomes a fill; any other result is dropped
+  logic result_fill;
+  logic result_drop;
+  logic inval_go;
+
+  assign result_fill = response_result & (state[response_walk] == WALK) & fill_room[result_bank];
+  assign result_drop = response_result & (state[response_walk] != WALK);
+  assign inval_go = response_inval & fill_room_all;
+  assign response_pop = result_fill | result_drop | inval_go;
+
+  // Combine the result with the walk's domain context
+  logic [2:0] walk_context;
+  logic [1:0] domain_type;
+  logic       domain_snoop;
+  logic [1:0] entry_type;
+  logic [2:0] fill_op;
+  logic [OP_BITS-1:0] result_word;
+  logic [OP_BITS-1:0] inval_word;
+  logic [2:0] inval_op;
+
+  always_comb begin
+    walk_context = context_bits[response_walk];
+    if (context_known[response_walk]) begin
+      domain_type = walk_context[1:0];
+      domain_snoop = walk_context[2];
+    end else if (response[WRSP_CTX_PRESENT]) begin
+      domain_type = response[WRSP_CTX_TYPE_LSB +: 2];
+      domain_snoop = response[WRSP_CTX_FORCE_SNOOP];
+    end else begin
+      domain_type = TYPE_UC;
+      domain_snoop = 1'b1;
+    end
+    entry_type = response[WRSP_USE_DEFAULT] ? domain_type : response[WRSP_TYPE_LSB +: 2];
+
+    result_word = '0;
+    result_word[OP_PAGE_LSB +: 40] = response[WRSP_PAGE_LSB +: 40];
+    result_word[OP_DOMAIN_LSB +: 16] = response[WRSP_DOMAIN_LSB +: 16];
+    result_word[OP_META_LSB + FMETA_ATTR_LSB + EATTR_TYPE_LSB +: 2] = entry_type;
+    result_word[OP_META_LSB + FMETA_ATTR_LSB + EATTR_SNOOP_OVERRIDE] = response[WRSP_SNOOP_OVERRIDE] | domain_snoop;
+    result_word[OP_META_LSB + FMETA_ATTR_LSB + EATTR_CACHEABLE] = response[WRSP_CACHEABLE];
+    result_word[OP_META_LSB + FMETA_ATTR_LSB + EATTR_READ] = response[WRSP_READ];
+    result_word[OP_META_LSB + FMETA_ATTR_LSB + EATTR_WRITE] = response[WRSP_WRITE];
+    result_word[OP_META_LSB + FMETA_ATTR_LSB + EATTR_FAULT] = response[WRSP_FAULT];
+    result_word[OP_META_LSB + FMETA_GIGA] = response[WRSP_SIZE_LSB +: 2] == 2'd2;
+    result_word[OP_META_LSB + FMETA_WALK_LSB +: 4] = response_walk;
+
+    case (response[WRSP_SIZE_LSB +: 2])
+      2'd1, 2'd2: fill_op = OP_FILL_REGION;
+      default: fill_op = OP_FILL_PAGE;
+    endcase
+
+    inval_word = '0;
+    inval_word[OP_PAGE_LSB +: 40] = response[WRSP_PAGE_LSB +: 40];
+    inval_word[OP_DOMAIN_LSB +: 16] = response[WRSP_DOMAIN_LSB +: 16];
+    case (response_kind)
+      RSP_INV_PAGE: inval_op = OP_INV_PAGE;
+      RSP_INV_DOMAIN: inval_op = OP_INV_DOMAIN;
+      default: inval_op = OP_INV_ALL;
+    endcase
+  end
+
+  // Fill send registers and their credits
+  logic [BANKS-1:0] fill_credit_landed;
+  logic [BANKS-1:0] fill_send;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      fill_send[bank] = inval_go | (result_fill & (result_bank == 2'(bank)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fill_valid <= '0;
+      fill_credit_landed <= '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        fill_credits[bank] <= 4'(FILL_CREDITS);
+      end
+    end else begin
+      fill_valid <= fill_send;
+      fill_credit_landed <= fill_credit;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        fill_credits[bank] <= fill_credits[bank] - 4'(fill_send[bank]) + 4'(fill_credit_landed[bank]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      fill_kind[bank] <= response_inval ? inval_op : fill_op;
+      fill_data[bank] <= response_inval ? inval_word : result_word;
+    end
+  end
+
+  // Context cache writes and clears, in walker response order
+  assign context_write = result_fill & ~context_known[response_walk] & response[WRSP_CTX_PRESENT];
+  assign context_write_domain = response[WRSP_DOMAIN_LSB +: 16];
+  assign context_write_type = response[WRSP_CTX_TYPE_LSB +: 2];
+  assign context_write_snoop = response[WRSP_CTX_FORCE_SNOOP];
+  assign context_clear = inval_go & (response_kind != RSP_INV_PAGE);
+  assign context_clear_all = response_kind == RSP_INV_ALL;
+  assign context_clear_index = response[WRSP_DOMAIN_LSB +: 8];
+
+  // Entries without a result that an invalidation makes stale
+  logic [ENTRIES-1:0] invalidated;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      logic same_domain;
+      logic same_block;
+      same_domain = key_domain[entry] == response[WRSP_DOMAIN_LSB +: 16];
+      same_block = key_block[entry] == response[WRSP_PAGE_LSB + 18 +: 22];
+      case (response_kind)
+        RSP_INV_PAGE: invalidated[entry] = inval_go & same_domain & same_block;
+        RSP_INV_DOMAIN: invalidated[entry] = inval_go & same_domain;
+        default: invalidated[entry] = inval_go;
+      endcase
+    end
+  end
+
+  // Walk issue: read the domain context, then queue the request
+  logic               issue_go;
+  logic [3:0]         issue_entry;
+  logic               lookup_stage;
+  logic [3:0]         lookup_entry;
+  logic               hold_valid;
+  logic [71:0]        hold_word;
+  logic               hold_taken;
+  logic               issue_send;
+
+  always_comb begin
+    issue_go = 1'b0;
+    issue_entry = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (state[entry] == ISSUE) begin
+        issue_go = 1'b1;
+        issue_entry = 4'(entry);
+      end
+    end
+    issue_go = issue_go & ~lookup_stage & ~hold_valid & context_ready;
+  end
+
+  assign context_lookup = issue_go;
+  logic [KEY_BITS-1:0] issue_key;
+  logic [KEY_BITS-1:0] lookup_key;
+  logic [1:0]          lookup_access;
+  logic [71:0]         walk_word;
+
+  assign issue_key = key[issue_entry];
+  assign context_domain = issue_key[OP_DOMAIN_LSB +: 16];
+  assign issue_send = lookup_stage & context_valid & (state[lookup_entry] == ISSUE) & ~invalidated[lookup_entry];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lookup_stage <= 1'b0;
+      hold_valid <= 1'b0;
+    end else begin
+      lookup_stage <= issue_go;
+      if (issue_send) begin
+        hold_valid <= 1'b1;
+      end else if (hold_taken) begin
+        hold_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_go) begin
+      lookup_entry <= issue_entry;
+      lookup_key <= issue_key;
+      lookup_access <= access[issue_entry];
+    end
+    if (issue_send) begin
+      hold_word <= walk_word;
+    end
+  end
+
+  // Form the walk request from the key captured at issue
+  always_comb begin
+    walk_word = '0;
+    walk_word[WREQ_KIND] = 1'b0;
+    walk_word[WREQ_CONTEXT] = ~context_hit;
+    walk_word[WREQ_ID_LSB +: 4] = lookup_entry;
+    walk_word[WREQ_DOMAIN_LSB +: 16] = lookup_key[OP_DOMAIN_LSB +: 16];
+    walk_word[WREQ_PAGE_LSB +: 40] = lookup_key[OP_PAGE_LSB +: 40];
+    walk_word[WREQ_ACCESS_LSB +: 2] = lookup_access;
+  end
+
+  // Walk request buffer: acknowledgements before walk requests
+  logic [1:0]        request_valid;
+  logic              request_pop;
+  logic              request_push;
+  logic [71:0]       request_word;
+  logic [1:0]        request_after_pop;
+  logic [1:0]        request_push_at;
+  logic [71:0]       ack_word;
+
+  always_comb begin
+    ack_word = '0;
+    ack_word[WREQ_KIND] = 1'b1;
+    ack_word[WREQ_SEQ_LSB +: 8] = ack_sequence;
+  end
+
+  assign request_pop = request_valid[0] & walk_req_ready;
+  assign ack_taken = ack_valid & ~request_valid[1];
+  assign hold_taken = hold_valid & ~ack_valid & ~request_valid[1];
+  assign request_push = ack_taken | hold_taken;
+  assign request_word = ack_taken ? ack_word : hold_word;
+
+  always_comb begin
+    request_after_pop[0] = request_pop ? request_valid[1] : request_valid[0];
+    request_after_pop[1] = request_pop ? 1'b0 : request_valid[1];
+    request_push_at[0] = request_push & ~request_after_pop[0];
+    request_push_at[1] = request_push & ~request_after_pop[1] & request_after_pop[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_valid <= '0;
+    end else begin
+      request_valid <= request_after_pop | request_push_at;
+    end
+  end
+
+  logic              request_head_clk;
+  logic              request_tail_clk;
+  logic [71:0]       request_head;
+  logic [71:0]       request_tail;
+
+  s2ac_clock_gate u_request_head_gate (
+    .clk         (clk),
+    .enable      ((request_pop & request_valid[1]) | request_push_at[0]),
+    .test_enable (scan_en),
+    .gated_clk   (request_head_clk)
+  );
+
+  s2ac_clock_gate u_request_tail_gate (
+    .clk         (clk),
+    .enable      (request_push_at[1]),
+    .test_enable (scan_en),
+    .gated_clk   (request_tail_clk)
+  );
+
+  always_ff @(posedge request_head_clk) begin
+    request_head <= (request_pop & request_valid[1]) ? request_tail : request_word;
+  end
+
+  always_ff @(posedge request_tail_clk) begin
+    request_tail <= request_word;
+  end
+
+
+  assign walk_req_valid = request_valid[0];
+  assign walk_req_data = request_head;
+  assign ack_sent = request_pop & request_head[WREQ_KIND];
+
+  // Entry state
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        state[entry] <= FREE;
+      end
+      pair_turn <= '0;
+    end else begin
+      for (int pair = 0; pair < 2; pair++) begin
+        if (take[pair] && candidate_valid[pair]) begin
+          pair_turn[pair] <= ~candidate_bank[pair][0];
+        end
+      end
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        case (state[entry])
+          FREE: begin
+            if (allocate[0][entry] || allocate[1][entry]) begin
+              state[entry] <= ISSUE;
+            end
+          end
+          ISSUE: begin
+            if (invalidated[entry]) begin
+              state[entry] <= DRAIN;
+            end else if (issue_send && lookup_entry == 4'(entry)) begin
+              state[entry] <= WALK;
+            end
+          end
+          WALK: begin
+            if (invalidated[entry]) begin
+              state[entry] <= DRAIN;
+            end else if (result_fill && response_walk == 4'(entry)) begin
+              state[entry] <= FILL;
+            end
+          end
+          FILL: begin
+            if (marker[entry]) begin
+              state[entry] <= DRAIN;
+            end
+          end
+          DRAIN: begin
+            if (read_slot[entry] == parked[entry] && !owed[entry] && !(readout_go && readout_entry == 4'(entry))) begin
+              state[entry] <= FREE;
+            end
+          end
+          default: begin
+            state[entry] <= FREE;
+          end
+        endcase
+      end
+    end
+  end
+
+  // Entry counters and flags
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (allocate[0][entry] || allocate[1][entry]) begin
+        parked[entry] <= 4'd1;
+        read_slot[entry] <= '0;
+        owed[entry] <= 1'b0;
+      end else begin
+        parked[entry] <= parked[entry] + 4'(append[0][entry] | append[1][entry]);
+        if (readout_go && readout_entry == 4'(entry)) begin
+          read_slot[entry] <= read_slot[entry] + 4'd1;
+        end
+        if (issue_send && lookup_entry == 4'(entry)) begin
+          owed[entry] <= 1'b1;
+        end else if (response_result && response_pop && response_walk == 4'(entry)) begin
+          owed[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Entry keys, written once at allocation
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic                gated_clk;
+    logic                load;
+    logic [KEY_BITS-1:0] stored_key;
+    logic [1:0]          stored_access;
+    logic [1:0]          stored_bank;
+    logic                context_clk;
+    logic                known;
+    logic [2:0]          bits;
+
+    assign load = allocate[0][entry] | allocate[1][entry];
+
+    s2ac_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      stored_key <= allocate[1][entry] ? candidate_data[1][KEY_BITS-1:0] : candidate_data[0][KEY_BITS-1:0];
+      stored_access <= allocate[1][entry] ? candidate_data[1][OP_META_LSB + META_ACCESS_LSB +: 2] : candidate_data[0][OP_META_LSB + META_ACCESS_LSB +: 2];
+      stored_bank <= allocate[1][entry] ? candidate_bank[1] : candidate_bank[0];
+    end
+
+    s2ac_clock_gate u_context_gate (
+      .clk         (clk),
+      .enable      (issue_send && lookup_entry == 4'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (context_clk)
+    );
+
+    always_ff @(posedge context_clk) begin
+      known <= context_hit;
+      bits <= {context_snoop, context_type};
+    end
+
+    assign key[entry] = stored_key;
+    assign key_domain[entry] = stored_key[OP_DOMAIN_LSB +: 16];
+    assign key_block[entry] = stored_key[OP_PAGE_LSB + 18 +: 22];
+    assign access[entry] = stored_access;
+    assign entry_bank[entry] = stored_bank;
+    assign context_known[entry] = known;
+    assign context_bits[entry] = bits;
+  end
+
+  // Events for the registers
+  logic [4:0] in_use;
+
+  always_comb begin
+    in_use = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      in_use = in_use + 5'(~free[entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      walk_event <= 1'b0;
+      inval_event <= 1'b0;
+      walks_in_use <= '0;
+    end else begin
+      walk_event <= request_pop & ~request_head[WREQ_KIND];
+      inval_event <= inval_go;
+      walks_in_use <= in_use;
+    end
+  end
+
+  assign inval_taken = inval_go;
+  assign inval_sequence = response[WRSP_SEQ_LSB +: 8];
+
+endmodule

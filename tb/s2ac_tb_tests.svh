@@ -1,0 +1,993 @@
+// S2AC testbench sequences
+
+  // Random permutation of the four banks
+  task automatic bank_permutation(output int order [4]);
+    int swap;
+    int other;
+    for (int index = 0; index < 4; index++) begin
+      order[index] = index;
+    end
+    for (int index = 3; index > 0; index--) begin
+      other = int'($urandom % (index + 1));
+      swap = order[index];
+      order[index] = order[other];
+      order[other] = swap;
+    end
+  endtask
+
+  // Random traffic with misses, regions, invalidations and table changes (rates per thousand)
+  task automatic random_traffic(int steps, int miss_rate, int region_rate, int inval_rate, int change_rate);
+    int choice;
+    int bank;
+    int index;
+    for (int step = 0; step < steps; step++) begin
+      for (int port = 0; port < 4; port++) begin
+        if (port_queue[port].size() < 2 && $urandom % 3 != 0) begin
+          bank = int'($urandom % 4);
+          choice = int'($urandom % 1000);
+          if (choice < miss_rate) begin
+            send(port, random_domain(), fresh_page(2'(bank)), random_range(0, 2));
+          end else if (choice < miss_rate + region_rate) begin
+            send(port, domains[$urandom % 6], region_page(2'(1 + $urandom % 2), int'($urandom % 4), 2'(bank)),
+                 random_range(0, 2));
+          end else begin
+            send_hot(port, bank, random_range(0, 1));
+          end
+        end
+      end
+      if (int'($urandom % 1000) < inval_rate) begin
+        bank = int'($urandom % 4);
+        index = hot_pick(bank);
+        choice = int'($urandom % 10);
+        if (choice < 7) begin
+          invalidate(KIND_INV_PAGE, hot_domain[bank][index], hot_page[bank][index]);
+        end else if (choice < 9) begin
+          invalidate(KIND_INV_DOMAIN, random_domain(), '0);
+        end else begin
+          invalidate(KIND_INV_ALL, '0, '0);
+        end
+      end
+      if (int'($urandom % 1000) < change_rate) begin
+        bank = int'($urandom % 4);
+        index = hot_pick(bank);
+        if ($urandom % 4 == 0) begin
+          change_context(hot_domain[bank][index]);
+        end else begin
+          change_page(hot_domain[bank][index], hot_page[bank][index]);
+        end
+      end
+      cycles(1);
+    end
+  endtask
+
+  function automatic int walk_total(logic [15:0] domain, logic [39:0] page);
+    if (!walks_for.exists(page_id(domain, page))) begin
+      return 0;
+    end
+    return walks_for[page_id(domain, page)];
+  endfunction
+
+  task automatic expect_walks(logic [15:0] domain, logic [39:0] page, int expected, string what);
+    if (walk_total(domain, page) != expected) begin
+      fail($sformatf("%s: %0d walks for domain %h page %h, expected %0d", what, walk_total(domain, page), domain,
+                     page, expected));
+    end
+  endtask
+
+  // Sustained hits on four ports and four banks
+
+  task automatic test_workload();
+    int order [4];
+    int window;
+    int latency;
+    real rate;
+    $display("workload: warming the working set");
+    build_hot_set(48, 1);
+    warm_hot_set();
+    $display("workload: %0d hit cycles", 2500);
+    quiet_begin();
+    for (int step = 0; step < 2500; step++) begin
+      bank_permutation(order);
+      for (int port = 0; port < 4; port++) begin
+        send_hot(port, order[port]);
+      end
+    end
+    wait_drained("workload window");
+    quiet_end("workload");
+    window = quiet_last_edge - quiet_first_edge + 1;
+    rate = real'(quiet_records.size()) / real'(window);
+    latency = 0;
+    foreach (latency_histogram[cycles_taken]) begin
+      if (cycles_taken != HIT_LATENCY) begin
+        fail($sformatf("workload: %0d uncontended hits took %0d cycles", latency_histogram[cycles_taken],
+                       cycles_taken));
+      end
+      if (cycles_taken > latency) begin
+        latency = cycles_taken;
+      end
+    end
+    $display("FIGURE lookups_per_cycle %0.3f", rate);
+    $display("FIGURE hit_latency_cycles %0d", latency);
+    if (rate < 4.0) begin
+      fail($sformatf("workload: %0.3f lookups a cycle, below 4", rate));
+    end
+  endtask
+
+  // Contention on one bank
+
+  task automatic test_contention();
+    int base;
+    int latencies [$];
+    int order [4];
+    build_hot_set(24, 0);
+    warm_hot_set();
+    quiet_begin();
+
+    // Four ports on one bank in one cycle: one each of 8, 9, 10 and 11 cycles
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int round = 0; round < 3; round++) begin
+        $display("contention: four ports on bank %0d, round %0d", bank, round);
+        base = quiet_records.size();
+        for (int port = 0; port < 4; port++) begin
+          send_hot(port, bank);
+        end
+        wait_drained("four ports on one bank");
+        latencies.delete();
+        for (int index = base; index < base + 4; index++) begin
+          latencies.push_back(quiet_records[index].response_edge - quiet_records[index].accept_edge);
+        end
+        latencies.sort();
+        foreach (latencies[index]) begin
+          if (latencies[index] != HIT_LATENCY + index) begin
+            fail($sformatf("contention: latencies %p on bank %0d, expected 8 to 11", latencies, bank));
+            break;
+          end
+        end
+      end
+    end
+
+    // Two ports, then four, streaming into one bank
+    $display("contention: two ports streaming into bank 1");
+    for (int step = 0; step < 40; step++) begin
+      send_hot(0, 1);
+      send_hot(2, 1);
+    end
+    wait_drained("two ports");
+    $display("contention: four ports streaming into bank 2");
+    for (int step = 0; step < 30; step++) begin
+      for (int port = 0; port < 4; port++) begin
+        send_hot(port, 2);
+      end
+    end
+    wait_drained("four ports");
+
+    // An oldest request that waits holds back the younger one
+    $display("contention: blocked younger requests");
+    for (int step = 0; step < 40; step++) begin
+      send_hot(0, 0);
+      send_hot(0, 1);
+      send_hot(1, 0);
+      send_hot(2, 1);
+      send_hot(3, step % 4);
+    end
+    wait_drained("blocked younger");
+
+    // Random banks and gaps
+    $display("contention: random banks");
+    for (int step = 0; step < 300; step++) begin
+      for (int port = 0; port < 4; port++) begin
+        send_hot(port, int'($urandom % 4), ($urandom % 4 == 0) ? 1 : 0);
+      end
+    end
+    wait_drained("random banks");
+
+    // Mostly spread with a collision now and then
+    for (int step = 0; step < 300; step++) begin
+      bank_permutation(order);
+      if ($urandom % 5 == 0) begin
+        order[$urandom % 4] = order[$urandom % 4];
+      end
+      for (int port = 0; port < 4; port++) begin
+        send_hot(port, order[port]);
+      end
+    end
+    wait_drained("occasional collisions");
+    quiet_end("contention");
+  endtask
+
+  // Misses, merging, parking and a full walk table
+
+  task automatic test_misses();
+    logic [39:0] page_a;
+    logic [39:0] page_b;
+    logic [15:0] domain_a;
+    logic [15:0] domain_b;
+    logic [39:0] first_pages [4][4];
+    logic [15:0] first_domains [4][4];
+    logic [39:0] page;
+    logic [15:0] domain;
+
+    // Back-to-back misses to one page issue one walk
+    for (int trial = 0; trial < 4; trial++) begin
+      $display("misses: back-to-back misses to one page, trial %0d", trial);
+      page = fresh_page(2'(trial));
+      domain = random_domain();
+      for (int round = 0; round < 2; round++) begin
+        for (int port = 0; port < 4; port++) begin
+          send(port, domain, page);
+        end
+      end
+      wait_drained("back-to-back misses");
+      expect_walks(domain, page, 1, "back-to-back misses");
+      page = fresh_page(2'(trial));
+      for (int round = 0; round < 6; round++) begin
+        send(trial, domain, page);
+      end
+      wait_drained("one port, one page");
+      expect_walks(domain, page, 1, "one port, one page");
+    end
+
+    // Credits held through replays (protocol counterexample, scaled to 8 credits): an invalidation
+    // of the page ahead of the walk, then more requests while the fill is in the bank
+    for (int delay = 0; delay < 6; delay++) begin
+      $display("misses: credits through a replay, delay %0d", delay);
+      page = fresh_page(2'(delay % 4));
+      domain = random_domain();
+      hold_results = 1;
+      send(0, domain, page);
+      change_page(domain, page);
+      send(0, domain, page, 1);
+      send(1, domain, page, 1);
+      wait_until_walks(1);
+      cycles(10);
+      release_results(0);
+      cycles(delay);
+      for (int index = 0; index < 8; index++) begin
+        send(index % 2, domain, page);
+      end
+      wait_drained("credits through a replay");
+    end
+
+    // Two new misses a cycle while a parked segment is read out
+    build_hot_set(8, 0);
+    for (int offset = 0; offset < 12; offset++) begin
+      $display("misses: read-out against two misses a cycle, offset %0d", offset);
+      hold_results = 1;
+      page_a = fresh_page(2'd0);
+      page_b = fresh_page(2'd1);
+      domain_a = random_domain();
+      domain_b = random_domain();
+      for (int index = 0; index < 7; index++) begin
+        send(index % 4, domain_a, page_a);
+        send((index + 1) % 4, domain_b, page_b);
+      end
+      wait_until_walks(2);
+      cycles(24);
+      release_results(0);
+      cycles(offset);
+      hold_results = 0;
+      for (int index = 0; index < 16; index++) begin
+        send(index % 4, random_domain(), fresh_page(2'(2 + index % 2)));
+      end
+      wait_drained("read-out with misses");
+      expect_walks(domain_a, page_a, 1, "parked read-out");
+      expect_walks(domain_b, page_b, 1, "parked read-out");
+    end
+
+    // All 16 walk entries in use, with new pages queued behind them
+    $display("misses: full walk table");
+    hold_results = 1;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 4; index++) begin
+        first_pages[bank][index] = fresh_page(2'(bank));
+        first_domains[bank][index] = random_domain();
+        send((bank + index) % 4, first_domains[bank][index], first_pages[bank][index]);
+      end
+    end
+    wait_until_walks(16);
+    cycles(30);
+    for (int bank = 0; bank < 4; bank++) begin
+      send(bank, random_domain(), fresh_page(2'(bank)));
+      for (int index = 0; index < 3; index++) begin
+        send((bank + index + 1) % 4, first_domains[bank][0], first_pages[bank][0]);
+      end
+    end
+    for (int index = 0; index < 24; index++) begin
+      send(index % 4, random_domain(), fresh_page(2'((index / 4) % 4)), random_range(0, 2));
+    end
+    cycles(200);
+    ahb_expect_read(REG_WALKS, 32'd16, "full walk table");
+    if (walks_outstanding() != 16) begin
+      fail($sformatf("full walk table: %0d walks outstanding, expected 16", walks_outstanding()));
+    end
+    release_results(300);
+    wait_drained("full walk table", 40000);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int index = 0; index < 4; index++) begin
+        expect_walks(first_domains[bank][index], first_pages[bank][index], 1, "full walk table");
+      end
+    end
+  endtask
+
+  // Fills
+
+  task automatic test_fills();
+    logic [39:0] pages [5];
+    logic [15:0] page_domains [5];
+    int bank;
+    int set;
+
+    // Back-to-back fills to all four ways of one set, then a fifth page
+    for (int trial = 0; trial < 4; trial++) begin
+      bank = trial;
+      set = int'($urandom % 256);
+      $display("fills: four ways of set %0d in bank %0d", set, bank);
+      hold_results = 1;
+      for (int way = 0; way < 5; way++) begin
+        pages[way] = fresh_page(2'(bank), set);
+        page_domains[way] = random_domain();
+      end
+      for (int way = 0; way < 4; way++) begin
+        send(way, page_domains[way], pages[way]);
+      end
+      wait_until_walks(4);
+      release_results(0);
+      wait_drained("four fills to one set");
+      quiet_begin();
+      for (int round = 0; round < 3; round++) begin
+        for (int way = 0; way < 4; way++) begin
+          send((way + round) % 4, page_domains[way], pages[way]);
+        end
+      end
+      wait_drained("hits on four ways");
+      quiet_end("four ways");
+      send(0, page_domains[4], pages[4]);
+      wait_drained("fifth page");
+      for (int way = 0; way < 5; way++) begin
+        send(way % 4, page_domains[way], pages[way]);
+      end
+      wait_drained("after a replaced way");
+    end
+
+    // Consecutive hits to one bank with different attributes
+    $display("fills: consecutive hits to one bank");
+    build_hot_set(16, 1);
+    warm_hot_set();
+    quiet_begin();
+    for (int step = 0; step < 120; step++) begin
+      send_hot(step % 4, 0);
+    end
+    for (int step = 0; step < 60; step++) begin
+      for (int port = 0; port < 4; port++) begin
+        send_hot(port, 3);
+      end
+    end
+    wait_drained("consecutive hits");
+    quiet_end("consecutive hits");
+
+    // Several fills to one bank while lookups to it wait
+    for (int trial = 0; trial < 3; trial++) begin
+      $display("fills: six fills to bank %0d against a hit stream", trial);
+      hold_results = 1;
+      for (int index = 0; index < 6; index++) begin
+        send(index % 4, random_domain(), fresh_page(2'(trial)));
+      end
+      wait_until_walks(6);
+      cycles(10);
+      release_results(trial);
+      for (int step = 0; step < 40; step++) begin
+        for (int port = 0; port < 4; port++) begin
+          send_hot(port, trial);
+        end
+      end
+      wait_drained("fills against lookups");
+    end
+  endtask
+
+  // Invalidations
+
+  task automatic invalidate_change(int kind, logic [15:0] domain, logic [39:0] page);
+    if (kind == 0) begin
+      change_page(domain, page);
+    end else if (kind == 1) begin
+      table_model.set_pte(key_of(domain, page), random_pte());
+      invalidate(KIND_INV_DOMAIN, domain, '0);
+    end else begin
+      table_model.set_pte(key_of(domain, page), random_pte());
+      invalidate(KIND_INV_ALL, '0, '0);
+    end
+  endtask
+
+  task automatic test_invalidations();
+    logic [39:0] page;
+    logic [15:0] domain;
+    logic [39:0] pages [8];
+    pte_t pte;
+    string kinds [3] = '{"page", "domain", "all"};
+
+    // During an outstanding walk: its result is stale and the misses walk again
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int trial = 0; trial < 3; trial++) begin
+        $display("invalidations: %s invalidation during an outstanding walk", kinds[kind]);
+        page = (trial == 2) ? region_page(SIZE_2M, 40 + kind, 2'(trial)) : fresh_page(2'(trial));
+        domain = random_domain();
+        hold_results = 1;
+        send(0, domain, page);
+        send(1, domain, page);
+        wait_until_walks(1);
+        invalidate_change(kind, domain, page);
+        cycles(10 + trial * 5);
+        release_results(0);
+        wait_drained("invalidation during a walk");
+        expect_walks(domain, page, 2, "invalidation during a walk");
+      end
+    end
+
+    // Stale walk entry freed early (protocol counterexample): the old result must arrive before its
+    // identifier is reused, so hold it until the replayed misses have walked again
+    for (int trial = 0; trial < 4; trial++) begin
+      $display("invalidations: stale walk entry kept until its result, trial %0d", trial);
+      page = fresh_page(2'(trial));
+      domain = random_domain();
+      hold_results = 1;
+      send(0, domain, page);
+      send(1, domain, page);
+      wait_until_walks(1);
+      change_page(domain, page);
+      wait_until_walks(2);
+      cycles(20 * trial);
+      release_results(trial * 3);
+      wait_drained("stale walk entry");
+      expect_walks(domain, page, 2, "stale walk entry");
+    end
+
+    // During a fill in flight: the fill is written, then cleared
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int delay = 0; delay < 4; delay++) begin
+        $display("invalidations: %s invalidation behind a fill, %0d cycles", kinds[kind], delay);
+        page = fresh_page(2'(delay));
+        domain = random_domain();
+        hold_results = 1;
+        for (int port = 0; port < 4; port++) begin
+          send(port, domain, page);
+        end
+        wait_until_walks(1);
+        release_results(0);
+        while (rsp_fifo.size() == 0) begin
+          cycles(1);
+        end
+        cycles(delay);
+        invalidate_change(kind, domain, page);
+        for (int index = 0; index < 8; index++) begin
+          send(index % 4, domain, page, index * 2);
+        end
+        wait_drained("invalidation behind a fill");
+      end
+    end
+
+    // During a replay drain
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int delay = 0; delay < 12; delay += 3) begin
+        $display("invalidations: %s invalidation during a replay drain, %0d cycles", kinds[kind], delay);
+        page = fresh_page(2'(delay % 4));
+        domain = random_domain();
+        hold_results = 1;
+        for (int index = 0; index < 8; index++) begin
+          send(index % 4, domain, page);
+        end
+        wait_until_walks(1);
+        cycles(20);
+        release_results(0);
+        while (rsp_fifo.size() != 0 || result_delay.size() != 0) begin
+          cycles(1);
+        end
+        cycles(delay);
+        invalidate_change(kind, domain, page);
+        wait_drained("invalidation during a drain");
+      end
+    end
+
+    // A domain's context changes, the domain is invalidated, the next walk takes the new context
+    for (int trial = 0; trial < 3; trial++) begin
+      domain = domains[trial];
+      $display("invalidations: context change of domain %h", domain);
+      for (int index = 0; index < 8; index++) begin
+        pages[index] = fresh_page(2'(index % 4));
+        pte = random_pte();
+        pte.use_default = 1'b1;
+        pte.snoop_override = 1'b0;
+        pte.fault = 1'b0;
+        table_model.define_pte(key_of(domain, pages[index]), pte);
+        send(index % 4, domain, pages[index]);
+      end
+      wait_drained("context warm-up");
+      change_context(domain);
+      wait_drained("context invalidation");
+      for (int index = 0; index < 8; index++) begin
+        send((index + 1) % 4, domain, pages[index]);
+      end
+      wait_drained("after the context change");
+      for (int index = 0; index < 8; index++) begin
+        expect_walks(domain, pages[index], 2, "context change");
+      end
+    end
+
+    // At most four invalidations wait for their acknowledgements
+    $display("invalidations: acknowledgements held back");
+    req_ready_mode = 2;
+    for (int index = 0; index < 7; index++) begin
+      invalidate(2'(1 + index % 3), random_domain(), fresh_page(2'(index % 4)));
+    end
+    cycles(150);
+    if (unacked.size() != MAX_INVAL_WAITING) begin
+      fail($sformatf("acknowledgements held: %0d invalidations taken, expected %0d", unacked.size(),
+                     MAX_INVAL_WAITING));
+    end
+    req_ready_mode = 0;
+    wait_drained("held acknowledgements");
+
+    // Random invalidations and table changes in traffic
+    $display("invalidations: random traffic");
+    build_hot_set(24, 1);
+    warm_hot_set();
+    random_traffic(2500, 40, 60, 25, 15);
+    wait_drained("random invalidations");
+  endtask
+
+  // One miss inside a full-rate hit stream on every port
+
+  // The bound counts what the specification fixes: 1 cycle to the bank slot and 4 in the bank, one
+  // cycle to match and allocate, the walker's delay, a fill of 2 slots ahead of everything with its
+  // marker 4 cycles after its first slot, a read-out a cycle, a replay ahead of every request and
+  // 7 cycles from its slot to the port. The top's hops between units are not stated, so 48 cycles
+  // are added for them and for up to three other fills and replays in the same banks.
+  localparam int STREAM_WALK_DELAY = 12;
+  localparam int MISS_BOUND = 1 + 4 + 1 + STREAM_WALK_DELAY + 2 + 4 + 1 + 1 + 7 + 48;
+
+  task automatic test_miss_in_stream();
+    int order [4];
+    build_hot_set(32, 0);
+    warm_hot_set();
+    walk_delay_min = STREAM_WALK_DELAY;
+    walk_delay_max = STREAM_WALK_DELAY;
+    for (int trial = 0; trial < 4; trial++) begin
+      $display("miss_in_stream: trial %0d, bound %0d cycles", trial, MISS_BOUND);
+      for (int step = 0; step < 200; step++) begin
+        bank_permutation(order);
+        for (int port = 0; port < 4; port++) begin
+          if ((trial < 2 && step == 60 + port * 17) || (trial >= 2 && step == 80)) begin
+            send(port, random_domain(), fresh_page(2'(order[port])), 0, MISS_BOUND);
+          end else begin
+            send_hot(port, order[port], 0, HIT_LATENCY + 16);
+          end
+        end
+      end
+      wait_drained("miss in a hit stream");
+    end
+  endtask
+
+  // Walker link stalls
+
+  task automatic test_walker_stalls();
+    build_hot_set(24, 1);
+    warm_hot_set();
+    $display("walker_stalls: ready stretches, slow and bunched results");
+    req_ready_mode = 3;
+    walk_delay_min = 20;
+    walk_delay_max = 160;
+    rsp_bunch = 4;
+    rsp_bunch_wait = 60;
+    random_traffic(2000, 80, 40, 4, 2);
+    $display("walker_stalls: walk_req_ready held low");
+    req_ready_mode = 2;
+    random_traffic(300, 80, 40, 0, 0);
+    req_ready_mode = 1;
+    $display("walker_stalls: walk_req_ready random");
+    random_traffic(800, 80, 40, 4, 2);
+    req_ready_mode = 0;
+    wait_drained("walker stalls", 40000);
+    rsp_bunch = 1;
+    rsp_bunch_wait = 0;
+  endtask
+
+  // AHB-Lite registers
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [11:0] bad_addresses [10] = '{12'h008, 12'h00C, 12'h01C, 12'h030, 12'h034, 12'h100, 12'h800, 12'hFFC,
+                                        12'h012, 12'h001};
+    logic [11:0] good_addresses [9] = '{REG_ID, REG_STATUS, REG_CONTROL, REG_SCRATCH, REG_WALKS, REG_HIT_COUNT,
+                                        REG_MISS_COUNT, REG_WALK_COUNT, REG_INVAL_COUNT};
+    logic [39:0] pages [6];
+    logic [15:0] page_domains [6];
+    int requests;
+
+    // Reset values
+    $display("registers: reset values");
+    ahb_expect_read(REG_ID, ID_VALUE, "reset");
+    ahb_expect_read(REG_STATUS, 32'd1, "reset");
+    ahb_expect_read(REG_CONTROL, 32'd1, "reset");
+    ahb_expect_read(REG_SCRATCH, 32'd0, "reset");
+    ahb_expect_read(REG_WALKS, 32'd0, "reset");
+    ahb_expect_read(REG_HIT_COUNT, 32'd0, "reset");
+    ahb_expect_read(REG_MISS_COUNT, 32'd0, "reset");
+    ahb_expect_read(REG_WALK_COUNT, 32'd0, "reset");
+    ahb_expect_read(REG_INVAL_COUNT, 32'd0, "reset");
+
+    // Read-write and read-only registers
+    $display("registers: read and write");
+    foreach (good_addresses[index]) begin
+      if (good_addresses[index] == REG_ID || good_addresses[index] == REG_STATUS || good_addresses[index] == REG_WALKS) begin
+        ahb_expect_write(good_addresses[index], $urandom, "read-only");
+      end
+    end
+    ahb_expect_read(REG_ID, ID_VALUE, "ID after a write");
+    ahb_expect_read(REG_STATUS, 32'd1, "STATUS after a write");
+    ahb_expect_read(REG_WALKS, 32'd0, "WALKS after a write");
+    for (int pattern = 0; pattern < 6; pattern++) begin
+      value = (pattern == 0) ? 32'hFFFF_FFFF : (pattern == 1) ? 32'h0 : (pattern == 2) ? 32'hA5A5_A5A5 :
+              (pattern == 3) ? 32'h5A5A_5A5A : $urandom;
+      ahb_expect_write(REG_SCRATCH, value, "SCRATCH");
+      ahb_expect_read(REG_SCRATCH, value, "SCRATCH");
+    end
+    ahb_expect_write(REG_CONTROL, 32'd0, "CONTROL");
+    ahb_expect_read(REG_CONTROL, 32'd0, "CONTROL");
+    ahb_expect_write(REG_CONTROL, 32'd1, "CONTROL");
+    ahb_expect_read(REG_CONTROL, 32'd1, "CONTROL");
+
+    // Bad addresses and sizes get ERROR and change nothing
+    $display("registers: ERROR responses");
+    ahb_expect_write(REG_SCRATCH, 32'h1234_5678, "SCRATCH");
+    foreach (bad_addresses[index]) begin
+      ahb_expect_error(bad_addresses[index], 0, 3'd2, "bad address");
+      ahb_expect_error(bad_addresses[index], 1, 3'd2, "bad address");
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size != 2) begin
+        ahb_expect_error(REG_SCRATCH, 1, 3'(size), "bad size");
+        ahb_expect_error(REG_SCRATCH, 0, 3'(size), "bad size");
+        ahb_expect_error(REG_ID, 0, 3'(size), "bad size");
+      end
+    end
+    ahb_expect_read(REG_SCRATCH, 32'h1234_5678, "SCRATCH after errors");
+    ahb_expect_read(REG_CONTROL, 32'd1, "CONTROL after errors");
+
+    // Counters against the model
+    $display("registers: counters");
+    build_hot_set(8, 0);
+    hold_results = 1;
+    requests = 0;
+    for (int index = 0; index < 6; index++) begin
+      pages[index] = fresh_page(2'(index % 4), index * 11);
+      page_domains[index] = random_domain();
+      for (int copy = 0; copy <= index % 3; copy++) begin
+        send((index + copy) % 4, page_domains[index], pages[index]);
+        requests++;
+      end
+    end
+    wait_until_walks(6);
+    cycles(40);
+    ahb_expect_read(REG_WALKS, 32'd6, "WALKS with held results");
+    release_results(10);
+    wait_drained("counted misses");
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 6; index++) begin
+        send(index % 4, page_domains[index], pages[index]);
+      end
+    end
+    wait_drained("counted hits");
+    invalidate(KIND_INV_PAGE, page_domains[0], pages[0]);
+    invalidate(KIND_INV_DOMAIN, page_domains[1], '0);
+    invalidate(KIND_INV_ALL, '0, '0);
+    wait_drained("counted invalidations");
+    check_counters("counters", requests);
+
+    // Writes clear the counters
+    ahb_expect_write(REG_HIT_COUNT, $urandom, "clear");
+    ahb_expect_write(REG_MISS_COUNT, $urandom, "clear");
+    ahb_expect_write(REG_WALK_COUNT, $urandom, "clear");
+    ahb_expect_write(REG_INVAL_COUNT, $urandom, "clear");
+    hit_model = 0;
+    walk_model = 0;
+    inval_model = 0;
+    check_counters("cleared", 0);
+
+    // COUNT_EN low stops every counter
+    $display("registers: counting disabled");
+    ahb_expect_write(REG_CONTROL, 32'd0, "CONTROL");
+    count_enabled = 0;
+    for (int index = 0; index < 12; index++) begin
+      send(index % 4, random_domain(), fresh_page(2'(index % 4)));
+    end
+    invalidate(KIND_INV_PAGE, page_domains[2], pages[2]);
+    wait_drained("uncounted traffic");
+    check_counters("disabled", 0);
+    ahb_expect_write(REG_CONTROL, 32'd1, "CONTROL");
+    count_enabled = 1;
+    for (int index = 0; index < 4; index++) begin
+      send(index, random_domain(), fresh_page(2'(index)));
+    end
+    wait_drained("counted again");
+    check_counters("enabled again", 4);
+
+    // Core registers answer ERROR while the core is in reset, ID and STATUS stay readable. The
+    // reset is held long enough for four accesses.
+    $display("registers: core registers in core reset");
+    ahb_expect_write(REG_SCRATCH, 32'hCAFE_0001, "SCRATCH");
+    fork
+      core_reset_pulse(400);
+      begin
+        repeat (3) @(posedge fabric_clk);
+        ahb_expect_error(REG_CONTROL, 0, 3'd2, "core register in reset");
+        ahb_expect_error(REG_SCRATCH, 1, 3'd2, "core register in reset");
+        ahb_expect_read(REG_STATUS, 32'd0, "STATUS in reset");
+        ahb_expect_read(REG_ID, ID_VALUE, "ID in reset");
+      end
+    join
+    repeat (CORE_READY_FABRIC_CYCLES + 1) @(posedge fabric_clk);
+    ahb_expect_read(REG_STATUS, 32'd1, "STATUS after the core reset");
+    ahb_expect_read(REG_SCRATCH, 32'd0, "SCRATCH after the core reset");
+    ahb_expect_read(REG_CONTROL, 32'd1, "CONTROL after the core reset");
+    check_counters("after the core reset", 0);
+  endtask
+
+  // Core reset alone
+
+  // An access in flight at a core reset may end either way, never with a late write
+  task automatic access_across_core_reset(int offset);
+    logic [31:0] data;
+    int response;
+    fork
+      begin
+        ahb_access(REG_SCRATCH, 1, 3'd2, 32'hBAD0_0000 | 32'(offset), data, response);
+        if (response == RESPONSE_ABANDONED) begin
+          fail("write across a core reset abandoned");
+        end
+      end
+      begin
+        repeat (offset) @(posedge fabric_clk);
+        core_reset_pulse();
+      end
+    join
+  endtask
+
+  task automatic after_core_release(string what);
+    logic [31:0] data;
+    int response;
+
+    // An access in the first cycle: ERROR until CORE_READY, else the reset value
+    ahb_access(REG_CONTROL, 0, 3'd2, '0, data, response);
+    if (response == RESPONSE_OKAY && data != 32'd1) begin
+      fail($sformatf("%s: CONTROL read %h right after the core reset", what, data));
+    end else if (response == RESPONSE_ABANDONED) begin
+      fail($sformatf("%s: access right after the core reset abandoned", what));
+    end
+    repeat (CORE_READY_FABRIC_CYCLES + 1) @(posedge fabric_clk);
+    ahb_expect_read(REG_STATUS, 32'd1, {what, " STATUS"});
+    ahb_expect_read(REG_SCRATCH, 32'd0, {what, " SCRATCH"});
+    ahb_expect_read(REG_CONTROL, 32'd1, {what, " CONTROL"});
+  endtask
+
+  task automatic test_core_reset();
+    int length;
+    for (int trial = 0; trial < 4; trial++) begin
+      $display("core_reset: mid-traffic reset %0d", trial);
+      build_hot_set(12, 1);
+      warm_hot_set();
+      ahb_expect_write(REG_SCRATCH, $urandom | 1, "SCRATCH");
+      ahb_expect_write(REG_CONTROL, 32'd0, "CONTROL");
+      hold_results = (trial % 2 == 1);
+      garbage_in_reset = 1;
+      length = random_range(20, 300);
+      fork
+        random_traffic(length, 150, 50, 10, 5);
+      join
+      for (int port = 0; port < 4; port++) begin
+        send(port, random_domain(), fresh_page(2'($urandom)));
+        send_hot(port, port);
+      end
+      fork
+        core_reset_pulse();
+        begin
+          repeat (3) @(posedge fabric_clk);
+          ahb_expect_read(REG_STATUS, 32'd0, "STATUS in reset");
+        end
+      join
+      for (int port = 0; port < 4; port++) begin
+        send(port, random_domain(), fresh_page(2'(port)));
+      end
+      hold_results = 0;
+      after_core_release("mid-traffic core reset");
+      count_enabled = 1;
+      wait_drained("after a core reset");
+      check_counters("after a core reset");
+    end
+
+    // A core reset in each cycle of a register transfer
+    for (int offset = 0; offset < 14; offset++) begin
+      $display("core_reset: reset %0d fabric cycles into a SCRATCH write", offset);
+      ahb_expect_write(REG_SCRATCH, 32'h600D_0000 | 32'(offset), "SCRATCH");
+      ahb_expect_write(REG_CONTROL, 32'd0, "CONTROL");
+      for (int port = 0; port < 4; port++) begin
+        send_hot(port, port);
+        send(port, random_domain(), fresh_page(2'(port)), 1);
+      end
+      access_across_core_reset(offset);
+      after_core_release("register transfer");
+      garbage_in_reset = 0;
+      wait_drained("after a reset in a transfer");
+    end
+    garbage_in_reset = 0;
+  endtask
+
+  // Fabric reset alone
+
+  logic [31:0] scratch_value = '0;
+
+  // Reset the fabric domain some cycles into an access, then access it in the first cycle after
+  task automatic fabric_reset_in_access(int offset, bit write);
+    logic [31:0] data;
+    logic [31:0] written;
+    logic [31:0] first;
+    int response;
+    int first_response;
+    written = $urandom;
+    fork
+      begin
+        ahb_access(REG_SCRATCH, write, 3'd2, written, data, response);
+        if (response == RESPONSE_OKAY && !write && data != scratch_value) begin
+          fail($sformatf("SCRATCH read %h before a fabric reset, expected %h", data, scratch_value));
+        end
+      end
+      begin
+        repeat (offset) @(posedge fabric_clk);
+        fork
+          fabric_reset_pulse();
+          begin
+            repeat (2) @(posedge fabric_clk);
+            ahb_access(REG_SCRATCH, 0, 3'd2, '0, first, first_response);
+          end
+        join
+      end
+    join
+    if (first_response != RESPONSE_OKAY) begin
+      fail($sformatf("read in the first cycle after a fabric reset answered %0d", first_response));
+    end else if (first != scratch_value && !(write && first == written)) begin
+      fail($sformatf("SCRATCH read %h after a fabric reset, expected %h or %h", first, scratch_value, written));
+    end
+
+    // Read again: the interrupted write has either happened or not, and stays so
+    ahb_access(REG_SCRATCH, 0, 3'd2, '0, data, response);
+    if (response != RESPONSE_OKAY || (data != scratch_value && !(write && data == written))) begin
+      fail($sformatf("SCRATCH read %h (response %0d) after a fabric reset, expected %h or %h", data, response,
+                     scratch_value, written));
+    end else if (first_response == RESPONSE_OKAY && data != first) begin
+      fail($sformatf("SCRATCH read %h, then %h after a fabric reset", first, data));
+    end
+    scratch_value = data;
+    written = $urandom;
+    ahb_expect_write(REG_SCRATCH, written, "SCRATCH");
+    ahb_expect_read(REG_SCRATCH, written, "SCRATCH");
+    scratch_value = written;
+    ahb_expect_read(REG_CONTROL, 32'd1, "CONTROL across fabric resets");
+  endtask
+
+  task automatic test_fabric_reset();
+    build_hot_set(24, 1);
+    warm_hot_set();
+    scratch_value = 32'h0F0F_1234;
+    ahb_expect_write(REG_SCRATCH, scratch_value, "SCRATCH");
+    fork
+      begin
+        random_traffic(9000, 40, 30, 3, 2);
+      end
+      begin
+        for (int offset = 0; offset < 14; offset++) begin
+          $display("fabric_reset: reset %0d cycles into a SCRATCH write", offset);
+          fabric_reset_in_access(offset, 1);
+        end
+        for (int offset = 0; offset < 14; offset++) begin
+          $display("fabric_reset: reset %0d cycles into a SCRATCH read", offset);
+          fabric_reset_in_access(offset, 0);
+        end
+        $display("fabric_reset: reset with the bus idle");
+        fabric_reset_pulse();
+        ahb_expect_read(REG_ID, ID_VALUE, "ID after a fabric reset");
+      end
+    join
+    wait_drained("fabric resets");
+    ahb_expect_read(REG_SCRATCH, scratch_value, "SCRATCH at the end");
+    check_counters("after fabric resets");
+  endtask
+
+  // Both resets from a random state
+
+  task automatic test_both_resets();
+    for (int trial = 0; trial < 4; trial++) begin
+      $display("both_resets: random state, reset %0d", trial);
+      if (trial % 2 == 0) begin
+        build_hot_set(12, 1);
+        random_traffic(random_range(30, 200), 200, 50, 10, 5);
+      end
+      scrambling = 1;
+      cycles(random_range(5, 60));
+      fork
+        begin
+          core_reset_edge = edge_count + 1;
+          core_reset_on = 1;
+          assert_core_reset();
+          scrambling = 0;
+          repeat (core_reset_cycles - 1) @(posedge core_clk);
+          core_release_next = 1;
+          release_core_reset();
+          core_release_next = 0;
+        end
+        fabric_reset_pulse();
+        begin
+          while (core_reset_on == 0 || scrambling) begin
+            @(posedge core_clk);
+          end
+          for (int port = 0; port < 4; port++) begin
+            send(port, random_domain(), fresh_page(2'(port)));
+          end
+        end
+      join
+      $display("both_resets: after the release");
+      ahb_expect_read(REG_ID, ID_VALUE, "ID after both resets");
+      repeat (CORE_READY_FABRIC_CYCLES) @(posedge fabric_clk);
+      ahb_expect_read(REG_STATUS, 32'd1, "STATUS after both resets");
+      ahb_expect_read(REG_CONTROL, 32'd1, "CONTROL after both resets");
+      ahb_expect_read(REG_SCRATCH, 32'd0, "SCRATCH after both resets");
+      ahb_expect_read(REG_WALKS, 32'd0, "WALKS after both resets");
+      wait_drained("after both resets");
+      check_counters("after both resets");
+      build_hot_set(12, 1);
+      warm_hot_set();
+      random_traffic(400, 60, 40, 5, 3);
+      wait_drained("traffic after both resets");
+    end
+  endtask
+
+  // Mixed random workload over several seeds
+
+  task automatic test_mixed();
+    for (int round = 0; round < 4; round++) begin
+      void'($urandom(seed * 101 + round));
+      walk_delay_min = random_range(2, 10);
+      walk_delay_max = walk_delay_min + random_range(0, 80);
+      req_ready_mode = int'($urandom % 4);
+      if (req_ready_mode == 2) begin
+        req_ready_mode = 0;
+      end
+      rsp_bunch = random_range(1, 4);
+      rsp_bunch_wait = random_range(0, 30);
+      omit_context_percent = 10;
+      unasked_context_percent = 20;
+      $display("mixed: round %0d, walk delay %0d to %0d, ready mode %0d, bunch %0d", round, walk_delay_min,
+               walk_delay_max, req_ready_mode, rsp_bunch);
+      build_hot_set(random_range(8, 40), 1);
+      warm_hot_set();
+      random_traffic(1500, random_range(10, 150), random_range(10, 100), random_range(0, 20), random_range(0, 10));
+      req_ready_mode = 0;
+      wait_drained("mixed round", 40000);
+      check_counters("mixed round");
+    end
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "contention": test_contention();
+      "misses": test_misses();
+      "fills": test_fills();
+      "invalidations": test_invalidations();
+      "miss_in_stream": test_miss_in_stream();
+      "walker_stalls": test_walker_stalls();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "fabric_reset": test_fabric_reset();
+      "both_resets": test_both_resets();
+      "mixed": test_mixed();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
