@@ -155,8 +155,9 @@ The entry written by a result takes its type from the domain context when
 The context is the one that the walk entry read from the domain context cache
 when the walk was issued, or, when the walk asked for it, the one that the
 result returns. A result to a walk that asked for the context and has
-``ctx_present`` clear uses type UC with snooping forced, and writes nothing into
-the domain context cache.
+``ctx_present`` clear takes the context as type UC with snooping forced, and
+writes nothing into the domain context cache. A context returned to a walk
+that did not ask for it is ignored.
 
 Hit path
 --------
@@ -253,10 +254,11 @@ Every response, first-time hit or replay, is resolved in the bank.
 Invalidations
 ~~~~~~~~~~~~~
 
-An invalidation is taken from ``walk_rsp`` only when every bank's fill buffer
-has room and fewer than 4 invalidations are waiting for their
-acknowledgements. It enters all four fill buffers in the same cycle, behind the
-fills already there.
+``walk_rsp_ready`` is low while 4 invalidations have been taken and not yet
+acknowledged. An acknowledgement counts once ``walk_req`` has transferred it.
+A taken invalidation waits at the head of the link's two-entry input buffer
+until every bank's fill buffer has room, and then enters all four fill buffers
+in the same cycle, behind the fills already there.
 
 ============  ===========================================  ====================================
 Kind          Bank                                          Walk entries and context cache
@@ -276,7 +278,8 @@ fill has been sent completes normally, because its fill reaches the bank ahead
 of the invalidation. Clearing more than was asked is always safe. A stale
 entry is not matched by later misses, which allocate a new entry. It stays
 allocated until its result arrives, so that no later walk reuses its
-identifier while the walker still holds it. The result is then neither filled
+identifier while the walker still holds it. A stale entry whose walk was
+never sent is freed once its parked misses have been read out. The result is then neither filled
 nor written into the context cache, and the parked misses are read out and
 replayed, miss again and start a new walk.
 
@@ -365,7 +368,7 @@ Minimum length
 ~~~~~~~~~~~~~~
 
 Each reset must be held low for at least 20 ns, which is 8 ``fabric_clk``
-cycles and 21 ``core_clk`` cycles. This covers the release synchronizers of
+cycles and 22 ``core_clk`` cycles. This covers the release synchronizers of
 both domains, the copy of each reset that is synchronized into the other
 domain, and the reset pipeline of the banks.
 
@@ -375,8 +378,8 @@ Core reset alone
 All core-domain state is cleared: the page caches, region tables, miss queues,
 walk entries, domain context lines, pending acknowledgements, counters,
 CONTROL and SCRATCH. Requests and walk results in flight are lost, so the
-walker and the translation pipeline must be reset with the core domain. While
-the core domain is in reset, ``reqN_ready``, ``attrN_valid``,
+walker and the translation pipeline must be reset with the core domain. From at
+most 2 core cycles after ``core_rst_n`` falls until its release, ``reqN_ready``, ``attrN_valid``,
 ``walk_req_valid`` and ``walk_rsp_ready`` are low. ``reqN_ready`` rises within
 8 core cycles of the release of ``core_rst_n``, and a request in the first
 cycle in which it is high is accepted and served. An AHB-Lite access to a core
@@ -391,7 +394,9 @@ Fabric reset alone
 The AHB-Lite slave and both ends of the handshake are reset. An access in
 flight is abandoned. Core registers keep their values and lookups go on
 undisturbed. An access in the first ``fabric_clk`` cycle after the release is
-served, to a core register with wait states.
+served, to a core register with wait states. Because the slave's own
+synchronized reset is still releasing then, such an access is held with
+``ahb_hreadyout`` low until that reset has released, and is then performed.
 
 Both together
 ~~~~~~~~~~~~~
