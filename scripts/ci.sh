@@ -47,16 +47,23 @@ step lock verdict build/ci/lock.log lock
 step bank_function verdict build/ci/bank_function.log run signoff/s2ac_bank.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/s2ac_bank
 step top_function verdict build/ci/top_function.log run signoff/s2ac_top.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/s2ac_top
 
-# Place the partition and hold it to the floorplan targets
-step bank_place make ci-flow
+# Place the partition and hold it to the floorplan and scan targets
+step bank_global make ci-flow
+step bank_place make build/s2ac_bank/4_place.odb
 step bank_targets make check-floorplan LEVEL=s2ac_bank
+step bank_targets_reject make check-floorplan-fault
 
 # Hold every level's constraints to the specification
-step bank_early verdict build/ci/bank_early.log run signoff/s2ac_bank.toml -j "$jobs" --early build/s2ac_bank/3_place.odb --out build/ci/s2ac_bank.early
+step top_synth make build/s2ac_top/1_synth.v
+step bank_early verdict build/ci/bank_early.log run signoff/s2ac_bank.toml -j "$jobs" --early build/s2ac_bank/4_place.odb --out build/ci/s2ac_bank.early
 step top_early verdict build/ci/top_early.log run signoff/s2ac_top.toml -j "$jobs" --early build/s2ac_top/1_synth.v --out build/ci/s2ac_top.early
 
-# Show that the floorplan check rejects a bad input
-step check_rejects make check-floorplan-fault
+# Own checks and their bad inputs
+step reset_x make check-reset
+step reset_x_reject make check-reset-fault
+step scan_shift make check-scan
+step scan_shift_reject make check-scan-fault
+step slvt_reject make check-slvt-fault
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed steps: ${failures[*]}"

@@ -15,6 +15,28 @@ sdc = ["constraints/s2ac_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/s2ac_bank.shift.sdc"]
 
+# Partition budgets, derived from the top's pipeline in the plan, section Port budgets
+[[timing.port]]
+name = ["op_*", "core_rst_n", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["res_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]

@@ -1,0 +1,149 @@
+# S2AC build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+BUILD := build
+export QT_QPA_PLATFORM := offscreen
+LEVELS := s2ac_bank s2ac_top
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+run_openroad = S2AC_LEVEL=$(1) S2AC_BUILD=$(BUILD)/$(1) $(3) $(OPENROAD) -no_init -exit flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2)$(4).log 2>&1 \
+	|| { tail -n 40 $(BUILD)/$(1)/logs/$(2)$(4).log; exit 1; }; \
+	grep -E '^[a-z]+: ' $(BUILD)/$(1)/logs/$(2)$(4).log || true
+
+.PHONY: all model flow ci-flow clean-flow $(LEVELS) FORCE
+all: flow
+
+# Protocol models
+model:
+	bash model/protocol/run.sh
+
+# Content stamps
+# A stage reruns only when the hash of one of its inputs changes, so a touched
+# file with the same content rebuilds nothing.
+define stamp
+$(BUILD)/$(1)/stamps/$(2).sum: FORCE $(3)
+	@mkdir -p $$(@D)
+	@sha256sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+FLOW_COMMON := flow/libs.tcl flow/common.tcl
+
+# The top places the partition by its abstract
+BANK_VIEWS := $(addprefix $(BUILD)/s2ac_bank/abstract/s2ac_bank,.lef _slow.lib _fast.lib _typical.lib)
+PARTITION_VIEWS_s2ac_top := $(BANK_VIEWS)
+
+# Stage inputs
+define level_stamps
+$(call stamp,$(1),synth,flow/synth.tcl flow/libs.tcl flow/$(1).settings.tcl designs/$(1).json $(call design_files,$(1)))
+$(call stamp,$(1),floorplan,flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/1_synth.v $(PARTITION_VIEWS_$(1)))
+$(call stamp,$(1),pdn,flow/pdn.tcl $(FLOW_COMMON) flow/$(1).settings.tcl $(BUILD)/$(1)/2_floorplan.odb)
+$(call stamp,$(1),global,flow/place.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/3_pdn.odb)
+$(call stamp,$(1),place,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/4_1_global.odb)
+$(call stamp,$(1),abstract,flow/abstract.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/4_place.odb)
+$(call stamp,$(1),check,flow/check.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/4_1_global.odb)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_stamps,$(level))))
+
+# Stages
+$(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth.sum
+	@mkdir -p $(BUILD)/$*/logs
+	@echo "synth: $*"
+	@S2AC_LEVEL=$* S2AC_BUILD=$(BUILD)/$* S2AC_FILES="$(call design_files,$*)" $(YOSYS) -c flow/synth.tcl > $(BUILD)/$*/logs/synth.log 2>&1 \
+		|| { tail -n 40 $(BUILD)/$*/logs/synth.log; exit 1; }
+	@grep -E '^(synth: |placed_cells|macros|vt_|unit )' $(BUILD)/$*/logs/synth.log
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/floorplan.sum
+	@echo "floorplan: $*"
+	@$(call run_openroad,$*,floorplan)
+
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/stamps/pdn.sum
+	@echo "pdn: $*"
+	@$(call run_openroad,$*,pdn)
+
+$(BUILD)/%/4_1_global.odb: $(BUILD)/%/stamps/global.sum
+	@echo "global placement: $*"
+	@$(call run_openroad,$*,place,S2AC_STEP=global,_global)
+
+$(BUILD)/%/4_place.odb: $(BUILD)/%/stamps/place.sum
+	@echo "placement: $*"
+	@$(call run_openroad,$*,place,S2AC_STEP=detail)
+
+$(BUILD)/s2ac_bank/abstract/s2ac_bank.lef: $(BUILD)/s2ac_bank/stamps/abstract.sum
+	@echo "abstract: s2ac_bank"
+	@mkdir -p $(@D)
+	@$(call run_openroad,s2ac_bank,abstract,S2AC_CORNER=ss,_ss)
+	@$(call run_openroad,s2ac_bank,abstract,S2AC_CORNER=ff,_ff)
+	@$(call run_openroad,s2ac_bank,abstract,S2AC_CORNER=tt,_tt)
+$(filter %.lib,$(BANK_VIEWS)): $(BUILD)/s2ac_bank/abstract/s2ac_bank.lef
+
+$(BUILD)/%/reports/check.txt: $(BUILD)/%/stamps/check.sum
+	@echo "check: $*"
+	@$(call run_openroad,$*,check,S2AC_MODE=func,_func)
+	@$(call run_openroad,$*,check,S2AC_MODE=shift,_shift)
+	@cat $(BUILD)/$*/logs/check_func.log $(BUILD)/$*/logs/check_shift.log | grep '^check: ' > $@
+
+# Levels
+s2ac_bank: $(BUILD)/s2ac_bank/4_place.odb $(BANK_VIEWS)
+s2ac_top: $(BUILD)/s2ac_top/4_place.odb
+flow: s2ac_bank s2ac_top
+
+# CI: the partition through global placement, with its checks
+ci-flow: $(BUILD)/s2ac_bank/reports/check.txt
+
+clean-flow:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+# Floorplan and scan targets of a placed level
+LEVEL ?= s2ac_bank
+check-floorplan: $(BUILD)/$(LEVEL)/4_place.odb
+	S2AC_LEVEL=$(LEVEL) S2AC_ODB=$(BUILD)/$(LEVEL)/4_place.odb $(OPENROAD) -no_init -exit scripts/check_targets.tcl
+
+# The target check must reject a damaged partition
+check-floorplan-fault: $(BUILD)/s2ac_bank/4_place.odb
+	@mkdir -p $(BUILD)/checks
+	S2AC_ODB=$(BUILD)/s2ac_bank/4_place.odb S2AC_DAMAGED=$(BUILD)/checks/damaged.odb $(OPENROAD) -no_init -exit tests/cases/damaged_floorplan.tcl
+	@if S2AC_LEVEL=s2ac_bank S2AC_ODB=$(BUILD)/checks/damaged.odb $(OPENROAD) -no_init -exit scripts/check_targets.tcl > $(BUILD)/checks/damaged.log 2>&1; then \
+		echo "the target check passed a damaged partition"; exit 1; fi
+	@grep -E '^FAIL' $(BUILD)/checks/damaged.log
+	@grep -q 'u_tag0.u_macro R0: pins face west' $(BUILD)/checks/damaged.log
+	@grep -q 'has no output net' $(BUILD)/checks/damaged.log
+	@echo "the target check rejects the damaged partition"
+
+# Own checks
+check-reset:
+	scripts/reset_xcheck
+
+check-reset-fault:
+	@if scripts/reset_xcheck --patch tests/cases/reset_xcheck_port_valid.patch --out $(BUILD)/checks/reset_xcheck_port_valid; then \
+		echo "the reset check passed a design with an unknown ready"; exit 1; fi
+	@echo "the reset check rejects an unknown control output"
+
+check-scan: $(BUILD)/s2ac_bank/4_place.v
+	scripts/scan_shift $(BUILD)/s2ac_bank/4_place.v
+
+check-scan-fault: $(BUILD)/s2ac_bank/4_place.v
+	@mkdir -p $(BUILD)/checks/scan_cut
+	awk -f tests/cases/scan_shift_cut_chain.awk $(BUILD)/s2ac_bank/4_place.v > $(BUILD)/checks/scan_cut/4_place.v
+	@if scripts/scan_shift $(BUILD)/checks/scan_cut/4_place.v --out $(BUILD)/checks/scan_shift/cut_chain; then \
+		echo "the scan check passed a cut chain"; exit 1; fi
+	@echo "the scan check rejects a cut chain"
+
+check-slvt: $(BUILD)/s2ac_bank/4_place.odb $(BUILD)/s2ac_top/4_place.odb
+	scripts/slvt_share $(BUILD)/s2ac_bank/4_place.odb
+	scripts/slvt_share $(BUILD)/s2ac_top/4_place.odb --block $(BUILD)/s2ac_bank/4_place.odb
+
+check-slvt-fault:
+	@if scripts/slvt_share tests/cases/slvt_share_too_many.v; then \
+		echo "the SLVT check passed too many SLVT cells"; exit 1; fi
+	@echo "the SLVT check rejects too many SLVT cells"
+
+# CI and the README's test command
+ci test:
+	bash scripts/ci.sh
+
+.PHONY: check-floorplan check-floorplan-fault check-reset check-reset-fault check-scan check-scan-fault check-slvt check-slvt-fault ci test

@@ -1,0 +1,77 @@
+# OpenROAD session setup
+
+set level $::env(S2AC_LEVEL)
+set build_dir $::env(S2AC_BUILD)
+source flow/libs.tcl
+source flow/$level.settings.tcl
+file mkdir $build_dir/reports
+set_thread_count 8
+
+# Stop on a constraint that matches nothing
+# OpenSTA only warns when a name in the SDC finds no object, which would leave
+# a budget or an exception silently unapplied.
+rename sta::sta_warn sta::sta_warn_plain
+proc sta::sta_warn {id message} {
+  if {[string match "*not found*" $message] || [string match "*no match*" $message]} {
+    error "STA-$id $message"
+  }
+  sta::sta_warn_plain $id $message
+}
+
+# Read both corners, SS for setup and FF for hold
+proc read_corners {} {
+  global vt_flavors platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners ss ff
+  foreach lib [cell_libraries SS $vt_flavors] {
+    read_liberty -corner ss $lib
+  }
+  foreach lib [cell_libraries FF $vt_flavors] {
+    read_liberty -corner ff $lib
+  }
+  foreach corner {ss ff} {
+    foreach lib [corner_macro_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Macro views of a corner, typical views serving both corners
+proc corner_macro_libs {corner} {
+  global macro_libs corner_macro_libs
+  set libs $macro_libs
+  if {[info exists corner_macro_libs($corner)]} {
+    set libs [concat $libs $corner_macro_libs($corner)]
+  }
+  return $libs
+}
+
+proc read_physical {} {
+  global tech_lef vt_flavors macro_lefs
+  read_lef $tech_lef
+  foreach lef [cell_lefs $vt_flavors] {
+    read_lef $lef
+  }
+  foreach lef $macro_lefs {
+    read_lef $lef
+  }
+}
+
+# Load a checkpoint with its views and constraints, functional by default
+proc load_stage {odb {sdc ""}} {
+  global build_dir func_sdc platform_dir top_layer
+  if {$sdc eq ""} {
+    set sdc $func_sdc
+  }
+  read_db $build_dir/$odb
+  read_corners
+  read_sdc $sdc
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+}
+
+proc save_stage {odb} {
+  global build_dir
+  write_db $build_dir/$odb
+  puts "flow: wrote $build_dir/$odb"
+}

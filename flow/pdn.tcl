@@ -1,0 +1,53 @@
+# Power grid
+
+source flow/common.tcl
+load_stage 2_floorplan.odb
+
+# Supply connections
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Rails and straps
+# The M1 and M2 rails are strapped on M5 every 5.4 um, a pitch chosen so that
+# the rail drop between straps stays far inside the level's 1.5% share of the
+# specification's static-drop limit.
+if {$design eq "s2ac_bank"} {
+  define_pdn_grid -name core -pins M5
+} else {
+  define_pdn_grid -name core -pins M7
+}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+if {$design ne "s2ac_bank"} {
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $upper_pitch -offset 2.0 -extend_to_boundary
+  add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch $upper_pitch -offset 2.0 -extend_to_boundary
+  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
+# SRAM connections
+# Each SRAM carries its supply on horizontal M4 bars. The core's M5 straps run
+# over the macros and drop V4 cuts on every bar that they cross, so each SRAM
+# (about 10 mA) is fed from three straps.
+define_pdn_grid -name sram -macro -cells $sram_masters -orient {R0 R180 MX MY} -halo 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# Partition pins
+if {$design ne "s2ac_bank"} {
+  define_pdn_grid -name partition -macro -cells s2ac_bank -orient {R0 R180 MX MY} -halo 1.0
+  add_pdn_connect -grid partition -layers {M5 M6}
+}
+
+pdngen
+
+# Check every supply pin and both nets
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+save_stage 3_pdn.odb

@@ -1,0 +1,105 @@
+# Placement
+
+source flow/common.tcl
+source flow/scan.tcl
+
+# Global placement
+# The stage runs in two steps, so that CI can stop after global placement.
+if {$::env(S2AC_STEP) eq "global"} {
+  load_stage 3_pdn.odb
+  set_dont_use $dont_use_cells
+  global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+  # Connect the supplies of the buffers that timing-driven placement added
+  global_connect
+  save_stage 4_1_global.odb
+  exit
+}
+load_stage 4_1_global.odb
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Stitch scan chains by placement
+foreach {clock first count} $chain_plan {
+  set chains [stitch_chains $clock $count $chain_column_width $sync_first_stage_pattern]
+  set index $first
+  foreach flops $chains {
+    connect_chain $flops scan_in\[$index\] scan_out\[$index\]
+    incr index
+  }
+}
+remove_dangling [$block findNet scan_tie_low_net]
+
+# Port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+
+# Setup repair at SS, with FF loaded so that repair does not break hold
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# Timing at SS in functional mode
+estimate_parasitics -placement
+set report $build_dir/reports/place_timing.txt
+report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $report
+set wns [sta::worst_slack_cmd max]
+set tns [sta::total_negative_slack_cmd max]
+
+# Partition utilization
+# Standard cells and taps over the core less the macros, without fill or decap.
+set cell_area 0.0
+set macro_area 0.0
+set flavors [dict create R 0 L 0 SL 0]
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
+    dict incr flavors $flavor
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+
+set summary [open $build_dir/reports/place_summary.txt w]
+puts $summary [format "wns_ps %.1f" [sta::time_sta_ui $wns]]
+puts $summary [format "tns_ps %.1f" [sta::time_sta_ui $tns]]
+puts $summary [format "core_um %.3f %.3f" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}]]
+puts $summary [format "utilization_pct %.1f" $utilization]
+puts $summary "placed_cells $cells"
+dict for {flavor count} $flavors {
+  puts $summary [format "vt_%s %d %.1f%%" $flavor $count [expr {100.0 * $count / max($cells, 1)}]]
+}
+close $summary
+set handle [open $build_dir/reports/place_summary.txt r]
+foreach line [split [string trim [read $handle]] "\n"] {
+  puts "place: $line"
+}
+close $handle
+set slvt_share [expr {double([dict get $flavors SL]) / max($cells, 1)}]
+if {$slvt_share > $slvt_share_limit} {
+  error [format "place: SLVT share %.1f%% is over the limit of %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $slvt_share_limit}]]
+}
+
+# Picture of the placed level, drawn without a display
+set ::env(QT_QPA_PLATFORM) offscreen
+save_image -resolution $image_resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/reports/place.png
+
+save_stage 4_place.odb
+write_verilog $build_dir/4_place.v

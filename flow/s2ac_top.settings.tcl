@@ -1,0 +1,57 @@
+# S2AC top settings
+
+set design s2ac_top
+set clock_period 943
+
+# Synthesis
+set vt_flavors {RVT LVT SLVT}
+set slvt_share_limit 0.32
+set synth_blackboxes {s2ac_bank}
+# Flops without a scan twin are barred. DFFASRHQN stays allowed because the
+# reset synchronizers need its asynchronous clear, and they stay off the chains.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDF* ICG* DHL* DLL*}
+
+# Macros and the partition abstract
+set partition_dir build/s2ac_bank/abstract
+set macro_lefs [list $lef_source/fakeram_256x64.lef $lef_source/fakeram7_128x64.lef $partition_dir/s2ac_bank.lef]
+set macro_libs [list $lib_source/fakeram_256x64.lib $lib_source/fakeram7_128x64.lib]
+set corner_macro_libs(ss) [list $partition_dir/s2ac_bank_slow.lib]
+set corner_macro_libs(ff) [list $partition_dir/s2ac_bank_fast.lib]
+set sram_masters {fakeram_256x64 fakeram7_128x64}
+
+# Constraints
+set func_sdc constraints/s2ac_top.func.sdc
+set shift_sdc constraints/s2ac_top.shift.sdc
+
+# Floorplan
+set top_layer M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set core_margin 2.16
+set repair_growth 0.15
+set target_utilization 0.46
+set bank_pattern {u_bank*}
+set bank_channel 6.0
+set west_strip 30
+set east_strip 45
+set north_strip 20
+set south_strip 28
+set context_sram_pattern {*u_domain_cache*}
+set parking_sram_pattern {*u_miss_merge*}
+set sram_gap 3.0
+set macro_halo 1.0
+
+# Power grid
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 1.0
+set upper_pitch 10.8
+
+# Placement
+set place_density 0.55
+set setup_margin 0
+set chain_plan {core_clk 16 7 fabric_clk 23 1}
+set chain_column_width 10.0
+set sync_first_stage_pattern {*first_stage*}
+set image_resolution 0.24
