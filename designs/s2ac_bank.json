@@ -34,6 +34,7 @@
       "rtl/s2ac_response_merge.sv",
       "rtl/s2ac_ahb_regs.sv",
       "rtl/s2ac_top.sv",
+      "tb/models/fakeram7_128x64.sv",
       "model/s2ac_ref_pkg.sv",
       "tb/s2ac_tb.sv"
     ],
