@@ -299,8 +299,17 @@ already holds the same block, else the lowest invalid entry, else the entry
 that a round-robin pointer names. A 2 MB entry matches pages with the same
 page bits 39 to 9, and a 1 GB entry pages with the same bits 39 to 18, in its
 domain. When several entries match, the page cache goes before the region
-table and the lower region entry before a higher one. Which way or entry is
-evicted is otherwise not specified, so a checker must not depend on it.
+table and the lower region entry before a higher one.
+
+The pseudo-LRU state of a set is three bits, all 0 after reset. Bit 0 names
+the half of the set to evict next (0 for ways 0 and 1, 1 for ways 2 and 3),
+bit 1 the way within the lower half (0 for way 0) and bit 2 the way within the
+upper half (0 for way 2). A lookup that hits the page cache, and every page
+fill, touches its way: touching way 0 or 1 sets bit 0 to 1 and bit 1 to 1 for
+way 0 or 0 for way 1, and touching way 2 or 3 sets bit 0 to 0 and bit 2 to 1
+for way 2 or 0 for way 3. Invalidations do not change it. The region table's
+round-robin pointer is 0 after reset and advances by one, wrapping after the
+last entry, after each region fill that used it.
 
 Every operation in a bank sees the effect of every operation that took an
 earlier slot of that bank.

@@ -1,0 +1,256 @@
+S2AC implementation plan
+========================
+
+S2AC is the stage-2 attribute cache of one root complex of a server IOMMU. It
+sits between the four root-port transaction layers and the translation
+pipeline, looks up the cached stage-2 attributes of each upstream DMA
+request's guest-physical page, and resolves the request's No Snoop hint
+against them. The processor has eight root complexes, each with one S2AC.
+It is implemented in ASAP7 at 1.06 GHz as one top level, ``s2ac_top``, with
+four copies of one hardened bank partition, ``s2ac_bank``. What you see at
+the ports is specified in the interface specification. This page gives the
+structure, the clocking, the floorplan and the budgets derived from the
+specification's targets.
+
+Units and levels
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Level
+     - SRAMs
+   * - Distributor
+     - ``s2ac_distributor``
+     - top
+     - none
+   * - Miss queues, one a bank
+     - ``s2ac_miss_queue``
+     - top
+     - none
+   * - Miss-merge table
+     - ``s2ac_miss_merge``
+     - top
+     - 2 x 128x64 (parking)
+   * - Domain context cache
+     - ``s2ac_domain_cache``
+     - top
+     - 1 x 256x64
+   * - Response merge
+     - ``s2ac_response_merge``
+     - top
+     - none
+   * - AHB-Lite registers
+     - ``s2ac_ahb_regs``
+     - top
+     - none
+   * - Bank partition (``u_bank0`` to ``u_bank3``)
+     - ``s2ac_bank``
+     - partition
+     - 4 x 256x64 tags, 1 x 256x64 attributes
+
+Each bank holds a 4-way, 256-set page cache and a region table of
+``REGION_ENTRIES`` entries for 2 MB and 1 GB blocks. The 23 SRAMs are the kit's
+``fakeram_256x64`` (16.72 x 42.00 um) and ``fakeram7_128x64``
+(16.72 x 21.60 um). SRAMs, clock gates and synchronizers sit behind the
+wrappers ``s2ac_sram_256x64``, ``s2ac_sram_128x64``, ``s2ac_clock_gate``,
+``s2ac_sync`` and ``s2ac_reset_sync``.
+
+Hit pipeline
+------------
+
+A request accepted at edge *n* has its word on its attribute port at edge
+*n* + 8. Each register stage ends at one of the edges below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+     - Work ahead of the register
+   * - 1
+     - port register and skid buffer
+     - distributor, west strip
+     - input buffer, bank hash
+   * - 2
+     - bank-slot register
+     - distributor, west strip
+     - arbitration of four ports, replay and fill, crossbar
+   * - 3
+     - bank input register
+     - partition, west edge
+     - wire from the distributor
+   * - 4
+     - SRAM address capture, region match lines
+     - partition
+     - set index to five SRAMs, address broadcast to every region entry
+   * - 5
+     - way hits, region hit, attribute word
+     - partition
+     - SRAM read, 4-way tag compare, region gather
+   * - 6
+     - bank output register
+     - partition, east edge
+     - way select, region priority, No Snoop resolve
+   * - 7
+     - merge input register
+     - response merge, east strip
+     - wire from the bank
+   * - 8
+     - attribute port register
+     - response merge, east strip
+     - bank-to-port steering
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Setup and hold uncertainty
+     - Registers
+   * - ``core_clk``
+     - 943 ps
+     - 5 ns
+     - 30 ps and 8 ps
+     - everything but the AHB-Lite slave
+   * - ``fabric_clk``
+     - 2.5 ns, asynchronous to ``core_clk``
+     - 5 ns
+     - 75 ps and 8 ps
+     - AHB-Lite slave and its end of the handshake
+
+The modes are ``func`` and ``shift``. In ``shift`` the constraints hold
+``scan_en`` at 1 by case analysis, and in ``func`` at 0. Timing is signed off
+at SS (0.63 V, 100 C) with maximum RC for setup and at FF with minimum RC for
+hold, with 5% on-chip variation on cells and nets. The SRAMs have a typical
+view only, so they are derated by 10% and their figures are estimates.
+
+The only crossings are the AHB-Lite register handshake (a request toggle and
+an acknowledge toggle, each through ``s2ac_sync``, with held address, data and
+read data) and the reset state of each domain synchronized into the other.
+Each is bounded by ``set_max_delay -ignore_clock_latency`` of one period of
+the receiving clock and has ``set_false_path -hold``.
+
+Clock gates are instances of ``s2ac_clock_gate`` on register groups with a
+common enable, with ``scan_en`` on their test input.
+
+Sizes
+-----
+
+The first synthesis of the bank, with 24 region entries, gave about 13,100
+cells against the requirements' estimate of 25,000. Each region entry costs
+about 154 cells, so ``REGION_ENTRIES`` is set to 28, the most that the
+requirements accept and the count nearest the estimate. The bank then
+synthesizes to 13,724 cells and places at 14,195 cells (taps excluded). It
+stays at about 55% of the estimate, because the ASAP7 library's complex
+gates and the flop arrays of the valid and replacement state take fewer cells
+than the estimate assumed. The top synthesizes to 43,308 cells of its own
+against the estimate of 15,000 and the plan's 19,800. The excess is storage:
+the fill and replay buffers of the distributor, eight 72-bit records in each
+miss queue, the landing registers on the long wires, and the 32 comparators
+of 56 bits in the miss-merge table. No function was padded or cut to move
+either figure. The top's figure lies near the ceiling of 45,000 cells that the
+sign-off command derives from the specification's planned 30,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized cells
+     - Plan
+   * - Bank partition, each
+     - 13,724
+     - 25,000
+   * - Miss-merge table
+     - 15,844
+     - 6,000
+   * - Distributor
+     - 11,300
+     - 4,500
+   * - Miss queues, four
+     - 11,700
+     - 4,500
+   * - Domain context cache
+     - 1,712
+     - 1,800
+   * - Response merge
+     - 1,306
+     - 1,500
+   * - AHB-Lite registers
+     - 1,248
+     - 1,500
+
+Floorplan
+---------
+
+The partition's outline follows from its SRAMs and its cell area. The two
+stacked tag SRAMs are 84.00 um tall, so the core is 88.02 um tall (326 rows
+of 0.27 um), which leaves a 4 um gap between the rows of the cluster. Synthesis gives 2,185 um2 of cells, scan adds 275 um2 for the
+swap to scan flops, and 15% is allowed for repair, the clock tree and taps,
+which gives 2,829 um2 of routed cells. At the specification's utilization of
+46% that needs 6,150 um2 of core beside the 3,511 um2 of the five SRAMs, so
+the core is 109.78 um wide and the die 114.10 x 92.34 um.
+
+The four tag SRAMs form a 2 x 2 cluster flush with the north and south core
+edges. The west column is turned (R180 and MY) and the east column is not (MX
+and R0), so that every tag SRAM's pins face the 20 um channel between the
+columns, which holds the tag compare. The south row is mirrored in y, so that
+the address and control pins of all four lie near mid-height, closest to the
+bank input register. The attribute SRAM sits east of the cluster at
+mid-height with its pins facing west. The region table takes the 27.6 um
+strip west of the cluster, where the operation pins enter, and the resolve and
+output registers line the east edge beside the result pins. Soft blockages of
+3 um keep placement away from the SRAM pin faces, where the hold buffers and
+the SRAM wiring need the room, and every macro has a 1 um halo.
+
+The top stacks the four partitions in one column with 6 um channels. A west
+strip of 30 um holds the distributor and the request pins at mid-height, and
+an east strip of 45 um holds the response merge, the attribute pins, the miss
+queues, the miss-merge table and its three SRAMs (the domain context SRAM
+between the two parking SRAMs, all with their pins facing east). A north
+strip of 20 um holds the registered walker stage under the walker pins, and a
+south strip of 28 um holds the AHB-Lite registers beside the clock, reset and
+scan pins. The core is 189.11 x 435.51 um, a height-to-width ratio of 2.30
+against the specification's 1.5 to 2.5.
+
+Port budgets
+------------
+
+The top's budgets are the specification's, counted from the mean clock
+arrival at the registers. Request inputs have 500 ps and the request ready
+output 380 ps, like the other core-clock outputs. Attribute outputs have
+380 ps, the walker links 350 ps in and 380 ps out, and the AHB-Lite ports
+1.1 ns both ways. In shift mode every port has 2.5 ns. Scan ports carry no
+traffic in functional mode and are held to the output budget of their chain's
+clock, 380 ps for chains 0 to 22 and 1.1 ns for chain 23.
+
+The partition's budgets come from the top's pipeline. The distributor's
+bank-slot register launches ``op_*`` with about 60 ps of clock-to-output, and
+up to 200 um of repeated wire adds about 130 ps. Allowing twice that for the
+difference in clock arrival between the levels gives the top 400 ps of the
+943 ps period, so ``op_*``, ``core_rst_n`` and ``scan_in`` have an input delay
+of 400 ps and leave the partition 513 ps. The result path back to the merge
+input register is the same length, so ``res_*`` and ``scan_out`` have an
+output delay of 400 ps. Both ends of each of these paths are registers, so
+the partition's share is far more than its own input and output stages need.
+
+Power grid
+----------
+
+The specification's static drop of 3% per rail is shared as 1.5% in the
+partition, from its M5 pins down to the rails, and 1.5% at the top, from its
+M7 pins down to the partition pins and its own cells. At the typical supply of
+0.7 V each share is 10.5 mV. Sign-off adds 4 mW for each 256x64 SRAM and
+3 mW for each 128x64 SRAM to the power that their views already give, so the
+grid is sized for about 7 mW (10 mA) for each SRAM. The rails on M1 and M2
+are strapped on M5 every 5.4 um. Each SRAM carries its supply on M4 bars that
+the M5 straps cross and reach by V4 cuts, so each SRAM is fed from at least
+three straps. At the top, M6 and M7 straps every 10.8 um reach the
+partitions' M5 pins and the top's own M5 straps.
