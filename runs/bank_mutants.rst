@@ -1,0 +1,22 @@
+Bank mutants
+============
+
+The mutant check was run alone on the bank, with the bench testing the bank
+where it stands in the top (five minutes)::
+
+  FAIL  mutants      0 of 2 items passed, 308 s
+          fail all: 50 % (at least 85), 15 of 30 caught
+          fail control: 50 % (at least 70), 10 of 20 caught
+
+The survivors fall in two groups. Region-table compare bits (an entry's
+domain or base bit stuck, the lookup's domain bit stuck) survive because the
+bench fills few region entries and never looks up a block that differs from a
+held one in a single bit. The pseudo-LRU reset and the forwarding of valid
+and LRU updates between back-to-back operations on one set survive because
+the specification left the victim choice open, so the bench could not
+predict it.
+
+The specification now states the pseudo-LRU bits, their reset and their touch
+rule, and the region table's round-robin pointer. The bench is being extended
+with directed eviction sequences, near-miss region lookups over all 28
+entries and back-to-back operations on one set. The design was not changed.

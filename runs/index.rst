@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Figures are at the SS corner in functional mode with 5% on-chip
+variation and the SRAMs derated by 10%. Placement figures use estimated
+parasitics and ideal clocks. Cells exclude taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - first synthesis
+     - d364cd1
+     - s2ac_bank
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13,115 (24 region entries)
+     - :doc:`first_synthesis`
+   * - trial placement
+     - 99701bf
+     - s2ac_bank
+     - detailed placement
+     - +9.7
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 14,195
+     - :doc:`trial_placement`
+   * - trial placement
+     - 99701bf
+     - s2ac_top
+     - detailed placement
+     - -500.5
+     - -1,758,289
+     - not run
+     - not routed
+     - not routed
+     - 51,657
+     - :doc:`trial_placement`
+   * - bank mutants
+     - 983af4e
+     - s2ac_bank
+     - sign-off, mutants only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15 of 30 and 10 of 20 caught
+     - :doc:`bank_mutants`
