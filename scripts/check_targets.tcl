@@ -4,6 +4,7 @@ set level $::env(S2AC_LEVEL)
 set odb_file $::env(S2AC_ODB)
 source flow/libs.tcl
 source flow/$level.settings.tcl
+set region_pattern {u_region.*}
 
 read_db $odb_file
 set block [ord::get_db_block]
@@ -11,14 +12,35 @@ set dbu [$block getDbUnitsPerMicron]
 set failures 0
 set checked 0
 
-proc fail {message} {
-  global failures
+# Open items of this check, as rows of signoff/pending whose key has no colon
+set pending [dict create]
+if {[file exists signoff/pending]} {
+  set handle [open signoff/pending r]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^([A-Za-z0-9_.-]+)\s+(.+)$} [string trim $line] -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $handle
+}
+
+proc fail {message {key ""}} {
+  global failures pending
+  if {$key ne "" && [dict exists $pending $key]} {
+    puts "open $message (pending $key: [dict get $pending $key])"
+    return
+  }
   puts "FAIL $message"
   incr failures
 }
 
-proc pass {message} {
-  global checked
+proc pass {message {key ""}} {
+  global checked pending failures
+  if {$key ne "" && [dict exists $pending $key]} {
+    puts "FAIL $message, but signoff/pending still lists $key"
+    incr failures
+    return
+  }
   puts "pass $message"
   incr checked
 }
@@ -240,9 +262,9 @@ if {$level eq "s2ac_bank"} {
     }
     set west_edge [lindex $columns 0]
     if {$count > 0 && $sum / $count < $west_edge} {
-      pass [format "region table (%d cells) centred %.1f um, west of the cluster at %.1f um" $count [um [expr {$sum / $count}]] [um $west_edge]]
+      pass [format "region table (%d cells) centred %.1f um, west of the cluster at %.1f um" $count [um [expr {$sum / $count}]] [um $west_edge]] targets_region_table
     } else {
-      fail "region table cells ($count) are not centred west of the tag cluster"
+      fail [format "region table cells (%d) centred %.1f um, not west of the cluster at %.1f um" $count [um [expr {$count ? $sum / $count : 0}]] [um $west_edge]] targets_region_table
     }
   }
 } else {
