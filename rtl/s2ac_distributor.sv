@@ -414,15 +414,13 @@ for (genvar slot = 0; slot < REPLAY_DEPTH; slot++) begin : g_replay_entry
     end
   end
 
+  // Merge the slot's word as an AND-OR, the three sources being exclusive
+  // A fill or replay closes the bank to the ports, so the grant, which is
+  // the latest select, passes only one gate level.
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      if (fill_issue[bank]) begin
-        op_kind[bank] <= fill_head_kind[bank];
-        op_data[bank] <= fill_head_data[bank];
-      end else begin
-        op_kind[bank] <= OP_LOOKUP;
-        op_data[bank] <= replay_issue[bank] ? replay_head[bank] : lookup_data[bank];
-      end
+      op_kind[bank] <= fill_issue[bank] ? fill_head_kind[bank] : OP_LOOKUP;
+      op_data[bank] <= ({OP_BITS{fill_issue[bank]}} & fill_head_data[bank]) | ({OP_BITS{replay_issue[bank]}} & replay_head[bank]) | lookup_data[bank];
     end
   end
 

@@ -25,23 +25,45 @@ module s2ac_domain_cache (
 );
 
   logic [255:0] line_valid;
-  logic [7:0]   read_index;
+  logic         read_line_valid;
   logic [7:0]   read_tag;
+  logic         write_pending;
+  logic [15:0]  pending_domain;
+  logic [1:0]   pending_type;
+  logic         pending_snoop;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0]  read_word;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [63:0]  write_word;
   logic [7:0]   address;
 
+  // Hold a write for one cycle before it reaches the SRAM
+  // The write comes from the walk result decision, which is late in its
+  // cycle. A clear in the cycle of the held write still wins, which keeps
+  // the walker's order because the clear came from a later response.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_domain <= write_domain;
+    pending_type <= write_type;
+    pending_snoop <= write_snoop;
+  end
+
   // Give a write the SRAM before a lookup
-  assign lookup_ready = ~write_valid;
-  assign address = write_valid ? write_domain[7:0] : lookup_domain[7:0];
-  assign write_word = {53'd0, write_domain[15:8], write_snoop, write_type};
+  assign lookup_ready = ~write_pending;
+  assign address = write_pending ? pending_domain[7:0] : lookup_domain[7:0];
+  assign write_word = {53'd0, pending_domain[15:8], pending_snoop, pending_type};
 
   s2ac_sram_256x64 u_sram (
     .clk   (clk),
-    .ce    (write_valid | lookup_valid),
-    .we    (write_valid),
+    .ce    (write_pending | lookup_valid),
+    .we    (write_pending),
     .addr  (address),
     .wdata (write_word),
     .rdata (read_word)
@@ -55,8 +77,8 @@ module s2ac_domain_cache (
       line_valid <= '0;
     end else if (clear_valid) begin
       line_valid[clear_index] <= 1'b0;
-    end else if (write_valid) begin
-      line_valid[write_domain[7:0]] <= 1'b1;
+    end else if (write_pending) begin
+      line_valid[pending_domain[7:0]] <= 1'b1;
     end
   end
 
@@ -65,16 +87,20 @@ module s2ac_domain_cache (
     if (!reset_n) begin
       context_valid <= 1'b0;
     end else begin
-      context_valid <= lookup_valid & ~write_valid;
+      context_valid <= lookup_valid & ~write_pending;
     end
   end
 
+  // Sample the line's valid bit with the read
+  // A clear in the read cycle is not seen. That is safe, because the walk
+  // entries of a cleared domain become stale and never send their walk, and
+  // a line of another domain on the same index still holds a correct context.
   always_ff @(posedge clk) begin
-    read_index <= lookup_domain[7:0];
+    read_line_valid <= line_valid[lookup_domain[7:0]];
     read_tag <= lookup_domain[15:8];
   end
 
-  assign context_hit = line_valid[read_index] & (read_word[10:3] == read_tag);
+  assign context_hit = read_line_valid & (read_word[10:3] == read_tag);
   assign context_type = read_word[1:0];
   assign context_snoop = read_word[2];
 

@@ -91,31 +91,42 @@ module s2ac_miss_merge
   logic [ENTRIES-1:0][1:0]            access;
   logic [ENTRIES-1:0][1:0]            entry_bank;
 
-  // Parking SRAM read-out
+  // Bank of each entry, one-hot
+  logic [ENTRIES-1:0][BANKS-1:0]      bank_select;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        bank_select[entry][bank] = entry_bank[entry] == 2'(bank);
+      end
+    end
+  end
+
+  // Parking SRAM read-out, the lowest draining entry first
   logic [ENTRIES-1:0]                 drain_ready;
-  logic                               readout_go;
-  logic [3:0]                         readout_entry;
+  logic [ENTRIES-1:0]                 readout_pick;
+  logic [6:0]                         readout_address;
   logic [1:0]                         busy;
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      drain_ready[entry] = (state[entry] == DRAIN) & (read_slot[entry] != parked[entry]) & readout_room[entry_bank[entry]];
+      drain_ready[entry] = (state[entry] == DRAIN) & (read_slot[entry] != parked[entry]) & |(bank_select[entry] & readout_room);
     end
-    readout_go = 1'b0;
-    readout_entry = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (drain_ready[entry]) begin
-        readout_go = 1'b1;
-        readout_entry = 4'(entry);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      readout_pick[entry] = drain_ready[entry];
+      for (int lower = 0; lower < entry; lower++) begin
+        if (drain_ready[lower]) begin
+          readout_pick[entry] = 1'b0;
+        end
       end
     end
-    busy = '0;
-    if (readout_go) begin
-      busy[readout_entry[3]] = 1'b1;
-    end
+    busy[0] = |drain_ready[HALF-1:0];
+    busy[1] = ~busy[0] & |drain_ready[ENTRIES-1:HALF];
+    readout_address = '0;
     readout_start = '0;
-    if (readout_go) begin
-      readout_start[entry_bank[readout_entry]] = 1'b1;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      readout_address = readout_address | ({7{readout_pick[entry]}} & {3'(entry % HALF), read_slot[entry]});
+      readout_start = readout_start | ({BANKS{readout_pick[entry]}} & bank_select[entry]);
     end
   end
 
@@ -141,7 +152,7 @@ module s2ac_miss_merge
   end
 
   // Pick one candidate miss from banks 0 and 1, another from banks 2 and 3
-  logic [1:0]                    pair_turn;
+  logic [1:0]                    offer_upper;
   logic [1:0]                    candidate_valid;
   logic [1:0]                    candidate_bank [2];
   logic [OP_BITS-1:0]            candidate_data [2];
@@ -151,26 +162,53 @@ module s2ac_miss_merge
   logic [1:0][2:0]               matched_index;
   logic [1:0][3:0]               matched_slot;
 
+  // The bank of each pair is chosen from registered state, so that the head
+  // compare starts from a flop select. The choice alternates while both banks
+  // have a head and stays on one bank while only it has one.
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      logic upper;
-      upper = head_valid[2 * pair + 1] & (~head_valid[2 * pair] | pair_turn[pair]);
-      candidate_valid[pair] = head_valid[2 * pair] | head_valid[2 * pair + 1];
-      candidate_bank[pair] = {1'(pair), upper};
-      candidate_data[pair] = upper ? head_data[2 * pair + 1] : head_data[2 * pair];
+      candidate_valid[pair] = offer_upper[pair] ? head_valid[2 * pair + 1] : head_valid[2 * pair];
+      candidate_bank[pair] = {1'(pair), offer_upper[pair]};
+      candidate_data[pair] = offer_upper[pair] ? head_data[2 * pair + 1] : head_data[2 * pair];
     end
   end
 
-  // Compare each candidate with every entry waiting for its walk or fill
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      offer_upper <= '0;
+    end else begin
+      for (int pair = 0; pair < 2; pair++) begin
+        offer_upper[pair] <= offer_upper[pair] ? ~head_valid[2 * pair] : head_valid[2 * pair + 1];
+      end
+    end
+  end
+
+  // Compare every bank head with every entry waiting for its walk or fill
+  // Each head is compared on its own and the pair's choice selects the
+  // result, so that the compare does not wait for the candidate select.
+  logic [ENTRIES-1:0]            waiting;
+  logic [BANKS-1:0][ENTRIES-1:0] head_match;
+
+  always_comb begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      waiting[entry] = state[entry] == ISSUE || state[entry] == WALK || state[entry] == FILL;
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        head_match[bank][entry] = waiting[entry] & (key[entry] == head_data[bank][KEY_BITS-1:0]);
+      end
+    end
+  end
+
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
       logic [ENTRIES-1:0] hit;
       logic [3:0]         slot;
       logic [2:0]         index;
+      hit = offer_upper[pair] ? head_match[2 * pair + 1] : head_match[2 * pair];
       slot = '0;
       index = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        hit[entry] = (state[entry] == ISSUE || state[entry] == WALK || state[entry] == FILL) & (key[entry] == candidate_data[pair][KEY_BITS-1:0]);
         slot = slot | ({4{hit[entry]}} & parked[entry]);
         index = index | ({3{hit[entry]}} & 3'(entry % HALF));
       end
@@ -248,7 +286,7 @@ module s2ac_miss_merge
   always_comb begin
     for (int half = 0; half < 2; half++) begin
       next_enable[half] = busy[half];
-      next_address[half] = {readout_entry[2:0], read_slot[readout_entry]};
+      next_address[half] = readout_address;
       next_wdata[half] = candidate_data[0][OP_META_LSB +: 16];
       for (int pair = 0; pair < 2; pair++) begin
         if (take[pair] && sram[pair] == 1'(half)) begin
@@ -286,42 +324,55 @@ module s2ac_miss_merge
   end
 
   // Read-out pipeline: SRAM input register, then SRAM output
-  logic [1:0]       readout_stage;
-  logic [1:0][3:0]  readout_stage_entry;
+  // The entry and its bank travel one-hot, so the key and bank selects at the
+  // end are AND-OR trees from flops.
+  logic [1:0][BANKS-1:0]   readout_stage_bank;
+  logic [1:0][ENTRIES-1:0] readout_stage_entry;
+  logic [KEY_BITS-1:0]     readout_key;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      readout_stage <= '0;
+      readout_stage_bank <= '0;
     end else begin
-      readout_stage <= {readout_stage[0], readout_go};
+      readout_stage_bank <= {readout_stage_bank[0], readout_start};
     end
   end
 
   always_ff @(posedge clk) begin
-    readout_stage_entry <= {readout_stage_entry[0], readout_entry};
+    readout_stage_entry <= {readout_stage_entry[0], readout_pick};
   end
 
   always_comb begin
-    readout_valid = '0;
-    if (readout_stage[1]) begin
-      readout_valid[entry_bank[readout_stage_entry[1]]] = 1'b1;
+    readout_key = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      readout_key = readout_key | ({KEY_BITS{readout_stage_entry[1][entry]}} & key[entry]);
     end
   end
 
-  assign readout_data[KEY_BITS-1:0] = key[readout_stage_entry[1]];
-  assign readout_data[OP_META_LSB +: 16] = 16'(park_rdata[readout_stage_entry[1][3]]);
+  assign readout_valid = readout_stage_bank[1];
+  assign readout_data[KEY_BITS-1:0] = readout_key;
+  assign readout_data[OP_META_LSB +: 16] = 16'(park_rdata[|readout_stage_entry[1][ENTRIES-1:HALF]]);
 
-  // Markers
+  // Markers, registered on arrival like the miss queues' hold-back
+  logic [ENTRIES-1:0] marker_seen;
   logic [ENTRIES-1:0] marker;
 
   always_comb begin
-    marker = '0;
+    marker_seen = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       logic [3:0] walk;
       walk = 4'(result_data[bank] >> (OP_META_LSB + FMETA_WALK_LSB));
       if (result_valid[bank] && result_kind[bank] == RES_MARKER) begin
-        marker[walk] = 1'b1;
+        marker_seen[walk] = 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      marker <= '0;
+    end else begin
+      marker <= marker_seen;
     end
   end
 
@@ -367,10 +418,19 @@ module s2ac_miss_merge
     end
   end
 
-  logic              response_head_clk;
-  logic              response_tail_clk;
-  logic [95:0]       response_head;
-  logic [95:0]       response_tail;
+  logic               response_head_clk;
+  logic               response_tail_clk;
+  logic [95:0]        response_head;
+  logic [95:0]        response_tail;
+  logic [ENTRIES-1:0] response_head_walk;
+  logic [ENTRIES-1:0] response_tail_walk;
+  logic [ENTRIES-1:0] incoming_walk;
+
+  // Decode the walk identifier on the way in
+  always_comb begin
+    incoming_walk = '0;
+    incoming_walk[walk_rsp_data[WRSP_ID_LSB +: 4]] = 1'b1;
+  end
 
   s2ac_clock_gate u_response_head_gate (
     .clk         (clk),
@@ -386,12 +446,15 @@ module s2ac_miss_merge
     .gated_clk   (response_tail_clk)
   );
 
+  // A loaded head takes the tail whenever the tail is valid
   always_ff @(posedge response_head_clk) begin
-    response_head <= (response_pop & response_valid[1]) ? response_tail : walk_rsp_data;
+    response_head <= response_valid[1] ? response_tail : walk_rsp_data;
+    response_head_walk <= response_valid[1] ? response_tail_walk : incoming_walk;
   end
 
   always_ff @(posedge response_tail_clk) begin
     response_tail <= walk_rsp_data;
+    response_tail_walk <= incoming_walk;
   end
 
 
@@ -403,7 +466,10 @@ module s2ac_miss_merge
   logic [3:0]         response_walk;
   logic               response_result;
   logic               response_inval;
-  logic [1:0]         result_bank;
+  logic [BANKS-1:0]   result_bank;
+  logic               result_walking;
+  logic               result_known;
+  logic [2:0]         result_context;
   logic [3:0]         fill_credits [BANKS];
   logic [BANKS-1:0]   fill_room;
   logic               fill_room_all;
@@ -413,7 +479,20 @@ module s2ac_miss_merge
   assign response_walk = response[WRSP_ID_LSB +: 4];
   assign response_result = response_valid[0] & (response_kind == RSP_RESULT);
   assign response_inval = response_valid[0] & (response_kind != RSP_RESULT);
-  assign result_bank = entry_bank[response_walk];
+
+  // Select the walk entry's fields by the one-hot identifier
+  always_comb begin
+    result_bank = '0;
+    result_walking = 1'b0;
+    result_known = 1'b0;
+    result_context = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      result_bank = result_bank | ({BANKS{response_head_walk[entry]}} & bank_select[entry]);
+      result_walking = result_walking | (response_head_walk[entry] & (state[entry] == WALK));
+      result_known = result_known | (response_head_walk[entry] & context_known[entry]);
+      result_context = result_context | ({3{response_head_walk[entry]}} & context_bits[entry]);
+    end
+  end
 
   always_comb begin
     fill_room_all = 1'b1;
@@ -428,13 +507,12 @@ module s2ac_miss_merge
   logic result_drop;
   logic inval_go;
 
-  assign result_fill = response_result & (state[response_walk] == WALK) & fill_room[result_bank];
-  assign result_drop = response_result & (state[response_walk] != WALK);
+  assign result_fill = response_result & result_walking & |(result_bank & fill_room);
+  assign result_drop = response_result & ~result_walking;
   assign inval_go = response_inval & fill_room_all;
   assign response_pop = result_fill | result_drop | inval_go;
 
   // Combine the result with the walk's domain context
-  logic [2:0] walk_context;
   logic [1:0] domain_type;
   logic       domain_snoop;
   logic [1:0] entry_type;
@@ -444,10 +522,9 @@ module s2ac_miss_merge
   logic [2:0] inval_op;
 
   always_comb begin
-    walk_context = context_bits[response_walk];
-    if (context_known[response_walk]) begin
-      domain_type = walk_context[1:0];
-      domain_snoop = walk_context[2];
+    if (result_known) begin
+      domain_type = result_context[1:0];
+      domain_snoop = result_context[2];
     end else if (response[WRSP_CTX_PRESENT]) begin
       domain_type = response[WRSP_CTX_TYPE_LSB +: 2];
       domain_snoop = response[WRSP_CTX_FORCE_SNOOP];
@@ -490,7 +567,7 @@ module s2ac_miss_merge
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      fill_send[bank] = inval_go | (result_fill & (result_bank == 2'(bank)));
+      fill_send[bank] = inval_go | (result_fill & result_bank[bank]);
     end
   end
 
@@ -518,7 +595,7 @@ module s2ac_miss_merge
   end
 
   // Context cache writes and clears, in walker response order
-  assign context_write = result_fill & ~context_known[response_walk] & response[WRSP_CTX_PRESENT];
+  assign context_write = result_fill & ~result_known & response[WRSP_CTX_PRESENT];
   assign context_write_domain = response[WRSP_DOMAIN_LSB +: 16];
   assign context_write_type = response[WRSP_CTX_TYPE_LSB +: 2];
   assign context_write_snoop = response[WRSP_CTX_FORCE_SNOOP];
@@ -544,36 +621,81 @@ module s2ac_miss_merge
   end
 
   // Walk issue: read the domain context, then queue the request
+  // The entry to issue is picked one cycle ahead into a one-hot register. It
+  // is checked again against the state when the lookup goes out and when the
+  // request is sent, because an invalidation may make it stale in between.
+  logic [ENTRIES-1:0] issuing;
+  logic [ENTRIES-1:0] issue_pick;
+  logic [ENTRIES-1:0] issue_select;
+  logic [ENTRIES-1:0] lookup_select;
   logic               issue_go;
-  logic [3:0]         issue_entry;
   logic               lookup_stage;
-  logic [3:0]         lookup_entry;
   logic               hold_valid;
   logic [71:0]        hold_word;
   logic               hold_taken;
   logic               issue_send;
+  logic [ENTRIES-1:0] send;
 
   always_comb begin
-    issue_go = 1'b0;
-    issue_entry = '0;
-    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (state[entry] == ISSUE) begin
-        issue_go = 1'b1;
-        issue_entry = 4'(entry);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      issuing[entry] = state[entry] == ISSUE;
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      issue_pick[entry] = issuing[entry];
+      for (int lower = 0; lower < entry; lower++) begin
+        if (issuing[lower]) begin
+          issue_pick[entry] = 1'b0;
+        end
       end
     end
-    issue_go = issue_go & ~lookup_stage & ~hold_valid & context_ready;
   end
 
+  logic [15:0] issue_domain;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      issue_select <= '0;
+    end else begin
+      issue_select <= issue_pick;
+    end
+  end
+
+  // Register the picked entry's domain for the context lookup
+  logic [15:0] pick_domain;
+
+  always_comb begin
+    pick_domain = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      pick_domain = pick_domain | ({16{issue_pick[entry]}} & key_domain[entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_domain <= pick_domain;
+  end
+
+  assign issue_go = |(issue_select & issuing) & ~lookup_stage & ~hold_valid & context_ready;
   assign context_lookup = issue_go;
-  logic [KEY_BITS-1:0] issue_key;
+
   logic [KEY_BITS-1:0] lookup_key;
   logic [1:0]          lookup_access;
   logic [71:0]         walk_word;
 
-  assign issue_key = key[issue_entry];
-  assign context_domain = issue_key[OP_DOMAIN_LSB +: 16];
-  assign issue_send = lookup_stage & context_valid & (state[lookup_entry] == ISSUE) & ~invalidated[lookup_entry];
+  // Keys and access types stay fixed while an entry waits for its walk
+  always_comb begin
+    lookup_key = '0;
+    lookup_access = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      lookup_key = lookup_key | ({KEY_BITS{lookup_select[entry]}} & key[entry]);
+      lookup_access = lookup_access | ({2{lookup_select[entry]}} & access[entry]);
+    end
+  end
+
+  assign context_domain = issue_domain;
+  // Decide the send for each entry on its own, so that the state of an entry
+  // waits only for its own invalidation compare
+  assign send = {ENTRIES{lookup_stage & context_valid}} & lookup_select & issuing & ~invalidated;
+  assign issue_send = |send;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -591,12 +713,21 @@ module s2ac_miss_merge
 
   always_ff @(posedge clk) begin
     if (issue_go) begin
-      lookup_entry <= issue_entry;
-      lookup_key <= issue_key;
-      lookup_access <= access[issue_entry];
+      lookup_select <= issue_select;
     end
-    if (issue_send) begin
+    // Load the word at every lookup, since the buffer is always empty then
+    if (lookup_stage) begin
       hold_word <= walk_word;
+    end
+  end
+
+  // Walk identifier of the entry at the lookup stage
+  logic [3:0] lookup_walk;
+
+  always_comb begin
+    lookup_walk = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      lookup_walk = lookup_walk | ({4{lookup_select[entry]}} & 4'(entry));
     end
   end
 
@@ -605,7 +736,7 @@ module s2ac_miss_merge
     walk_word = '0;
     walk_word[WREQ_KIND] = 1'b0;
     walk_word[WREQ_CONTEXT] = ~context_hit;
-    walk_word[WREQ_ID_LSB +: 4] = lookup_entry;
+    walk_word[WREQ_ID_LSB +: 4] = lookup_walk;
     walk_word[WREQ_DOMAIN_LSB +: 16] = lookup_key[OP_DOMAIN_LSB +: 16];
     walk_word[WREQ_PAGE_LSB +: 40] = lookup_key[OP_PAGE_LSB +: 40];
     walk_word[WREQ_ACCESS_LSB +: 2] = lookup_access;
@@ -685,13 +816,7 @@ module s2ac_miss_merge
       for (int entry = 0; entry < ENTRIES; entry++) begin
         state[entry] <= FREE;
       end
-      pair_turn <= '0;
     end else begin
-      for (int pair = 0; pair < 2; pair++) begin
-        if (take[pair] && candidate_valid[pair]) begin
-          pair_turn[pair] <= ~candidate_bank[pair][0];
-        end
-      end
       for (int entry = 0; entry < ENTRIES; entry++) begin
         case (state[entry])
           FREE: begin
@@ -702,14 +827,14 @@ module s2ac_miss_merge
           ISSUE: begin
             if (invalidated[entry]) begin
               state[entry] <= DRAIN;
-            end else if (issue_send && lookup_entry == 4'(entry)) begin
+            end else if (send[entry]) begin
               state[entry] <= WALK;
             end
           end
           WALK: begin
             if (invalidated[entry]) begin
               state[entry] <= DRAIN;
-            end else if (result_fill && response_walk == 4'(entry)) begin
+            end else if (result_fill && response_head_walk[entry]) begin
               state[entry] <= FILL;
             end
           end
@@ -719,7 +844,7 @@ module s2ac_miss_merge
             end
           end
           DRAIN: begin
-            if (read_slot[entry] == parked[entry] && !owed[entry] && !(readout_go && readout_entry == 4'(entry))) begin
+            if (read_slot[entry] == parked[entry] && !owed[entry] && !readout_pick[entry]) begin
               state[entry] <= FREE;
             end
           end
@@ -740,15 +865,32 @@ module s2ac_miss_merge
         owed[entry] <= 1'b0;
       end else begin
         parked[entry] <= parked[entry] + 4'(append[0][entry] | append[1][entry]);
-        if (readout_go && readout_entry == 4'(entry)) begin
+        if (readout_pick[entry]) begin
           read_slot[entry] <= read_slot[entry] + 4'd1;
         end
-        if (issue_send && lookup_entry == 4'(entry)) begin
+        if (send[entry]) begin
           owed[entry] <= 1'b1;
-        end else if (response_result && response_pop && response_walk == 4'(entry)) begin
+        end else if (response_result && response_pop && response_head_walk[entry]) begin
           owed[entry] <= 1'b0;
         end
       end
+    end
+  end
+
+  // Key written into each half, from the candidate that allocates there
+  // Only one candidate allocates in a half, so each half needs one select
+  // rather than one for every entry.
+  logic [1:0][KEY_BITS-1:0] half_key;
+  logic [1:0][1:0]          half_access;
+  logic [1:0][1:0]          half_bank;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      logic second;
+      second = take[1] & ~matched[1] & (sram[1] == 1'(half));
+      half_key[half] = second ? candidate_data[1][KEY_BITS-1:0] : candidate_data[0][KEY_BITS-1:0];
+      half_access[half] = second ? candidate_data[1][OP_META_LSB + META_ACCESS_LSB +: 2] : candidate_data[0][OP_META_LSB + META_ACCESS_LSB +: 2];
+      half_bank[half] = second ? candidate_bank[1] : candidate_bank[0];
     end
   end
 
@@ -773,14 +915,14 @@ module s2ac_miss_merge
     );
 
     always_ff @(posedge gated_clk) begin
-      stored_key <= allocate[1][entry] ? candidate_data[1][KEY_BITS-1:0] : candidate_data[0][KEY_BITS-1:0];
-      stored_access <= allocate[1][entry] ? candidate_data[1][OP_META_LSB + META_ACCESS_LSB +: 2] : candidate_data[0][OP_META_LSB + META_ACCESS_LSB +: 2];
-      stored_bank <= allocate[1][entry] ? candidate_bank[1] : candidate_bank[0];
+      stored_key <= half_key[entry / HALF];
+      stored_access <= half_access[entry / HALF];
+      stored_bank <= half_bank[entry / HALF];
     end
 
     s2ac_clock_gate u_context_gate (
       .clk         (clk),
-      .enable      (issue_send && lookup_entry == 4'(entry)),
+      .enable      (send[entry]),
       .test_enable (scan_en),
       .gated_clk   (context_clk)
     );
@@ -800,14 +942,28 @@ module s2ac_miss_merge
   end
 
   // Events for the registers
-  logic [4:0] in_use;
+  // Each half counts its entries in use into a register, and the halves are
+  // added in the next cycle, because the count travels to the register block
+  // at the south edge.
+  logic [1:0][3:0] half_in_use;
+  logic [4:0]      in_use;
 
-  always_comb begin
-    in_use = '0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      in_use = in_use + 5'(~free[entry]);
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      half_in_use <= '0;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        logic [3:0] count;
+        count = '0;
+        for (int slot = 0; slot < HALF; slot++) begin
+          count = count + 4'(~free[half * HALF + slot]);
+        end
+        half_in_use[half] <= count;
+      end
     end
   end
+
+  assign in_use = 5'(half_in_use[0]) + 5'(half_in_use[1]);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

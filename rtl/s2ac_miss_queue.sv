@@ -43,6 +43,7 @@ module s2ac_miss_queue
   logic                          push;
   logic                          pop;
   logic                          marker;
+  logic                          marker_arrived;
   logic                          replay_head;
   logic [2:0]                    credits;
   logic                          credit_landed;
@@ -60,12 +61,23 @@ module s2ac_miss_queue
     end
   end
 
+  // Hold the marker's arrival for one cycle
+  // The flags take effect one edge after the marker leaves the merge register,
+  // so the head is held back in that following cycle, which keeps the table's
+  // decision off the marker decode.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      marker_arrived <= 1'b0;
+    end else begin
+      marker_arrived <= marker;
+    end
+  end
+
   // Replay a flagged head unless a read-out owns the channel
   assign replay_head = valid[0] & flagged[0] & ~readout_valid & (credits != 3'd0);
-  assign readout_room = (credits > 3'd1) | ((credits == 3'd1) & ~replay_head);
 
   // Offer an unflagged head, but not while a marker may flag it
-  assign head_valid = valid[0] & ~flagged[0] & ~marker;
+  assign head_valid = valid[0] & ~flagged[0] & ~marker_arrived;
   assign head_data = entry[0];
   assign pop = head_taken | replay_head;
 
@@ -119,13 +131,17 @@ module s2ac_miss_queue
       .gated_clk   (gated_clk)
     );
 
+    // Select the shift by the next slot's valid bit, not by the pop
+    // A loaded slot whose successor is valid always shifts, and one whose
+    // successor is empty always takes the push, so the late pop only drives
+    // the clock-gate enables.
     if (slot == DEPTH - 1) begin : g_tail
       always_ff @(posedge gated_clk) begin
         stored <= result_data;
       end
     end else begin : g_body
       always_ff @(posedge gated_clk) begin
-        stored <= shift[slot] ? entry[slot+1] : result_data;
+        stored <= valid[slot+1] ? entry[slot+1] : result_data;
       end
     end
 
@@ -133,13 +149,26 @@ module s2ac_miss_queue
   end
 
   // Replay credits, returned through a landing register
+  // The read-out start arrives late from the table, so both outcomes are
+  // computed ahead and the start only selects between them.
+  logic [2:0] credits_kept;
+  logic [2:0] credits_spent;
+
+  assign credits_kept = credits - 3'(replay_head) + 3'(credit_landed);
+  assign credits_spent = credits_kept - 3'd1;
+
+  // Grant read-out room one cycle ahead
+  // Room needs two credits after this cycle, so that a flagged head can still
+  // replay in the cycle in which the read-out starts.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       credit_landed <= 1'b0;
       credits <= 3'(REPLAY_CREDITS);
+      readout_room <= 1'b0;
     end else begin
       credit_landed <= replay_credit;
-      credits <= credits - 3'(replay_head) - 3'(readout_start) + 3'(credit_landed);
+      credits <= readout_start ? credits_spent : credits_kept;
+      readout_room <= readout_start ? (credits_kept > 3'd2) : (credits_kept > 3'd1);
     end
   end
 
