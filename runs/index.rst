@@ -64,3 +64,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 
      - 15 of 30 and 10 of 20 caught
      - :doc:`bank_mutants`
+   * - top long paths
+     - 6e45ba8
+     - s2ac_top
+     - detailed placement
+     - -127.3
+     - -126,629
+     - not run
+     - not routed
+     - not routed
+     - 46,763
+     - :doc:`top_paths`
