@@ -33,9 +33,10 @@ endef
 
 FLOW_COMMON := flow/libs.tcl flow/common.tcl
 
-# The top places the partition by its abstract
-BANK_VIEWS := $(addprefix $(BUILD)/s2ac_bank/abstract/s2ac_bank,.lef _slow.lib _fast.lib _typical.lib)
+# The top is built on the routed partition's views
+BANK_VIEWS := $(addprefix $(BUILD)/s2ac_bank/s2ac_bank,.lef _slow.lib _fast.lib _typical.lib)
 PARTITION_VIEWS_s2ac_top := $(BANK_VIEWS)
+PARTITION_GDS_s2ac_top := $(BUILD)/s2ac_bank/6_final.gds
 
 # Stage inputs
 define level_stamps
@@ -44,7 +45,12 @@ $(call stamp,$(1),floorplan,flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) flow
 $(call stamp,$(1),pdn,flow/pdn.tcl $(FLOW_COMMON) flow/$(1).settings.tcl $(BUILD)/$(1)/2_floorplan.odb)
 $(call stamp,$(1),global,flow/place.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/3_pdn.odb)
 $(call stamp,$(1),place,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/4_1_global.odb)
-$(call stamp,$(1),abstract,flow/abstract.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/4_place.odb)
+$(call stamp,$(1),cts,flow/cts.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/4_place.odb)
+$(call stamp,$(1),route,flow/route.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/5_1_cts.odb)
+$(call stamp,$(1),finish,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/5_2_route.odb)
+$(call stamp,$(1),report,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef)
+$(call stamp,$(1),gds,$(BUILD)/$(1)/6_final.def $(PARTITION_GDS_$(1)) $(PARTITION_VIEWS_$(1)))
+$(call stamp,$(1),abstract,flow/abstract.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef)
 $(call stamp,$(1),check,flow/check.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/4_1_global.odb)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_stamps,$(level))))
@@ -73,13 +79,52 @@ $(BUILD)/%/4_place.odb: $(BUILD)/%/stamps/place.sum
 	@echo "placement: $*"
 	@$(call run_openroad,$*,place,S2AC_STEP=detail)
 
-$(BUILD)/s2ac_bank/abstract/s2ac_bank.lef: $(BUILD)/s2ac_bank/stamps/abstract.sum
-	@echo "abstract: s2ac_bank"
-	@mkdir -p $(@D)
+$(BUILD)/%/5_1_cts.odb: $(BUILD)/%/stamps/cts.sum
+	@echo "clock tree: $*"
+	@$(call run_openroad,$*,cts)
+
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/stamps/route.sum
+	@echo "routing: $*"
+	@$(call run_openroad,$*,route)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/finish.sum
+	@echo "finish: $*"
+	@$(call run_openroad,$*,finish,S2AC_STEP=fill)
+$(addprefix $(BUILD)/%/6_final,.def .v .spef .sdc): $(BUILD)/%/6_final.odb
+	@test -f $@
+
+$(BUILD)/%/reports/final.txt: $(BUILD)/%/stamps/report.sum
+	@echo "final timing: $*"
+	@$(call run_openroad,$*,finish,S2AC_STEP=report S2AC_MODE=func,_report_func)
+	@$(call run_openroad,$*,finish,S2AC_STEP=report S2AC_MODE=shift,_report_shift)
+	@cat $(BUILD)/$*/logs/finish_report_func.log $(BUILD)/$*/logs/finish_report_shift.log | grep '^final: ' > $@
+
+# GDS
+# The cells stay instances of the kit's layouts. The SRAM models have no
+# layout, so their empty cells are allowed.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+CELL_LEFS = $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CELL_GDS = $(foreach tag,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+MACRO_LEFS_s2ac_bank = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+MACRO_LEFS_s2ac_top = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(BUILD)/s2ac_bank/s2ac_bank.lef
+$(BUILD)/%/6_final.gds: $(BUILD)/%/stamps/gds.sum
+	@echo "gds: $*"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/$*/klayout.lyt \
+		--lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS_$*) --reference-dir $(abspath $(BUILD)/$*) > $(BUILD)/$*/logs/gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=$(abspath $(BUILD)/$*/6_final.def) \
+		-rd in_files="$(CELL_GDS) $(PARTITION_GDS_$*)" -rd seal_file="" -rd out_file=$(abspath $@) \
+		-rd tech_file=$(abspath $(BUILD)/$*/klayout.lyt) -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD)/$*/logs/gds.log 2>&1 \
+		|| { tail -n 40 $(BUILD)/$*/logs/gds.log; exit 1; }
+	@grep -E 'ERROR|WARNING' $(BUILD)/$*/logs/gds.log | head -n 20 || true
+	@echo "gds: wrote $@"
+
+# Partition views, one corner a session
+$(BUILD)/s2ac_bank/s2ac_bank.lef: $(BUILD)/s2ac_bank/stamps/abstract.sum
+	@echo "views: s2ac_bank"
 	@$(call run_openroad,s2ac_bank,abstract,S2AC_CORNER=ss,_ss)
 	@$(call run_openroad,s2ac_bank,abstract,S2AC_CORNER=ff,_ff)
 	@$(call run_openroad,s2ac_bank,abstract,S2AC_CORNER=tt,_tt)
-$(filter %.lib,$(BANK_VIEWS)): $(BUILD)/s2ac_bank/abstract/s2ac_bank.lef
+$(filter %.lib,$(BANK_VIEWS)): $(BUILD)/s2ac_bank/s2ac_bank.lef
 
 $(BUILD)/%/reports/check.txt: $(BUILD)/%/stamps/check.sum
 	@echo "check: $*"
@@ -88,8 +133,8 @@ $(BUILD)/%/reports/check.txt: $(BUILD)/%/stamps/check.sum
 	@cat $(BUILD)/$*/logs/check_func.log $(BUILD)/$*/logs/check_shift.log | grep '^check: ' > $@
 
 # Levels
-s2ac_bank: $(BUILD)/s2ac_bank/4_place.odb $(BANK_VIEWS)
-s2ac_top: $(BUILD)/s2ac_top/4_place.odb
+s2ac_bank: $(BUILD)/s2ac_bank/6_final.gds $(BUILD)/s2ac_bank/reports/final.txt $(BANK_VIEWS)
+s2ac_top: $(BUILD)/s2ac_top/6_final.gds $(BUILD)/s2ac_top/reports/final.txt
 flow: s2ac_bank s2ac_top
 
 # CI: the partition through global placement, with its checks
@@ -142,8 +187,66 @@ check-slvt-fault:
 		echo "the SLVT check passed too many SLVT cells"; exit 1; fi
 	@echo "the SLVT check rejects too many SLVT cells"
 
+# Flat timing of both levels, one corner a session
+FLAT_RUNS := func_ss func_ff shift_ss shift_ff
+check-flat: $(BUILD)/s2ac_bank/6_final.spef $(BUILD)/s2ac_top/6_final.spef
+	@status=0; for run in $(FLAT_RUNS); do \
+		S2AC_MODE=$${run%_*} S2AC_CORNER=$${run#*_} sta -no_init -exit scripts/flat_timing.tcl \
+			> $(BUILD)/checks/flat_$$run.log 2>&1 || status=1; \
+		grep '^flat: ' $(BUILD)/checks/flat_$$run.log; \
+	done; exit $$status
+
+# The flat check must fail on a period that the layout can't meet
+check-flat-fault: $(BUILD)/s2ac_bank/6_final.spef $(BUILD)/s2ac_top/6_final.spef
+	@mkdir -p $(BUILD)/checks
+	@if S2AC_MODE=func S2AC_CORNER=ss S2AC_FLAT_PERIOD=600 S2AC_FLAT_OUT=$(BUILD)/checks/flat_timing_fault \
+		sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/checks/flat_fault.log 2>&1; then \
+		echo "the flat check passed a 600 ps period"; exit 1; fi
+	@grep '^flat: ' $(BUILD)/checks/flat_fault.log
+	@grep -q 'FAIL negative setup slack' $(BUILD)/checks/flat_fault.log
+	@echo "the flat check rejects a 600 ps period"
+
+# Full sign-off from a clean checkout
+# Every level is rebuilt to GDS, then both sign-off runs and the own checks
+# run, each to its end, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_CHECKS := check-floorplan-bank check-floorplan-top check-floorplan-fault check-reset check-reset-fault \
+	check-scan-final check-scan-fault check-slvt-final check-slvt-fault check-flat check-flat-fault
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) flow
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	for level in $(LEVELS); do \
+		start=$$SECONDS; \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
+		grep -E '^SIGNOFF ' $(BUILD)/signoff/$$level.log || { echo "signoff: $$level gave no verdict"; status=1; }; \
+		echo "signoff: $$level took $$((SECONDS - start)) s"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+		start=$$SECONDS; \
+		if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1; then result=passed; else result=FAILED; status=1; fi; \
+		echo "signoff: $$check $$result in $$((SECONDS - start)) s"; \
+	done; \
+	exit $$status
+
+check-floorplan-bank:
+	$(MAKE) --no-print-directory check-floorplan LEVEL=s2ac_bank
+check-floorplan-top:
+	$(MAKE) --no-print-directory check-floorplan LEVEL=s2ac_top
+
+# Scan and SLVT checks on the routed levels
+check-scan-final: $(BUILD)/s2ac_bank/6_final.v $(BUILD)/s2ac_top/6_final.v
+	scripts/scan_shift $(BUILD)/s2ac_bank/6_final.v --out $(BUILD)/checks/scan_shift/s2ac_bank_final
+	scripts/scan_shift $(BUILD)/s2ac_top/6_final.v --block $(BUILD)/s2ac_bank/6_final.v --out $(BUILD)/checks/scan_shift/s2ac_top_final
+
+check-slvt-final: $(BUILD)/s2ac_bank/6_final.odb $(BUILD)/s2ac_top/6_final.odb
+	scripts/slvt_share $(BUILD)/s2ac_bank/6_final.odb
+	scripts/slvt_share $(BUILD)/s2ac_top/6_final.odb --block $(BUILD)/s2ac_bank/6_final.odb
+
 # CI and the README's test command
 ci test:
 	bash scripts/ci.sh
 
+.PHONY: signoff check-flat check-flat-fault check-floorplan-bank check-floorplan-top check-scan-final check-slvt-final
 .PHONY: check-floorplan check-floorplan-fault check-reset check-reset-fault check-scan check-scan-fault check-slvt check-slvt-fault ci test

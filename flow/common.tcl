@@ -75,3 +75,40 @@ proc save_stage {odb} {
   write_db $build_dir/$odb
   puts "flow: wrote $build_dir/$odb"
 }
+
+# Read the functional constraints with scan_en left free
+# Without case analysis on scan_en, the shift paths into the scan inputs stay
+# timed in the same session, so hold repair at FF covers them too.
+proc read_sdc_scan_free {sdc} {
+  rename ::set_case_analysis ::set_case_analysis_held
+  proc ::set_case_analysis {value objects} {
+    set ports [get_ports -quiet scan_en]
+    if {[llength $ports] && [lsearch [get_full_name $objects] scan_en] >= 0} {
+      return
+    }
+    ::set_case_analysis_held $value $objects
+  }
+  read_sdc $sdc
+  rename ::set_case_analysis {}
+  rename ::set_case_analysis_held ::set_case_analysis
+}
+
+# Register clock latency at one corner: minimum, maximum and mean in ps
+# The arrival of each register's active edge comes from the same measure that
+# the constraints use for their port budgets, so the figures agree with them.
+proc clock_latency_summary {clock corner} {
+  set values {}
+  dict for {pin corners} [dict get [clock_arrival::latencies [clock_arrival::macros]] $clock] {
+    if {[dict exists $corners $corner]} {
+      lappend values [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+  if {![llength $values]} {
+    return {}
+  }
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$sum / [llength $values]}] [llength $values]]
+}

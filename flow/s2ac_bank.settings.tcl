@@ -27,7 +27,10 @@ set pin_layer_vertical M5
 set core_margin 2.16
 set target_utilization 0.46
 set repair_growth 0.15
-set core_height 88.02
+# The tag SRAMs block M1 to M4, and M5 runs vertically, so every wire from the
+# west third to the compare channel and the east edge passes between the two
+# SRAM rows. The core is made tall enough for a 12 um channel there.
+set core_height 96.12
 # Setting core_width fixes the outline, which otherwise follows the netlist's
 # area at the target utilization.
 set region_strip_min 18
@@ -52,3 +55,23 @@ set chain_plan {core_clk 0 4}
 set chain_column_width 10.0
 set sync_first_stage_pattern {*first_stage*}
 set image_resolution 0.18
+
+# Clock tree
+set sram_clock_pin clk
+# Flat timing reads hold inside the partition a few ps worse than the
+# partition alone, so hold is repaired with this margin in ps.
+set hold_margin 8
+
+# Routing
+# At the stock 0.25 the wires that cross the tag SRAM columns found no room in
+# the channel between the rows and overflowed over the macros. At 0.10 global
+# routing ends clean with M2 and M3 under half full.
+set layer_adjustment 0.10
+
+# Finish
+# The placer fills a gap only with the Vt flavor of its neighbours, so every
+# flavor's fillers are given.
+set filler_masters {}
+foreach tag {R L SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

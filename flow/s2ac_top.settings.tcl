@@ -12,7 +12,7 @@ set synth_blackboxes {s2ac_bank}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDF* ICG* DHL* DLL*}
 
 # Macros and the partition abstract
-set partition_dir build/s2ac_bank/abstract
+set partition_dir build/s2ac_bank
 set macro_lefs [list $lef_source/fakeram_256x64.lef $lef_source/fakeram7_128x64.lef $partition_dir/s2ac_bank.lef]
 set macro_libs [list $lib_source/fakeram_256x64.lib $lib_source/fakeram7_128x64.lib]
 set corner_macro_libs(ss) [list $partition_dir/s2ac_bank_slow.lib]
@@ -33,7 +33,9 @@ set target_utilization 0.46
 set bank_pattern {u_bank*}
 set bank_channel 6.0
 set west_strip 30
-set east_strip 45
+# The taller partition (its channel between the tag SRAM rows) would put the
+# top's height over width above 2.5, so the east strip is widened to 54 um.
+set east_strip 54
 set north_strip 20
 set south_strip 28
 set context_sram_pattern {*u_domain_cache*}
@@ -55,3 +57,20 @@ set chain_plan {core_clk 16 7 fabric_clk 23 1}
 set chain_column_width 10.0
 set sync_first_stage_pattern {*first_stage*}
 set image_resolution 0.24
+
+# Clock tree
+set sram_clock_pin clk
+# Flat timing reads hold inside the partition a few ps worse than the
+# partition alone, so hold is repaired with this margin in ps.
+set hold_margin 8
+
+# Routing
+set layer_adjustment 0.25
+
+# Finish
+# The placer fills a gap only with the Vt flavor of its neighbours, so every
+# flavor's fillers are given.
+set filler_masters {}
+foreach tag {R L SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}

@@ -1,0 +1,131 @@
+# Clock tree
+
+source flow/common.tcl
+read_db $build_dir/4_place.odb
+read_corners
+read_sdc_scan_free $func_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5
+# The platform's clock estimate is far above the resistance of the M4 and M5
+# tracks that the tree is routed on.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the tree
+# The tree builder would put the SRAMs on a macro tree of their own and clock
+# them well ahead of the registers, so they are hung on the register tree
+# after it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ne $sram_clock_pin} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend sram_clocks [list $iterm $net]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
+
+# Build the tree
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Leaf nets of the tree below a root net
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {![string match ICG* $master]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Hang each SRAM clock pin on the nearest leaf of its own tree
+foreach entry $sram_clocks {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found sram_x sram_y
+  set best ""
+  set best_distance 1e30
+  foreach net [leaf_nets $root] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf of [$root getName] for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "cts: [[$iterm getInst] getName] on [$best getName], %.1f um from its driver" [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+repair_clock_nets
+detailed_placement
+global_connect
+
+# Read the constraints again on the built tree
+# The port budgets now refer to the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc_scan_free $func_sdc
+estimate_parasitics -placement
+
+# Report the tree
+set report_file $build_dir/reports/cts_clock.txt
+report_clock_skew -corner ss > $report_file
+report_clock_skew -corner ff >> $report_file
+set report [open $report_file a]
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  foreach corner {ss ff} {
+    set summary [clock_latency_summary $name $corner]
+    if {![llength $summary]} continue
+    lassign $summary least most mean count
+    set line [format "cts: %s %s latency %.1f to %.1f ps, mean %.1f, spread %.1f, %d registers" $name $corner $least $most $mean [expr {$most - $least}] $count]
+    puts $line
+    puts $report $line
+  }
+}
+close $report
+
+# Repair setup at SS and hold at FF
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# Timing after the tree
+estimate_parasitics -placement
+report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded -digits 1 > $build_dir/reports/cts_timing.txt
+report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded -digits 1 >> $build_dir/reports/cts_timing.txt
+puts [format "cts: setup wns_ps %.1f tns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts [format "cts: hold wns_ps %.1f tns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+puts "cts: [llength [$block getInsts]] instances"
+
+save_stage 5_1_cts.odb

@@ -1,0 +1,77 @@
+# Routing
+
+source flow/common.tcl
+load_stage 5_1_cts.odb
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Read the constraints on the built tree, scan_en left free
+set ::clock_tree_built 1
+read_sdc_scan_free $func_sdc
+
+# Global routing
+set_global_routing_layer_adjustment M2-$top_layer $layer_adjustment
+set congestion_report $build_dir/reports/route_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $congestion_report -allow_congestion -verbose
+
+# Stop on any overflow, after a picture of the congestion
+set overflow 0
+if {[file exists $congestion_report]} {
+  set handle [open $congestion_report r]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "*violation*" $line] || [string match "*overflow*" $line]} {
+      incr overflow
+    }
+  }
+  close $handle
+}
+puts "route: global route overflow markers $overflow"
+if {$overflow} {
+  set ::env(QT_QPA_PLATFORM) offscreen
+  save_image -resolution $image_resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option [list "Heat Maps/Routing Congestion" true] $build_dir/reports/route_congestion.png
+  error "route: global routing left $overflow overflow markers, see $congestion_report"
+}
+
+# Timing on the global routes
+estimate_parasitics -global_routing
+puts [format "route: global setup wns_ps %.1f tns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts [format "route: global hold wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+detailed_placement
+global_connect
+global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+puts [format "route: repaired setup wns_ps %.1f tns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts [format "route: repaired hold wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded -digits 1 > $build_dir/reports/route_global_timing.txt
+
+# Antennas
+# The ASAP7 technology LEF carries no antenna rules, so both commands are
+# expected to find nothing. They stay in the flow to catch a changed kit.
+repair_antennas -iterations 5
+check_antennas -report_file $build_dir/reports/route_antenna_global.txt
+
+# Detailed routing
+set drc_report $build_dir/reports/route_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+# Count the router's markers
+set violations 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report r]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $handle
+}
+puts "route: detailed route violations $violations"
+check_antennas -report_file $build_dir/reports/route_antenna.txt
+
+save_stage 5_2_route.odb

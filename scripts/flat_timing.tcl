@@ -1,0 +1,114 @@
+# Flat timing of the whole design
+
+# Settings from the environment
+set mode $::env(S2AC_MODE)
+set corner $::env(S2AC_CORNER)
+set build build
+if {[info exists ::env(S2AC_FLAT_BUILD)]} {
+  set build $::env(S2AC_FLAT_BUILD)
+}
+set out_dir $build/checks/flat_timing
+if {[info exists ::env(S2AC_FLAT_OUT)]} {
+  set out_dir $::env(S2AC_FLAT_OUT)
+}
+file mkdir $out_dir
+puts "flat: $mode mode at the $corner corner"
+
+# Check every input before reading any
+set bank_dir $build/s2ac_bank
+set top_dir $build/s2ac_top
+set sdc constraints/s2ac_top.$mode.sdc
+set inputs [list $bank_dir/6_final.v $bank_dir/6_final.spef $top_dir/6_final.v $top_dir/6_final.spef $sdc]
+set missing 0
+foreach path $inputs {
+  if {![file readable $path]} {
+    puts "flat: FAIL missing $path"
+    incr missing
+  }
+}
+if {$missing} {
+  puts "flat: FAIL $missing inputs missing"
+  exit 1
+}
+
+# Cell and SRAM views of the one corner
+set build_dir $bank_dir
+source flow/libs.tcl
+suppress_message STA 1212
+set flavor_corner [dict get {ss SS ff FF tt TT} $corner]
+foreach lib [cell_libraries $flavor_corner {RVT LVT SLVT}] {
+  read_liberty $lib
+}
+read_liberty $lib_source/fakeram_256x64.lib
+read_liberty $lib_source/fakeram7_128x64.lib
+
+# Both netlists, linked at the top
+read_verilog $bank_dir/6_final.v
+read_verilog $top_dir/6_final.v
+link_design s2ac_top
+puts "flat: linked s2ac_top with [llength [get_cells -hierarchical *]] instances"
+
+# Parasitics of every copy of the partition
+read_spef $top_dir/6_final.spef
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+  read_spef -path $bank $bank_dir/6_final.spef
+}
+
+# Constraints on the built tree
+# A tightened period can be given for the check's own fault test, so that the
+# run is seen to fail on negative slack.
+set sdc_run $sdc
+if {[info exists ::env(S2AC_FLAT_PERIOD)]} {
+  set handle [open $sdc r]
+  set text [read $handle]
+  close $handle
+  set sdc_run $out_dir/s2ac_top.$mode.period.sdc
+  set handle [open $sdc_run w]
+  puts -nonewline $handle [regsub -all {(create_clock -name core_clk -period )[0-9.]+} $text "\\1$::env(S2AC_FLAT_PERIOD)"]
+  close $handle
+  puts "flat: core_clk period set to $::env(S2AC_FLAT_PERIOD) ps"
+}
+set ::clock_tree_built 1
+read_sdc $sdc_run
+
+# Fail on any net without parasitics
+set report $out_dir/${mode}_$corner.txt
+report_parasitic_annotation -report_unannotated > $out_dir/${mode}_${corner}_annotation.txt
+set handle [open $out_dir/${mode}_${corner}_annotation.txt r]
+set annotation [read $handle]
+close $handle
+set unannotated 0
+if {[regexp {Not annotated nets\s*=?\s*(\d+)} $annotation -> count]} {
+  set unannotated $count
+} elseif {[regexp {(\d+)\s+unannotated} $annotation -> count]} {
+  set unannotated $count
+} else {
+  puts "flat: FAIL the annotation report could not be read"
+  puts $annotation
+  exit 1
+}
+
+# Worst slack of both checks
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts [format "flat: %s %s setup_wns_ps %.1f hold_wns_ps %.1f unannotated_nets %d" $mode $corner $setup $hold $unannotated]
+
+set failures 0
+if {$setup < 0} {
+  puts "flat: FAIL negative setup slack, see $report"
+  incr failures
+}
+if {$hold < 0} {
+  puts "flat: FAIL negative hold slack, see $report"
+  incr failures
+}
+if {$unannotated > 0} {
+  puts "flat: FAIL $unannotated nets without parasitics, see $out_dir/${mode}_${corner}_annotation.txt"
+  incr failures
+}
+if {$failures} {
+  exit 1
+}
+puts "flat: PASS $mode $corner"
