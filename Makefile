@@ -164,8 +164,10 @@ check-reset:
 	scripts/reset_xcheck
 
 check-reset-fault:
-	@if scripts/reset_xcheck --patch tests/cases/reset_xcheck_port_valid.patch --out $(BUILD)/checks/reset_xcheck_port_valid; then \
+	@mkdir -p $(BUILD)/checks
+	@if scripts/reset_xcheck --patch tests/cases/reset_xcheck_port_valid.patch --out $(BUILD)/checks/reset_xcheck_port_valid > $(BUILD)/checks/reset_fault.log 2>&1; then \
 		echo "the reset check passed a design with an unknown ready"; exit 1; fi
+	@grep -E 'XCHECK FAIL: [0-9]+ unknown samples' $(BUILD)/checks/reset_fault.log
 	@echo "the reset check rejects an unknown control output"
 
 check-scan: $(BUILD)/s2ac_bank/4_place.v

@@ -142,3 +142,13 @@ that covers the finding.
        requests of a bank are outstanding anywhere.
      - pipeline model with the plan's credit rule (deadlock) and with the
        specification's rule (pass)
+   * - R15
+     - The four tag SRAMs block M1 to M4 and M5 runs vertically. With the two
+       SRAM rows flush with both edges of an 88.02 um core, every
+       west-to-east wire of the partition must pass a 3.96 um gap between
+       the rows, and global routing overflows by 12,181.
+     - serious
+     - The partition core is 96.12 um tall, which opens a 12 um channel
+       between the rows, and the top's east strip widens to 54 um to keep
+       its ratio.
+     - bank global routing run (no overflow)

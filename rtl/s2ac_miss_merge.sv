@@ -94,11 +94,9 @@ module s2ac_miss_merge
   // Bank of each entry, one-hot
   logic [ENTRIES-1:0][BANKS-1:0]      bank_select;
 
-  always_comb begin
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        bank_select[entry][bank] = entry_bank[entry] == 2'(bank);
-      end
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_bank_select
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      assign bank_select[entry][bank] = entry_bank[entry] == 2'(bank);
     end
   end
 
@@ -193,10 +191,11 @@ module s2ac_miss_merge
     for (int entry = 0; entry < ENTRIES; entry++) begin
       waiting[entry] = state[entry] == ISSUE || state[entry] == WALK || state[entry] == FILL;
     end
-    for (int bank = 0; bank < BANKS; bank++) begin
-      for (int entry = 0; entry < ENTRIES; entry++) begin
-        head_match[bank][entry] = waiting[entry] & (key[entry] == head_data[bank][KEY_BITS-1:0]);
-      end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_head_match
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+      assign head_match[bank][entry] = waiting[entry] & (key[entry] == head_data[bank][KEY_BITS-1:0]);
     end
   end
 

@@ -75,3 +75,25 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - not routed
      - 46,763
      - :doc:`top_paths`
+   * - top paths, third attempt
+     - 6e45ba8, not kept
+     - s2ac_top
+     - detailed placement
+     - -193.1
+     - -202,290
+     - not run
+     - not routed
+     - not routed
+     - 39,838 synthesized
+     - :doc:`top_paths_third`
+   * - bank route
+     - fb03c2b
+     - s2ac_bank
+     - detailed routing, not converged
+     - -29.6 (global route)
+     - -105.3
+     - -20.7
+     - 0
+     - 493 (iteration 4)
+     - 14,255 placed
+     - :doc:`bank_route`
