@@ -145,22 +145,55 @@ package s2ac_ref_pkg;
     return page;
   endfunction
 
-  // Mapping size follows page bits 39:36 (1 for 2 MB blocks, 2 for 1 GB blocks)
-  function automatic logic [1:0] size_of(logic [39:0] page);
-    if (page[39:36] == 4'd1) begin
-      return SIZE_2M;
-    end
-    if (page[39:36] == 4'd2) begin
+  // Region blocks of the walker's table. A block is mapped either in every domain or in one
+  // domain, and a 1 GB block number that holds a region holds no 4 KB page of any domain.
+  bit giga_every [logic [21:0]];
+  bit mega_every [logic [30:0]];
+  bit giga_in_domain [logic [37:0]];
+  bit mega_in_domain [logic [46:0]];
+  bit giga_with_region [logic [21:0]];
+  bit giga_with_page [logic [21:0]];
+
+  function automatic logic [1:0] size_of(logic [15:0] domain, logic [39:0] page);
+    if (giga_every.exists(page[39:18]) || giga_in_domain.exists({domain, page[39:18]})) begin
       return SIZE_1G;
     end
+    if (mega_every.exists(page[39:9]) || mega_in_domain.exists({domain, page[39:9]})) begin
+      return SIZE_2M;
+    end
     return SIZE_4K;
+  endfunction
+
+  // Claim a block for a region; fails when its 1 GB block already holds a page or a region
+  function automatic bit claim_region(logic [15:0] domain, logic [39:0] page, logic [1:0] size, bit every);
+    if (giga_with_page.exists(page[39:18]) || giga_with_region.exists(page[39:18])) begin
+      return 0;
+    end
+    if (size == SIZE_1G && every) begin
+      giga_every[page[39:18]] = 1;
+    end else if (size == SIZE_1G) begin
+      giga_in_domain[{domain, page[39:18]}] = 1;
+    end else if (every) begin
+      mega_every[page[39:9]] = 1;
+    end else begin
+      mega_in_domain[{domain, page[39:9]}] = 1;
+    end
+    giga_with_region[page[39:18]] = 1;
+    return 1;
+  endfunction
+
+  // Note a 4 KB page, so that no region is claimed over it later
+  function automatic void note_page(logic [15:0] domain, logic [39:0] page);
+    if (size_of(domain, page) == SIZE_4K && !giga_with_region.exists(page[39:18])) begin
+      giga_with_page[page[39:18]] = 1;
+    end
   endfunction
 
   // Mapping key: domain, size and block number
   function automatic logic [63:0] key_of(logic [15:0] domain, logic [39:0] page);
     logic [1:0] size;
     logic [39:0] block;
-    size = size_of(page);
+    size = size_of(domain, page);
     block = page;
     if (size == SIZE_2M) begin
       block = {9'd0, page[39:9]};
@@ -558,6 +591,281 @@ package s2ac_ref_pkg;
       filled.delete();
       set_pages.delete();
       region_fills.delete();
+    endfunction
+  endclass
+
+  // Exact contents of one bank: page cache, pseudo-LRU and region table. Fills are applied in
+  // the order in which walk_rsp delivered them and hits in the order of their words, which is
+  // their slot order. A hit whose slot lies within ORDER_WINDOW cycles of a fill to its set may
+  // have taken either side of it, so the LRU bits that the two disagree on become unknown.
+  localparam int ORDER_WINDOW = 48;
+
+  class bank_contents;
+    int region_count;
+    bit page_exact;
+    bit region_exact;
+    bit pointer_known;
+    bit set_lost [256];
+    bit way_valid [256][4];
+    logic [63:0] way_key [256][4];
+    logic [15:0] way_domain [256][4];
+    logic [39:0] way_page [256][4];
+    logic [2:0] lru [256];
+    logic [2:0] lru_known [256];
+    int fill_edge [256][$];
+    int fill_way [256][$];
+    bit region_valid [];
+    logic [63:0] region_key [];
+    logic [15:0] region_domain [];
+    logic [39:0] region_page [];
+    bit region_giga [];
+    int pointer;
+    int held_edge [logic [63:0]];
+    int gone_edge [logic [63:0]];
+    int cleared_edge;
+
+    function new(int entries);
+      region_count = entries;
+      region_valid = new[entries];
+      region_key = new[entries];
+      region_domain = new[entries];
+      region_page = new[entries];
+      region_giga = new[entries];
+      reset(0);
+    endfunction
+
+    // Core reset: everything empty, LRU and pointer at 0
+    function void reset(int edge_now);
+      page_exact = 1;
+      region_exact = 1;
+      pointer_known = 1;
+      pointer = 0;
+      for (int set = 0; set < 256; set++) begin
+        set_lost[set] = 0;
+        lru[set] = 3'b000;
+        lru_known[set] = 3'b111;
+        fill_edge[set].delete();
+        fill_way[set].delete();
+        for (int way = 0; way < 4; way++) begin
+          way_valid[set][way] = 0;
+        end
+      end
+      for (int entry = 0; entry < region_count; entry++) begin
+        region_valid[entry] = 0;
+      end
+      held_edge.delete();
+      gone_edge.delete();
+      cleared_edge = edge_now;
+    endfunction
+
+    // Invalidation of all: every valid bit clears, LRU and pointer stay
+    function void clear_all(int edge_now);
+      page_exact = 1;
+      region_exact = 1;
+      for (int set = 0; set < 256; set++) begin
+        set_lost[set] = 0;
+        for (int way = 0; way < 4; way++) begin
+          way_valid[set][way] = 0;
+        end
+      end
+      for (int entry = 0; entry < region_count; entry++) begin
+        region_valid[entry] = 0;
+      end
+      cleared_edge = edge_now;
+    endfunction
+
+    // Invalidation of a domain clears every page-cache entry; region entries beyond the
+    // domain's may go too, so the region table is no longer known
+    function void clear_domain(int edge_now);
+      clear_all(edge_now);
+      region_exact = 0;
+      pointer_known = 0;
+    endfunction
+
+    // Invalidation of a page may clear more than it names. Hits are not followed while the
+    // contents are unknown, so the LRU bits are dropped too.
+    function void clear_page();
+      page_exact = 0;
+      region_exact = 0;
+      pointer_known = 0;
+      for (int set = 0; set < 256; set++) begin
+        lru_known[set] = 3'b000;
+      end
+    endfunction
+
+    function int way_of(logic [7:0] set, logic [63:0] key);
+      for (int way = 0; way < 4; way++) begin
+        if (way_valid[set][way] && way_key[set][way] == key) begin
+          return way;
+        end
+      end
+      return -1;
+    endfunction
+
+    // LRU bits that two touches of different ways leave in an order-dependent state
+    function logic [2:0] disagreeing(int first, int second);
+      if (first == second) begin
+        return 3'b000;
+      end
+      if ((first < 2) != (second < 2)) begin
+        return 3'b001;
+      end
+      return (first < 2) ? 3'b010 : 3'b100;
+    endfunction
+
+    function void touch(logic [7:0] set, int way, int slot_edge, bit by_fill);
+      if (way < 2) begin
+        lru[set][0] = 1'b1;
+        lru[set][1] = (way == 0);
+        lru_known[set] = lru_known[set] | 3'b011;
+      end else begin
+        lru[set][0] = 1'b0;
+        lru[set][2] = (way == 2);
+        lru_known[set] = lru_known[set] | 3'b101;
+      end
+      if (!by_fill) begin
+        foreach (fill_edge[set][index]) begin
+          if (fill_edge[set][index] >= slot_edge - ORDER_WINDOW) begin
+            lru_known[set] = lru_known[set] & ~disagreeing(way, fill_way[set][index]);
+          end
+        end
+      end
+    endfunction
+
+    // Lowest invalid way, else the pseudo-LRU way; -1 when the LRU bits needed are unknown
+    function int victim(logic [7:0] set);
+      for (int way = 0; way < 4; way++) begin
+        if (!way_valid[set][way]) begin
+          return way;
+        end
+      end
+      if (!lru_known[set][0]) begin
+        return -1;
+      end
+      if (lru[set][0]) begin
+        return lru_known[set][2] ? (lru[set][2] ? 3 : 2) : -1;
+      end
+      return lru_known[set][1] ? (lru[set][1] ? 1 : 0) : -1;
+    endfunction
+
+    function int region_of(logic [15:0] domain, logic [39:0] page);
+      for (int entry = 0; entry < region_count; entry++) begin
+        if (region_valid[entry] && region_domain[entry] == domain) begin
+          if (region_giga[entry] && region_page[entry][39:18] == page[39:18]) begin
+            return entry;
+          end
+          if (!region_giga[entry] && region_page[entry][39:9] == page[39:9]) begin
+            return entry;
+          end
+        end
+      end
+      return -1;
+    endfunction
+
+    // A result reached the bank
+    function void fill(logic [15:0] domain, logic [39:0] page, logic [63:0] key, int edge_now);
+      logic [7:0] set;
+      int way;
+      int entry;
+      bit giga;
+      if (key_size(key) == SIZE_4K) begin
+        set = set_of(page);
+        if (!page_exact || set_lost[set]) begin
+          return;
+        end
+        way = way_of(set, key);
+        if (way < 0) begin
+          way = victim(set);
+        end
+        if (way < 0) begin
+          set_lost[set] = 1;
+          lru_known[set] = 3'b000;
+          return;
+        end
+        if (way_valid[set][way] && way_key[set][way] != key) begin
+          gone_edge[way_key[set][way]] = edge_now;
+        end
+        way_valid[set][way] = 1;
+        way_key[set][way] = key;
+        way_domain[set][way] = domain;
+        way_page[set][way] = page;
+        held_edge[key] = edge_now;
+        while (fill_edge[set].size() > 0 && fill_edge[set][0] < edge_now - 4 * ORDER_WINDOW) begin
+          void'(fill_edge[set].pop_front());
+          void'(fill_way[set].pop_front());
+        end
+        fill_edge[set].push_back(edge_now);
+        fill_way[set].push_back(way);
+        touch(set, way, edge_now, 1);
+        return;
+      end
+      if (!region_exact) begin
+        return;
+      end
+      giga = (key_size(key) == SIZE_1G);
+      entry = -1;
+      for (int index = 0; index < region_count && entry < 0; index++) begin
+        if (region_valid[index] && region_key[index] == key && region_giga[index] == giga) begin
+          entry = index;
+        end
+      end
+      for (int index = 0; index < region_count && entry < 0; index++) begin
+        if (!region_valid[index]) begin
+          entry = index;
+        end
+      end
+      if (entry < 0) begin
+        if (!pointer_known) begin
+          region_exact = 0;
+          return;
+        end
+        entry = pointer;
+        pointer = (pointer + 1) % region_count;
+      end
+      if (region_valid[entry] && region_key[entry] != key) begin
+        gone_edge[region_key[entry]] = edge_now;
+      end
+      region_valid[entry] = 1;
+      region_key[entry] = key;
+      region_domain[entry] = domain;
+      region_page[entry] = page;
+      region_giga[entry] = giga;
+      held_edge[key] = edge_now;
+    endfunction
+
+    // The bench knows whether this page is held
+    function bit known(logic [63:0] key, logic [39:0] page);
+      if (key_size(key) == SIZE_4K) begin
+        return page_exact && !set_lost[set_of(page)];
+      end
+      return region_exact;
+    endfunction
+
+    function bit holds(logic [15:0] domain, logic [39:0] page, logic [63:0] key);
+      if (key_size(key) == SIZE_4K) begin
+        return way_of(set_of(page), key) >= 0;
+      end
+      return region_of(domain, page) >= 0;
+    endfunction
+
+    // Edge after which this page cannot have been held, unless it was filled again
+    function int gone_since(logic [63:0] key);
+      if (gone_edge.exists(key) && gone_edge[key] > cleared_edge) begin
+        return gone_edge[key];
+      end
+      return cleared_edge;
+    endfunction
+
+    // A lookup hit in its slot
+    function void hit(logic [39:0] page, logic [63:0] key, int slot_edge);
+      int way;
+      if (key_size(key) != SIZE_4K || !page_exact || set_lost[set_of(page)]) begin
+        return;
+      end
+      way = way_of(set_of(page), key);
+      if (way >= 0) begin
+        touch(set_of(page), way, slot_edge, 0);
+      end
     endfunction
   endclass
 

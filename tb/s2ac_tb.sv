@@ -101,6 +101,7 @@ module s2ac_tb;
   localparam int FABRIC_RESET_CYCLES = 8;
   localparam real RESET_MIN_NS = 20.0;
   localparam int MAX_INVAL_WAITING = 4;
+  localparam int REGION_ENTRIES = 28;
 
   // Outputs settle within this many edges of a reset assertion
   localparam int RESET_GRACE = 3;
@@ -117,6 +118,7 @@ module s2ac_tb;
 
   page_table table_model;
   residency cache_model;
+  bank_contents contents [4];
 
   logic [15:0] domains [6] = '{16'h0001, 16'h0101, 16'h2a37, 16'hffff, 16'h0000, 16'h8001};
 
@@ -456,6 +458,7 @@ module s2ac_tb;
     bit matched;
     string expected;
     int latency;
+    int slot;
     for (int port = 0; port < 4; port++) begin
       if (!sample_attr_valid[port]) begin
         continue;
@@ -497,6 +500,14 @@ module s2ac_tb;
       if (!cache_model.ever_filled(bank, key)) begin
         fail($sformatf("attr%0d hit for %s, which was never filled into bank %0d", port, describe(item.request), bank));
       end
+      slot = transfer_edge - (HIT_LATENCY - 1);
+      if (contents[bank].known(key, item.request.page) &&
+          !contents[bank].holds(item.request.domain, item.request.page, key) &&
+          contents[bank].gone_since(key) + ORDER_WINDOW < slot) begin
+        fail($sformatf("attr%0d hit for %s in bank %0d slot %0d, which no longer holds it since edge %0d", port,
+                       describe(item.request), bank, slot, contents[bank].gone_since(key)));
+      end
+      contents[bank].hit(item.request.page, key, slot);
       if (unacked.size() == 0) begin
         cache_model.hit_seen(bank, key);
       end
@@ -633,6 +644,11 @@ module s2ac_tb;
     if (cache_model.certain_hit(bank_of(page), key, page) && last_cover_edge(domain, page) < earliest) begin
       fail($sformatf("walk for domain %h page %h, which is cached and cannot have been evicted", domain, page));
     end
+    if (found && contents[bank_of(page)].known(key, page) && contents[bank_of(page)].holds(domain, page, key) &&
+        contents[bank_of(page)].held_edge[key] + ORDER_WINDOW < earliest) begin
+      fail($sformatf("walk for domain %h page %h, which bank %0d holds since edge %0d", domain, page, bank_of(page),
+                     contents[bank_of(page)].held_edge[key]));
+    end
     // A walk read before an invalidation is stale and may carry the old context state
     if (!word[WQ_CONTEXT] && !(context_maybe.exists(domain) && context_maybe[domain]) &&
         last_cover_edge(domain, page) < earliest) begin
@@ -662,12 +678,12 @@ module s2ac_tb;
       ctx_present = 1;
       if (random_range(1, 100) <= omit_context_percent && (pte.use_default || pte.mtype == TYPE_UC)) begin
         ctx_present = 0;
-        table_model.add_extra(key, combine(pte, '{mtype: TYPE_UC, force_snoop: 1'b1}, size_of(page)));
+        table_model.add_extra(key, combine(pte, '{mtype: TYPE_UC, force_snoop: 1'b1}, size_of(domain, page)));
       end
     end else if (random_range(1, 100) <= unasked_context_percent) begin
       ctx_present = 1;
     end
-    size_code = size_of(page);
+    size_code = size_of(domain, page);
     if (size_code == SIZE_4K && $urandom % 4 == 0) begin
       size_code = 2'd3;
     end
@@ -708,6 +724,7 @@ module s2ac_tb;
       walk_busy[id] = 0;
       if (!walks[id].stale) begin
         cache_model.fill(bank_of(page), key_of(domain, page), page);
+        contents[bank_of(page)].fill(domain, page, key_of(domain, page), transfer_edge);
       end
       if (word[WS_CTX_PRESENT]) begin
         context_maybe[domain] = 1;
@@ -728,6 +745,15 @@ module s2ac_tb;
     end
     table_model.invalidation_taken(kind, domain, page, sequence_number);
     cache_model.invalidation_taken(kind);
+    for (int bank = 0; bank < 4; bank++) begin
+      if (kind == KIND_INV_ALL) begin
+        contents[bank].clear_all(transfer_edge);
+      end else if (kind == KIND_INV_DOMAIN) begin
+        contents[bank].clear_domain(transfer_edge);
+      end else begin
+        contents[bank].clear_page();
+      end
+    end
     for (int other = 0; other < 16; other++) begin
       if (walk_busy[other]) begin
         if (kind == KIND_INV_ALL || (walks[other].domain == domain &&
@@ -873,27 +899,53 @@ module s2ac_tb;
 
   // Stimulus
 
-  int fresh_counter = 1;
+  bit used_page [logic [39:0]];
+  logic [39:0] every_block [logic [33:0]];
 
-  // Page never used before in this run
+  // Page never used before in this run, outside every region
   function automatic logic [39:0] fresh_page(logic [1:0] bank, int set = -1);
     logic [7:0] set_index;
-    fresh_counter++;
-    set_index = (set < 0) ? 8'($urandom) : 8'(set);
-    return make_page(bank, set_index, {4'd0, 26'(fresh_counter * 7919)});
+    logic [39:0] page;
+    do begin
+      set_index = (set < 0) ? 8'($urandom) : 8'(set);
+      page = make_page(bank, set_index, 30'({$urandom, $urandom}));
+    end while (used_page.exists(page) || giga_with_region.exists(page[39:18]));
+    used_page[page] = 1;
+    giga_with_page[page[39:18]] = 1;
+    return page;
   endfunction
 
-  // Page inside a region block (size 1 for 2 MB, 2 for 1 GB)
-  function automatic logic [39:0] region_page(logic [1:0] size, int block, logic [1:0] bank);
+  // Page of a given bank at a random offset inside a block
+  function automatic logic [39:0] page_in_block(logic [39:0] base, logic [1:0] size, logic [1:0] bank);
     logic [39:0] page;
+    page = base;
     if (size == SIZE_2M) begin
-      page = {4'd1, 27'(block), 9'($urandom)};
+      page[8:0] = 9'($urandom);
     end else begin
-      page = {4'd2, 18'(block), 18'($urandom)};
+      page[17:0] = 18'($urandom);
     end
     page[1:0] = 2'b00;
     page[1:0] = bank ^ bank_of(page);
     return page;
+  endfunction
+
+  // Claim a new block at a random base, in one domain or in every domain
+  function automatic logic [39:0] new_region(logic [15:0] domain, logic [1:0] size, bit every);
+    logic [39:0] base;
+    do begin
+      base = {$urandom, $urandom};
+    end while (!claim_region(domain, base, size, every));
+    return base;
+  endfunction
+
+  // Page inside a numbered block mapped in every domain (size 1 for 2 MB, 2 for 1 GB)
+  function automatic logic [39:0] region_page(logic [1:0] size, int block, logic [1:0] bank);
+    logic [33:0] name;
+    name = {size, 32'(block)};
+    if (!every_block.exists(name)) begin
+      every_block[name] = new_region('0, size, 1);
+    end
+    return page_in_block(every_block[name], size, bank);
   endfunction
 
   function automatic logic [15:0] random_domain();
@@ -909,6 +961,7 @@ module s2ac_tb;
     request.allow = 1'($urandom);
     request.access = 2'($urandom);
     request.requester = 16'($urandom);
+    note_page(domain, page);
     port_queue[port].push_back(request);
     port_gap[port].push_back(gap);
     deadline_queue[port].push_back(deadline);
@@ -1397,6 +1450,9 @@ module s2ac_tb;
     quiet = 0;
     table_model.core_reset();
     cache_model.core_reset();
+    for (int bank = 0; bank < 4; bank++) begin
+      contents[bank].reset(edge_count);
+    end
     hit_model = 0;
     walk_model = 0;
     inval_model = 0;
@@ -1499,6 +1555,7 @@ module s2ac_tb;
     finish_run();
   end
 
+  `include "s2ac_tb_contents.svh"
   `include "s2ac_tb_tests.svh"
 
   initial begin
@@ -1519,6 +1576,9 @@ module s2ac_tb;
     end
     table_model = new(32'(seed) * 32'h9E37_79B9 + 32'h1234);
     cache_model = new(16);
+    for (int bank = 0; bank < 4; bank++) begin
+      contents[bank] = new(REGION_ENTRIES);
+    end
     $display("test %s seed %0d core period %0.3f ns, core reset %0d cycles", test_name, seed, core_period,
              core_reset_cycles);
 

@@ -317,6 +317,10 @@
     int bank;
     int set;
 
+    // Region tables and every page-cache set, each from a core reset
+    region_table_sweep();
+    victims_in_every_set();
+
     // Back-to-back fills to all four ways of one set, then a fifth page
     for (int trial = 0; trial < 4; trial++) begin
       bank = trial;
