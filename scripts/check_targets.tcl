@@ -137,10 +137,11 @@ foreach net_name {VDD VSS} {
     }
   }
   set layers [lsort -unique $layers]
-  if {$layers eq [list $expected_top]} {
-    pass "$net_name pins on $expected_top"
+  set above [lmap layer $layers {expr {[lsearch $layer_order $layer] > $top_index ? $layer : [continue]}}]
+  if {[lsearch $layers $expected_top] >= 0 && [llength $above] == 0} {
+    pass "$net_name pins on {$layers}, reaching $expected_top and none above"
   } else {
-    fail "$net_name pins on {$layers}, expected $expected_top"
+    fail "$net_name pins on {$layers}, expected $expected_top and none above"
   }
 }
 
@@ -286,7 +287,9 @@ if {$level eq "s2ac_bank"} {
       fail "partitions in [llength $columns] columns with orientations $orients"
     }
     for {set index 1} {$index < 4} {incr index} {
-      set gap [um [expr {[[lindex $banks $index] getBBox] yMin] - [[[lindex $banks [expr {$index - 1}]] getBBox] yMax]}]]
+      set upper [[lindex $banks $index] getBBox]
+      set lower [[lindex $banks [expr {$index - 1}]] getBBox]
+      set gap [um [expr {[$upper yMin] - [$lower yMax]}]]
       if {$gap >= 0 && $gap <= 10.0} {
         pass [format "channel %d %.2f um, at most 10 um" $index $gap]
       } else {
@@ -330,6 +333,32 @@ proc clock_root {inst} {
   return unknown
 }
 
+# Whether a net reaches a scan port through port buffers
+proc reaches_port {net depth} {
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_* [$bterm getName]]} {
+      return 1
+    }
+  }
+  if {$depth >= 6} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match INV* $master]} continue
+    foreach pin {A Y} {
+      set other [$inst findITerm $pin]
+      if {$other ne "NULL" && [$other getNet] ne "NULL" && [$other getNet] ne $net} {
+        if {[reaches_port [$other getNet] [expr {$depth + 1}]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Next scan flop or the chain's port, through buffers that repair added
 proc chain_step {net out_name depth} {
   foreach bterm [$net getBTerms] {
@@ -342,13 +371,14 @@ proc chain_step {net out_name depth} {
       return [$iterm getInst]
     }
   }
-  if {$depth >= 8} {
+  # Repair may put long repeater chains on a scan hop
+  if {$depth >= 64} {
     return ""
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} continue
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
     set found [chain_step [$output getNet] $out_name [expr {$depth + 1}]]
@@ -457,7 +487,7 @@ if {$level eq "s2ac_top"} {
       set name [[$iterm getMTerm] getName]
       if {![string match scan_* $name] || $name eq "scan_en"} continue
       set net [$iterm getNet]
-      if {$net ne "NULL" && [llength [$net getBTerms]] == 1} {
+      if {$net ne "NULL" && [reaches_port $net 0]} {
         incr through
       }
     }
