@@ -20,3 +20,16 @@ The specification now states the pseudo-LRU bits, their reset and their touch
 rule, and the region table's round-robin pointer. The bench is being extended
 with directed eviction sequences, near-miss region lookups over all 28
 entries and back-to-back operations on one set. The design was not changed.
+
+After the bench extension
+-------------------------
+
+With the bench predicting bank contents and sweeping all region entries and
+sets (commit 0fb156c), the same check passes::
+
+  mutants_percent 93.3 (at least 85)
+  control_mutants_percent 95.0 (at least 70)
+
+Two survivors remain: ``seen | lines[index]`` stuck at 1 in the region
+table's write select, and bit 2 of the written pseudo-LRU row stuck at 0.
+The pending row for the bank's mutants was removed.

@@ -97,3 +97,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 493 (iteration 4)
      - 14,255 placed
      - :doc:`bank_route`
+   * - bank mutants, extended bench
+     - 0fb156c
+     - s2ac_bank
+     - sign-off, mutants only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28 of 30 and 19 of 20 caught
+     - :doc:`bank_mutants`

@@ -39,7 +39,7 @@ clocks and the typical-only SRAM views derated by 10%, so they are estimates.
 | Setup and hold at every corner after routing | bank -29.6 ps setup, -20.7 ps hold after global-route repair | bank route | open: not routed |
 | Static IR drop at most 1.5% per level | not run | | open |
 | Sign-off of both levels | not run | | open |
-| Mutants (85% and 70%) | bank 14 of 30 and 11 of 20, top 22 of 30 and 13 of 20, before the latest bench extension | bank and top mutant runs | open |
+| Mutants (85% and 70%) | bank 93.3% and 95.0%; top 73.3% and 65% before the latest bench extension | bank and top mutant runs | met at the bank, open at the top |
 
 Closed: the specification and its protocol model check, the full-size RTL of
 every unit, the self-checking bench (twelve runs, all passing), the
