@@ -33,3 +33,9 @@ sets (commit 0fb156c), the same check passes::
 Two survivors remain: ``seen | lines[index]`` stuck at 1 in the region
 table's write select, and bit 2 of the written pseudo-LRU row stuck at 0.
 The pending row for the bank's mutants was removed.
+
+At the top, with the same bench, the check gives 90.0% of 30 and 90.0% of 20
+(594 s), against 73.3% and 65% before. Survivors include the never-reset
+first stage of the core reset synchronizer in the fabric domain, the fill push
+into the last slot of bank 3's fill buffer, and one bit of a set compare in
+the pseudo-LRU update. The top's pending row was removed too.

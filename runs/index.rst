@@ -108,3 +108,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 
      - 28 of 30 and 19 of 20 caught
      - :doc:`bank_mutants`
+   * - top mutants, extended bench
+     - 0fb156c
+     - s2ac_top
+     - sign-off, mutants only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 27 of 30 and 18 of 20 caught
+     - :doc:`bank_mutants`

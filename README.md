@@ -39,7 +39,7 @@ clocks and the typical-only SRAM views derated by 10%, so they are estimates.
 | Setup and hold at every corner after routing | bank -29.6 ps setup, -20.7 ps hold after global-route repair | bank route | open: not routed |
 | Static IR drop at most 1.5% per level | not run | | open |
 | Sign-off of both levels | not run | | open |
-| Mutants (85% and 70%) | bank 93.3% and 95.0%; top 73.3% and 65% before the latest bench extension | bank and top mutant runs | met at the bank, open at the top |
+| Mutants (85% and 70%) | bank 93.3% and 95.0%, top 90.0% and 90.0% | bank and top mutant runs with the extended bench | met |
 
 Closed: the specification and its protocol model check, the full-size RTL of
 every unit, the self-checking bench (twelve runs, all passing), the
@@ -49,9 +49,10 @@ without overflow, and the project's own checks (floorplan and scan targets,
 four-state reset, scan shift, SLVT share), each shown to fail on a bad input.
 
 Open, each listed in `signoff/pending`: the top's placed timing (-127.3 ps
-after three attempts, limited by the one-cycle match-and-allocate loop), the
-mutant scores, and the bank's detailed routing (493 violations when it was
-stopped). No GDS, hand-off view, whole sign-off run, flat timing or IR-drop
+after three attempts, limited by the one-cycle match-and-allocate loop) and
+the bank's detailed routing (493 violations when it was stopped). The top's
+``scan_out`` paths also miss their functional-mode budget of 380 ps at
+placement (-69.6 ps), because the chain-end flops lie far from the ports. No GDS, hand-off view, whole sign-off run, flat timing or IR-drop
 analysis exists yet, and the ECO revisions have not been started. The
 partition is 14,195 placed cells against the estimate of 25,000 and the top
 39,368 synthesized cells against 15,000, as the plan's section Sizes
