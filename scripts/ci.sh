@@ -30,10 +30,13 @@ verdict() {
     signoff "$@" 2>&1 | tee "$log"
     local status=${PIPESTATUS[0]}
     local last
-    last=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$log" | tail -n 1)
+    last=$(grep -E '^(SIGNOFF|LOCK) (PASS|OPEN|PARTIAL|N/A|FAIL|ERROR)' "$log" | tail -n 1)
     [ "$status" -eq 0 ] || return 1
     case "$last" in
         "SIGNOFF PASS"*|"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*) return 0 ;;
+        # The lock compares with the locked copy beside the checkout;
+        # without one it has nothing to compare and says so
+        "LOCK PASS"*|"LOCK N/A"*) return 0 ;;
         *) return 1 ;;
     esac
 }
