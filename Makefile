@@ -170,6 +170,20 @@ check-reset-fault:
 	@grep -E 'XCHECK FAIL: [0-9]+ unknown samples' $(BUILD)/checks/reset_fault.log
 	@echo "the reset check rejects an unknown control output"
 
+# Every reset synchronizer is followed by two plain retiming flops
+check-reset-retime: $(BUILD)/s2ac_top/1_synth.v
+	scripts/reset_retime $(BUILD)/s2ac_top/1_synth.v --top s2ac_top --out $(BUILD)/checks/reset_retime/s2ac_top
+
+check-reset-retime-fault:
+	@mkdir -p $(BUILD)/checks
+	@if scripts/reset_retime tests/cases/reset_retime_raw.v --top reset_raw --out $(BUILD)/checks/reset_retime/raw > $(BUILD)/checks/reset_retime_fault.log 2>&1; then \
+		echo "the retiming check passed a synchronizer that resets logic directly"; exit 1; fi
+	@grep -E 'FAIL second_stage_reg' $(BUILD)/checks/reset_retime_fault.log
+	@echo "the retiming check rejects a synchronizer that resets logic directly"
+
+check-reset-retime-final: $(BUILD)/s2ac_top/6_final.v
+	scripts/reset_retime $(BUILD)/s2ac_top/6_final.v --top s2ac_top --out $(BUILD)/checks/reset_retime/s2ac_top_final
+
 check-scan: $(BUILD)/s2ac_bank/4_place.v
 	scripts/scan_shift $(BUILD)/s2ac_bank/4_place.v
 
@@ -213,6 +227,7 @@ check-flat-fault: $(BUILD)/s2ac_bank/6_final.spef $(BUILD)/s2ac_top/6_final.spef
 # run, each to its end, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CHECKS := check-floorplan-bank check-floorplan-top check-floorplan-fault check-reset check-reset-fault \
+	check-reset-retime-final check-reset-retime-fault \
 	check-scan-final check-scan-fault check-slvt-final check-slvt-fault check-flat check-flat-fault
 signoff:
 	$(MAKE) clean-flow
@@ -251,4 +266,5 @@ ci test:
 	bash scripts/ci.sh
 
 .PHONY: signoff check-flat check-flat-fault check-floorplan-bank check-floorplan-top check-scan-final check-slvt-final
+.PHONY: check-reset-retime check-reset-retime-fault check-reset-retime-final
 .PHONY: check-floorplan check-floorplan-fault check-reset check-reset-fault check-scan check-scan-fault check-slvt check-slvt-fault ci test

@@ -371,15 +371,22 @@ Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released on its own
-clock through a two-stage synchronizer. Both clocks must run during a reset.
+clock through a two-stage synchronizer. Two plain flops then retime the
+synchronizer's output, and only their output resets the domain's logic
+synchronously. An assertion can reach the synchronizer at any point of a
+cycle, and without the retiming two flops of one live handshake could see it
+in different cycles. Both clocks must run during a reset.
 
 Minimum length
 ~~~~~~~~~~~~~~
 
 Each reset must be held low for at least 20 ns, which is 8 ``fabric_clk``
 cycles and 22 ``core_clk`` cycles. This covers the release synchronizers of
-both domains, the copy of each reset that is synchronized into the other
-domain, and the reset pipeline of the banks.
+both domains with their retiming flops, the copy of each reset that is
+synchronized into the other domain, and the reset pipeline of the banks. The
+banks' logic is reset 5 core cycles after ``core_rst_n`` falls at the latest,
+and the fabric end of the handshake sees a core reset within 4 ``fabric_clk``
+cycles.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -387,8 +394,12 @@ Core reset alone
 All core-domain state is cleared: the page caches, region tables, miss queues,
 walk entries, domain context lines, pending acknowledgements, counters,
 CONTROL and SCRATCH. Requests and walk results in flight are lost, so the
-walker and the translation pipeline must be reset with the core domain. From at
-most 2 core cycles after ``core_rst_n`` falls until its release, ``reqN_ready``, ``attrN_valid``,
+walker and the translation pipeline must be reset with the core domain. The
+walker then drops every walk that it holds and every acknowledgement that it
+owes, because S2AC reuses walk identifiers after the reset and keeps no stale
+marks across it. A result of an earlier walk delivered after the reset would
+be filled as the answer to a new walk with the same identifier. From at
+most 3 core cycles after ``core_rst_n`` falls until its release, ``reqN_ready``, ``attrN_valid``,
 ``walk_req_valid`` and ``walk_rsp_ready`` are low. ``reqN_ready`` rises within
 8 core cycles of the release of ``core_rst_n``, and a request in the first
 cycle in which it is high is accepted and served. An AHB-Lite access to a core

@@ -7,6 +7,8 @@ module s2ac_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic retime_stage;
+  logic reset_stage;
 
   // Assert at once, release on the second edge
   always_ff @(posedge clk or negedge arst_n) begin
@@ -19,6 +21,14 @@ module s2ac_reset_sync (
     end
   end
 
-  assign rst_n = second_stage;
+  // Retime the assertion through two plain flops. The synchronizer asserts at
+  // any point of the cycle, and its output feeds synchronous resets, so a raw
+  // assertion could reach one flop of a live handshake a cycle before another.
+  always_ff @(posedge clk) begin
+    retime_stage <= second_stage;
+    reset_stage <= retime_stage;
+  end
+
+  assign rst_n = reset_stage;
 
 endmodule

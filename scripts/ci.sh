@@ -47,8 +47,8 @@ mkdir -p build/ci
 step lock verdict build/ci/lock.log lock
 
 # Check the design description and the bench at both levels
-step bank_function verdict build/ci/bank_function.log run signoff/s2ac_bank.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/s2ac_bank
-step top_function verdict build/ci/top_function.log run signoff/s2ac_top.toml -j "$jobs" --only lock,design,bench,mutants --out build/ci/s2ac_top
+step bank_function verdict build/ci/bank_function.log run signoff/s2ac_bank.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/s2ac_bank
+step top_function verdict build/ci/top_function.log run signoff/s2ac_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/s2ac_top
 
 # Place the partition and hold it to the floorplan and scan targets
 step bank_global make ci-flow
@@ -64,6 +64,8 @@ step top_early verdict build/ci/top_early.log run signoff/s2ac_top.toml -j "$job
 # Own checks and their bad inputs
 step reset_x make check-reset
 step reset_x_reject make check-reset-fault
+step reset_retime make check-reset-retime
+step reset_retime_reject make check-reset-retime-fault
 step scan_shift make check-scan
 step scan_shift_reject make check-scan-fault
 step slvt_reject make check-slvt-fault
