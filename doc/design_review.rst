@@ -5,7 +5,11 @@ The plan was reviewed against the requirements before design work began.
 Each finding below was shown with a concrete failing case, and the plan was
 fixed before the RTL was written. Findings R1 to R13 come from that review.
 R14 was found later, while the credit rules were written into the
-specification, and went through the same review. The last column names the
+specification, and went through the same review. R15 came from the first
+global routing of the partition. A second review of the plan found R16 to
+R19, and found again the deadlock of R14, which the specification's credit
+rule already prevents. Every case of that review was run as a directed test
+on the design, and only R19 needed a change to the RTL. The last column names the
 bench run (``+test=NAME`` of ``tb/s2ac_tb.sv``), protocol model or flow run
 that covers the finding.
 
@@ -27,7 +31,7 @@ that covers the finding.
      - Markers go to a table beside the miss queue, never into it. On arrival
        the bank's queued misses to that page are flagged for replay and the
        entry retires. A flagged miss needs no entry.
-     - pipeline model (deadlock); ``+test=merge`` (20 new pages over all banks
+     - pipeline model (deadlock); ``+test=misses`` (20 new pages over all banks
        with the table full)
    * - R2
      - A miss answered from the parked drain is resolved by an unchanged copy
@@ -45,7 +49,7 @@ that covers the finding.
      - moderate
      - A replay takes its port's issue slot for one cycle, so its word has a
        fixed attribute slot.
-     - ``+test=starve`` (miss inside a full-rate hit stream, bound checked)
+     - ``+test=miss_in_stream`` (miss inside a full-rate hit stream, bound checked)
    * - R4
      - Drained responses still waiting for slots, and a stale walk's result,
        answer requests with old attributes after the invalidation has been
@@ -56,14 +60,14 @@ that covers the finding.
        waits until the invalidation has left every bank and the response
        merge.
      - message model (no stale word after the acknowledgement);
-       ``+test=inval``
+       ``+test=invalidations``
    * - R5
      - After a domain is made uncacheable and invalidated, the next walk in
        that domain still builds entries from the old cached context.
      - serious
      - Invalidations by domain and of all clear the matching context lines,
        and each walk entry keeps the context bits read at issue.
-     - ``+test=inval`` (context changed, domain invalidated, next walk
+     - ``+test=invalidations`` (context changed, domain invalidated, next walk
        checked)
    * - R6
      - The attribute SRAM holds four ways in one word with no write mask, so a
@@ -72,14 +76,14 @@ that covers the finding.
      - serious
      - A fill holds two consecutive slots. Valid and replacement state are
        flops, so an invalidation by domain or of all takes one cycle.
-     - ``+test=fill`` (back-to-back fills to one set and all its ways)
+     - ``+test=fills`` (back-to-back fills to one set and all its ways)
    * - R7
      - Under ECO B a fill that loses the slot has nowhere to wait, and adding
        storage would cost about 560 cells against the top's limit of 300.
      - serious
      - Fills reach the distributor through per-bank fill buffers under
        credits in the base revision, so ECO B adds only the counter.
-     - ``+test=fill`` (several fills to one bank while lookups wait); ECO B
+     - ``+test=fills`` (several fills to one bank while lookups wait); ECO B
        bench and disturbance count
    * - R8
      - After the core domain alone is reset, its handshake toggles differ from
@@ -90,14 +94,14 @@ that covers the finding.
        into the other clock. An access in flight when the core reset is seen
        ends with ERROR. Each reset's minimum length covers the other side's
        synchronizer.
-     - ``+test=reset_core``, ``+test=reset_fabric``, ``+test=reset_both``
+     - ``+test=core_reset``, ``+test=fabric_reset``, ``+test=both_resets``
    * - R9
      - Two merged misses write one parking SRAM while a read-out uses it, and
        a parked request is lost.
      - moderate
      - A second miss is taken only when its slot lies in the other SRAM and
        that SRAM is not being read.
-     - ``+test=merge`` (two misses a cycle during a read-out); pipeline model
+     - ``+test=misses`` (two misses a cycle during a read-out); pipeline model
    * - R10
      - The attribute SRAM is read at edge 4 and its output changes with the
        next read, while way select runs in the stage ending at edge 6. The
@@ -106,7 +110,7 @@ that covers the finding.
      - The 64-bit attribute word is registered at edge 5. The project's own
        macro models overwrite the word and drive X while the chip enable is
        low.
-     - ``+test=fill`` (consecutive hits to one bank with other attributes, a
+     - ``+test=fills`` (consecutive hits to one bank with other attributes, a
        fill that replaces a valid way)
    * - R11
      - Four miss queues of eight records add about 4,500 cells, so the top is
@@ -141,7 +145,10 @@ that covers the finding.
        replay needs no new credit, so replays always drain and at most 8
        requests of a bank are outstanding anywhere.
      - pipeline model with the plan's credit rule (deadlock) and with the
-       specification's rule (pass)
+       specification's rule (pass); ``+test=misses`` (four ports on 32 pages
+       of bank 0 with results held, and 16 stale bank-0 entries with its miss
+       queue full), and a check in every run that at most 8 requests of a
+       bank are past the port buffers
    * - R15
      - The four tag SRAMs block M1 to M4 and M5 runs vertically. With the two
        SRAM rows flush with both edges of an 88.02 um core, every
@@ -152,3 +159,50 @@ that covers the finding.
        between the rows, and the top's east strip widens to 54 um to keep
        its ratio.
      - bank global routing run (no overflow)
+   * - R16
+     - Pages P and Q lie in one 2 MB block and map to one bank. A walk for Q
+       has read the old block descriptor when the walker invalidates page P.
+       The walk entry holds Q, so it is not marked stale, the invalidation is
+       acknowledged, and Q's result fills the old block, which P then hits.
+     - serious
+     - An invalidation by page makes stale every walk entry of its domain
+       whose page lies in the same 1 GB block, because the result may be a
+       block that covers the page.
+     - ``+test=invalidations`` (a walk of one page, an invalidation of
+       another in its 2 MB or 1 GB block, the old result delivered before,
+       during and after the acknowledgement)
+   * - R17
+     - Two parked requests of port 0 replay through banks 0 and 1. The first
+       waits a cycle behind a fill, both banks then grant in one cycle, and
+       two words reach attribute port 0 at one edge. The port has no buffer,
+       so one response is lost.
+     - serious
+     - At most one operation, a request or a replay, is issued for each port
+       across all banks in a cycle, and the lower bank's replay goes first.
+     - ``+test=fills`` (port 0 replays through four banks with fills between
+       them), and a check in every run that no response is lost
+   * - R18
+     - A core reset alone clears the walk table while the walker still holds
+       a walk. After the reset a new miss takes the same identifier and the
+       old result fills it. A stale mark and an owed acknowledgement are also
+       lost across the reset.
+     - serious
+     - The specification requires the walker to be reset with the core
+       domain, dropping every walk that it holds and every acknowledgement
+       that it owes. S2AC keeps nothing across the reset that a late result
+       could match.
+     - ``+test=core_reset`` (a walk and an unacknowledged invalidation at the
+       reset, the identifier reused after it, no old acknowledgement)
+   * - R19
+     - A reset synchronizer asserts its output at any point of the cycle, and
+       that output resets flops synchronously. Two flops of the register
+       handshake can then see the assertion in different cycles, so an
+       access is forgotten or gets a false OKAY. Zero-delay simulation and
+       timing analysis both miss it.
+     - serious
+     - Two plain flops retime each synchronizer's output, and only their
+       output resets the logic. The ports go low at most 3 core cycles after
+       ``core_rst_n`` falls.
+     - ``make check-reset-retime`` on the synthesized netlist (fails on a
+       synchronizer that resets logic directly); ``+test=core_reset`` and
+       ``+test=both_resets`` with the reset timing of the specification

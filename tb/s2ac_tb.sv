@@ -102,13 +102,16 @@ module s2ac_tb;
   localparam real RESET_MIN_NS = 20.0;
   localparam int MAX_INVAL_WAITING = 4;
   localparam int REGION_ENTRIES = 28;
+  localparam int BANK_CREDITS = 8;
+  localparam int PORT_BUFFER = 2;
 
-  // Outputs settle within this many edges of a reset assertion
+  // Outputs are low from the third core edge after core_rst_n falls
   localparam int RESET_GRACE = 3;
 
   // Bench limits
   localparam int REQUEST_TIMEOUT = 6000;
   localparam int AHB_WAIT_LIMIT = 200;
+  localparam int LOST_WORD_CYCLES = 100;
 
   string test_name = "workload";
   int seed = 1;
@@ -187,6 +190,11 @@ module s2ac_tb;
   int accepted_total = 0;
   int responses_total = 0;
 
+  // Requests of each bank past the port buffers, and cycles without progress
+  int issued_peak [4];
+  int idle_cycles = 0;
+  int progress_mark = 0;
+
   // Quiet windows, where only hits run and the schedule is checked
   bit quiet = 0;
   quiet_record_t quiet_records [$];
@@ -204,6 +212,8 @@ module s2ac_tb;
   bit garbage_in_reset = 0;
   bit core_release_next = 0;
   bit scrambling = 0;
+  int core_assert_fabric_edge = 0;
+  int core_release_fabric_edge = -1000;
 
   // Walker
   walk_t walks [16];
@@ -223,6 +233,7 @@ module s2ac_tb;
   bit rsp_offering = 0;
   int rsp_fifo_age = 0;
   int unacked [$];
+  int reset_sequences [$];
   int next_sequence = 0;
   int walks_for [logic [55:0]];
   bit context_maybe [logic [15:0]];
@@ -334,6 +345,7 @@ module s2ac_tb;
       next_tag[port] = '0;
       ready_risen[port] = 0;
       offer_deadline[port] = 0;
+      issued_peak[port] = 0;
     end
     for (int id = 0; id < 16; id++) begin
       walk_busy[id] = 0;
@@ -375,6 +387,8 @@ module s2ac_tb;
       take_attributes(transfer_edge);
       take_walk_request(transfer_edge);
       take_walk_response(transfer_edge);
+      check_credits();
+      check_lost_words();
       check_timeouts(transfer_edge);
     end
     plan_requests();
@@ -552,6 +566,12 @@ module s2ac_tb;
     sequence_number = int'(word[WQ_SEQUENCE +: 8]);
     if (word[63:1] != '0) begin
       fail($sformatf("acknowledgement %h has walk fields set", word));
+    end
+    foreach (reset_sequences[index]) begin
+      if (reset_sequences[index] == sequence_number) begin
+        fail($sformatf("acknowledgement %0d of an invalidation taken before the core reset", sequence_number));
+        return;
+      end
     end
     if (unacked.size() == 0) begin
       fail($sformatf("acknowledgement %0d with no invalidation waiting", sequence_number));
@@ -795,6 +815,79 @@ module s2ac_tb;
     end
   endtask
 
+  // At most 8 requests of a bank are past the port buffers. A port issues in
+  // order, so only its two youngest waiting requests can still be buffered.
+  task automatic check_credits();
+    int issued [4];
+    int youngest;
+    int second;
+    int accept_edge;
+    if (pending_total() <= BANK_CREDITS) begin
+      return;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      issued[bank] = 0;
+    end
+    for (int port = 0; port < 4; port++) begin
+      if (pending[port].num() <= PORT_BUFFER) begin
+        continue;
+      end
+
+      // Find the accept edge of the second youngest
+      youngest = -1;
+      second = -1;
+      foreach (pending[port][tag]) begin
+        accept_edge = pending[port][tag].accept_edge;
+        if (accept_edge > youngest) begin
+          second = youngest;
+          youngest = accept_edge;
+        end else if (accept_edge > second) begin
+          second = accept_edge;
+        end
+      end
+
+      // Count the older ones
+      foreach (pending[port][tag]) begin
+        if (pending[port][tag].accept_edge < second) begin
+          issued[bank_of(pending[port][tag].request.page)]++;
+        end
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      if (issued[bank] > BANK_CREDITS && issued[bank] > issued_peak[bank]) begin
+        fail($sformatf("%0d requests of bank %0d past the port buffers, above its %0d credits", issued[bank], bank,
+                       BANK_CREDITS));
+      end
+      if (issued[bank] > issued_peak[bank]) begin
+        issued_peak[bank] = issued[bank];
+      end
+    end
+  endtask
+
+  // A word that never comes. With nothing left at the walker and no progress
+  // for 100 cycles, a waiting request has lost its word.
+  task automatic check_lost_words();
+    bit walker_idle;
+    walker_idle = walks_outstanding() == 0 && result_delay.size() == 0 && rsp_fifo.size() == 0 &&
+                  unacked.size() == 0 && !sample_walk_req_valid;
+    if (!walker_idle || pending_total() == 0 || accepted_total + responses_total != progress_mark) begin
+      progress_mark = accepted_total + responses_total;
+      idle_cycles = 0;
+      return;
+    end
+    idle_cycles++;
+    if (idle_cycles != LOST_WORD_CYCLES) begin
+      return;
+    end
+    for (int port = 0; port < 4; port++) begin
+      foreach (pending[port][tag]) begin
+        fail($sformatf("attr%0d word for %s, accepted at edge %0d, lost: %0d idle cycles with the walker idle", port,
+                       describe(pending[port][tag].request), pending[port][tag].accept_edge, LOST_WORD_CYCLES));
+        break;
+      end
+    end
+  endtask
+
   // Next request on each port
   task automatic plan_requests();
     for (int port = 0; port < 4; port++) begin
@@ -1027,6 +1120,12 @@ module s2ac_tb;
 
   // Invalidations and table changes
   task automatic invalidate(logic [1:0] kind, logic [15:0] domain, logic [39:0] page);
+    foreach (reset_sequences[index]) begin
+      if (reset_sequences[index] == next_sequence) begin
+        reset_sequences.delete(index);
+        break;
+      end
+    end
     rsp_fifo.push_back(pack_invalidation(kind, domain, page, 8'(next_sequence), 12'($urandom)));
     next_sequence = (next_sequence + 1) % 256;
   endtask
@@ -1198,6 +1297,7 @@ module s2ac_tb;
     logic [2:0]  size;
     logic [31:0] wdata;
     int          id;
+    int          address_edge;
   } ahb_transfer_t;
 
   ahb_transfer_t ahb_queue [$];
@@ -1213,6 +1313,7 @@ module s2ac_tb;
   bit ahb_error_first = 0;
   int ahb_waits = 0;
   bit ahb_idle_phase = 0;
+  int ahb_last_address_edge = 0;
   logic next_hsel = 1'b0;
   logic [11:0] next_haddr = '0;
   logic [1:0] next_htrans = '0;
@@ -1243,7 +1344,29 @@ module s2ac_tb;
     end
   end
 
+  // CORE_READY follows core_rst_n by at most 4 fabric edges either way, so a
+  // read whose address phase is taken from the 5th edge on sees the new value
+  task automatic check_core_ready(int address_edge, logic ready);
+    bit in_reset;
+    if (address_edge <= core_assert_fabric_edge + CORE_READY_FABRIC_CYCLES) begin
+      return;
+    end
+    in_reset = core_release_fabric_edge < core_assert_fabric_edge || address_edge <= core_release_fabric_edge;
+    if (!in_reset && address_edge <= core_release_fabric_edge + CORE_READY_FABRIC_CYCLES) begin
+      return;
+    end
+    if (ready == in_reset) begin
+      fail($sformatf("STATUS.CORE_READY read %0d at fabric edge %0d, %0d edges after core_rst_n %s", ready,
+                     address_edge, address_edge - (in_reset ? core_assert_fabric_edge : core_release_fabric_edge),
+                     in_reset ? "fell" : "rose"));
+    end
+  endtask
+
   task automatic ahb_finish(int response, logic [31:0] data);
+    if (response == RESPONSE_OKAY && ahb_current.address == REG_STATUS && !ahb_current.write) begin
+      check_core_ready(ahb_current.address_edge, data[0]);
+    end
+    ahb_last_address_edge = ahb_current.address_edge;
     ahb_result_data[ahb_current.id] = data;
     ahb_result_response[ahb_current.id] = response;
     ahb_state = AHB_IDLE;
@@ -1329,6 +1452,7 @@ module s2ac_tb;
     // Address phase taken at the coming edge when hready is high
     if (ahb_state == AHB_ADDRESS && ahb_hreadyout) begin
       ahb_state = AHB_DATA;
+      ahb_current.address_edge = fabric_edge + 1;
       ahb_error_first = 0;
       ahb_waits = 0;
       next_hwdata = ahb_current.wdata;
@@ -1369,6 +1493,7 @@ module s2ac_tb;
     transfer.size = size;
     transfer.wdata = wdata;
     transfer.id = id;
+    transfer.address_edge = -1;
     ahb_queue.push_back(transfer);
     while (!ahb_result_response.exists(id)) begin
       @(posedge fabric_clk);
@@ -1377,6 +1502,22 @@ module s2ac_tb;
     response = ahb_result_response[id];
     ahb_result_data.delete(id);
     ahb_result_response.delete(id);
+  endtask
+
+  // Access whose address phase is taken at a given fabric edge, with the bus idle
+  task automatic ahb_access_at(int address_edge, logic [11:0] address, bit write, logic [31:0] wdata,
+                               output logic [31:0] rdata, output int response);
+    while (fabric_edge < address_edge - 2) begin
+      @(posedge fabric_clk);
+      #(drive_delay);
+    end
+    if (fabric_edge != address_edge - 2 || ahb_state != AHB_IDLE || ahb_queue.size() != 0) begin
+      fail($sformatf("access to %h cannot be placed at fabric edge %0d", address, address_edge));
+    end
+    ahb_access(address, write, 3'd2, wdata, rdata, response);
+    if (ahb_last_address_edge != address_edge) begin
+      fail($sformatf("access to %h placed at fabric edge %0d, not %0d", address, ahb_last_address_edge, address_edge));
+    end
   endtask
 
   // Read with an expected response and value
@@ -1441,6 +1582,9 @@ module s2ac_tb;
     rsp_fifo.delete();
     rsp_offering = 0;
     rsp_gate_open = 0;
+    foreach (unacked[index]) begin
+      reset_sequences.push_back(unacked[index]);
+    end
     unacked.delete();
     context_maybe.delete();
     context_epoch.delete();
@@ -1466,6 +1610,7 @@ module s2ac_tb;
     core_rst_n = 1'b0;
     core_reset_on = 1;
     core_reset_edge = edge_count;
+    core_assert_fabric_edge = fabric_edge;
     forget_core_state();
   endtask
 
@@ -1475,6 +1620,7 @@ module s2ac_tb;
     core_rst_n = 1'b1;
     core_reset_on = 0;
     core_release_edge = edge_count;
+    core_release_fabric_edge = fabric_edge;
     core_up = 1;
   endtask
 
@@ -1538,6 +1684,8 @@ module s2ac_tb;
     if (errors == 0 && pending_total() != 0) begin
       fail($sformatf("%0d requests still waiting at the end", pending_total()));
     end
+    $display("  at most %0d, %0d, %0d and %0d requests of banks 0 to 3 past the port buffers", issued_peak[0],
+             issued_peak[1], issued_peak[2], issued_peak[3]);
     $display("  %0d requests accepted, %0d words checked, %0d walks, %0d core cycles", accepted_total,
              responses_total, walk_model, edge_count);
     if (errors == 0) begin

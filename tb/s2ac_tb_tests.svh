@@ -74,6 +74,36 @@
     end
   endtask
 
+  task automatic wait_walks_of(logic [15:0] domain, logic [39:0] page, int count, string what, int limit = 400);
+    int waited;
+    waited = 0;
+    while (walk_total(domain, page) < count && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (walk_total(domain, page) < count) begin
+      fail($sformatf("%s: %0d walks for domain %h page %h after %0d cycles, expected %0d", what,
+                     walk_total(domain, page), domain, page, limit, count));
+    end
+  endtask
+
+  // Identifier of the outstanding walk of a page, -1 when there is none
+  function automatic int walk_id_of(logic [15:0] domain, logic [39:0] page);
+    for (int id = 0; id < 16; id++) begin
+      if (walk_busy[id] && walks[id].domain == domain && walks[id].page == page) begin
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Let the oldest held result go at the next edge and keep holding the rest
+  task automatic release_oldest_result();
+    if (result_delay.size() > 0) begin
+      result_delay[0].due = edge_count + 1;
+    end
+  endtask
+
   // Sustained hits on four ports and four banks
 
   task automatic test_workload();
@@ -197,6 +227,97 @@
 
   // Misses, merging, parking and a full walk table
 
+  // Four ports on bank 0 with 32 pages, four times its credits, each page
+  // asked for twice. Results are held for 100 to 400 cycles, so they return
+  // in a random order. With 2 MB blocks a fill also answers later pages of
+  // its block, and misses queued behind a marker of their page are flagged.
+  task automatic bank_zero_pressure(bit blocks);
+    logic [39:0] pages [$];
+    logic [15:0] page_domains [$];
+    logic [39:0] bases [4];
+    logic [39:0] page;
+    logic [15:0] domain;
+    int saved_min;
+    int saved_max;
+    string sizes [2] = '{"4 KB pages", "2 MB blocks"};
+    $display("misses: four ports on bank 0, 32 pages in %s, results held", sizes[blocks]);
+    saved_min = walk_delay_min;
+    saved_max = walk_delay_max;
+    walk_delay_min = 100;
+    walk_delay_max = 400;
+
+    // Pick the pages
+    domain = random_domain();
+    if (blocks) begin
+      for (int block = 0; block < 4; block++) begin
+        bases[block] = new_region(domain, SIZE_2M, 0);
+      end
+    end
+    while (pages.size() < 32) begin
+      if (blocks) begin
+        page = page_in_block(bases[pages.size() % 4], SIZE_2M, 2'd0);
+        if (!used_page.exists(page)) begin
+          used_page[page] = 1;
+          pages.push_back(page);
+          page_domains.push_back(domain);
+        end
+      end else begin
+        pages.push_back(fresh_page(2'd0));
+        page_domains.push_back(random_domain());
+      end
+    end
+
+    // Send everything while the first results are held
+    hold_results = 1;
+    for (int index = 0; index < 64; index++) begin
+      send(index % 4, page_domains[(index * 7) % 32], pages[(index * 7) % 32]);
+    end
+    cycles(300);
+
+    // Check the walks, each started by a miss that keeps its credit
+    if (walks_outstanding() > BANK_CREDITS) begin
+      fail($sformatf("bank 0 pressure: %0d walks with results held, above the %0d credits", walks_outstanding(),
+                     BANK_CREDITS));
+    end
+    $display("  %0d walks held, %0d requests waiting", walks_outstanding(), pending_total());
+    release_results(300);
+    wait_drained("bank 0 pressure", 40000);
+    walk_delay_min = saved_min;
+    walk_delay_max = saved_max;
+  endtask
+
+  // Every walk entry on bank 0. Two invalidations of all while the results
+  // are held leave 16 stale entries, and the replayed misses then fill bank
+  // 0's queue while 16 more requests wait at the ports.
+  task automatic bank_zero_stale_table();
+    logic [39:0] pages [8];
+    logic [15:0] page_domains [8];
+    $display("misses: 16 stale walk entries of bank 0 with its miss queue full");
+    hold_results = 1;
+    for (int index = 0; index < 8; index++) begin
+      pages[index] = fresh_page(2'd0);
+      page_domains[index] = random_domain();
+      send(index % 4, page_domains[index], pages[index]);
+    end
+    for (int index = 0; index < 16; index++) begin
+      send(index % 4, random_domain(), fresh_page(2'd0));
+    end
+    wait_until_walks(8);
+    invalidate(KIND_INV_ALL, '0, '0);
+    wait_until_walks(16);
+    invalidate(KIND_INV_ALL, '0, '0);
+    cycles(200);
+    if (walks_outstanding() != 16) begin
+      fail($sformatf("stale walk table: %0d walks outstanding, expected 16", walks_outstanding()));
+    end
+    ahb_expect_read(REG_WALKS, 32'd16, "stale walk table");
+    release_results(300);
+    wait_drained("stale walk table", 40000);
+    for (int index = 0; index < 8; index++) begin
+      expect_walks(page_domains[index], pages[index], 3, "stale walk table");
+    end
+  endtask
+
   task automatic test_misses();
     logic [39:0] page_a;
     logic [39:0] page_b;
@@ -307,9 +428,49 @@
         expect_walks(first_domains[bank][index], first_pages[bank][index], 1, "full walk table");
       end
     end
+
+    // Credits and parking on one bank
+    bank_zero_pressure(0);
+    bank_zero_pressure(1);
+    bank_zero_stale_table();
   endtask
 
   // Fills
+
+  // Replays of one port through several banks at nearly the same time. Port
+  // 0 misses on every bank, other ports' walks on the same banks put their
+  // fills between port 0's, and the results return in consecutive cycles
+  // while every port keeps asking for port 0's pages.
+  task automatic replays_across_banks();
+    logic [39:0] pages [4];
+    logic [15:0] page_domains [4];
+    int others;
+    for (int trial = 0; trial < 12; trial++) begin
+      others = trial % 4;
+      $display("fills: port 0 replays through four banks, %0d other fills a bank, trial %0d", others, trial);
+      hold_results = 1;
+      for (int bank = 0; bank < 4; bank++) begin
+        pages[bank] = fresh_page(2'(bank));
+        page_domains[bank] = random_domain();
+      end
+      for (int round = 0; round < 4; round++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          send(0, page_domains[bank], pages[bank]);
+        end
+      end
+      for (int index = 0; index < others * 4; index++) begin
+        send(1 + index % 3, random_domain(), fresh_page(2'(index % 4)));
+      end
+      wait_until_walks(4 + others * 4);
+      cycles(10);
+      release_results(trial / 4);
+      for (int step = 0; step < 24; step++) begin
+        send(0, page_domains[step % 4], pages[step % 4]);
+        send(1 + step % 3, page_domains[(step + 1) % 4], pages[(step + 1) % 4]);
+      end
+      wait_drained("replays across banks");
+    end
+  endtask
 
   task automatic test_fills();
     logic [39:0] pages [5];
@@ -386,6 +547,8 @@
       end
       wait_drained("fills against lookups");
     end
+
+    replays_across_banks();
   endtask
 
   // Invalidations
@@ -399,6 +562,78 @@
     end else begin
       table_model.set_pte(key_of(domain, page), random_pte());
       invalidate(KIND_INV_ALL, '0, '0);
+    end
+  endtask
+
+  // A page invalidation makes stale every walk of its domain in the same 1 GB
+  // block. Page Q walks, the table entry of its block changes, page P of the
+  // block is invalidated, and Q's result comes back with the old attributes at
+  // three points around the invalidation. The result must be dropped, so P
+  // walks after the acknowledgement and gets the new attributes.
+  task automatic block_walk_against_page_invalidation();
+    logic [39:0] base;
+    logic [39:0] page_p;
+    logic [39:0] page_q;
+    logic [15:0] domain;
+    pte_t pte;
+    int bank;
+    int waited;
+    int first_id;
+    string when [3] = '{"behind the invalidation", "after it is taken", "after its acknowledgement"};
+    string sizes [3] = '{"4 KB", "2 MB", "1 GB"};
+    for (int size = 1; size <= 2; size++) begin
+      for (int timing = 0; timing < 3; timing++) begin
+        $display("invalidations: walk of one page, invalidation of another in its %s block, result %s", sizes[size],
+                 when[timing]);
+        bank = (size + timing) % 4;
+        domain = random_domain();
+        base = new_region(domain, 2'(size), 0);
+        page_q = page_in_block(base, 2'(size), 2'(bank));
+        do begin
+          page_p = page_in_block(base, 2'(size), 2'(bank));
+        end while (page_p == page_q);
+
+        // Walk Q, which reads the old entry
+        hold_results = 1;
+        send(0, domain, page_q);
+        wait_until_walks(1);
+        first_id = walk_id_of(domain, page_q);
+
+        // Change the entry so that the write bit always shows, then invalidate P
+        pte = table_model.pte_of(key_of(domain, page_p));
+        pte.write = ~pte.write;
+        pte.use_default = 1'b0;
+        pte.mtype = pte.mtype + 2'd1;
+        table_model.set_pte(key_of(domain, page_p), pte);
+        invalidate(KIND_INV_PAGE, domain, page_p);
+
+        // Return Q's old result at the chosen point
+        waited = 0;
+        while (timing >= 1 && (unacked.size() == 0 && rsp_fifo.size() != 0) && waited < 400) begin
+          cycles(1);
+          waited++;
+        end
+        while (timing == 2 && (unacked.size() != 0 || rsp_fifo.size() != 0) && waited < 400) begin
+          cycles(1);
+          waited++;
+        end
+        release_oldest_result();
+
+        // Wait for Q's parked miss to walk again, then ask for P once the old
+        // result is in and the invalidation is acknowledged
+        wait_walks_of(domain, page_q, 2, "replayed miss of the stale walk");
+        waited = 0;
+        while ((unacked.size() != 0 || rsp_fifo.size() != 0 || walk_busy[first_id]) && waited < 400) begin
+          cycles(1);
+          waited++;
+        end
+        send(1, domain, page_p);
+        wait_walks_of(domain, page_p, 1, "page invalidated under a stale block result");
+        release_results(3);
+        wait_drained("page invalidation against a block walk");
+        expect_walks(domain, page_p, 1, "page invalidation against a block walk");
+        expect_walks(domain, page_q, 2, "page invalidation against a block walk");
+      end
     end
   endtask
 
@@ -444,6 +679,9 @@
       wait_drained("stale walk entry");
       expect_walks(domain, page, 2, "stale walk entry");
     end
+
+    // Against a walk of another page in the invalidated page's block
+    block_walk_against_page_invalidation();
 
     // During a fill in flight: the fill is written, then cleared
     for (int kind = 0; kind < 3; kind++) begin
@@ -772,6 +1010,103 @@
     ahb_expect_read(REG_CONTROL, 32'd1, {what, " CONTROL"});
   endtask
 
+  // Core reset with a walk of page A held and an invalidation of A taken but
+  // not acknowledged. The walker drops both with the reset, page B takes the
+  // freed identifier, and A walks again to its new attributes.
+  task automatic reset_with_walk_outstanding();
+    logic [39:0] page_a;
+    logic [39:0] page_b;
+    logic [15:0] domain_a;
+    logic [15:0] domain_b;
+    int id_a;
+    int id_b;
+    int waited;
+    string results [2] = '{"result held", "result released"};
+    for (int trial = 0; trial < 4; trial++) begin
+      $display("core_reset: reset with a walk and an unacknowledged invalidation, %s, trial %0d", results[trial % 2],
+               trial);
+      page_a = fresh_page(2'(trial));
+      domain_a = random_domain();
+      hold_results = 1;
+      send(0, domain_a, page_a);
+      wait_until_walks(1);
+      id_a = walk_id_of(domain_a, page_a);
+
+      // Hold the acknowledgement on walk_req
+      req_ready_mode = 2;
+      change_page(domain_a, page_a);
+      waited = 0;
+      while (unacked.size() == 0 && waited < 400) begin
+        cycles(1);
+        waited++;
+      end
+      if (unacked.size() != 1) begin
+        fail($sformatf("reset with a walk: %0d invalidations taken, expected 1", unacked.size()));
+      end
+      cycles(20);
+      if (trial % 2 == 1) begin
+        release_results(0);
+        cycles(trial / 2);
+      end
+      core_reset_pulse();
+
+      // Check that the walker model holds nothing across the reset
+      if (walks_outstanding() != 0 || result_delay.size() != 0 || rsp_fifo.size() != 0 || unacked.size() != 0) begin
+        fail($sformatf("walker model kept %0d walks, %0d results and %0d acknowledgements across the core reset",
+                       walks_outstanding(), result_delay.size() + rsp_fifo.size(), unacked.size()));
+      end
+      hold_results = 0;
+      req_ready_mode = 0;
+
+      // Ask for page B after the release
+      page_b = fresh_page(2'(trial));
+      domain_b = random_domain();
+      send(0, domain_b, page_b);
+      wait_walks_of(domain_b, page_b, 1, "first walk after the core reset");
+      id_b = walk_id_of(domain_b, page_b);
+      $display("  walk %0d for page A before the reset, walk %0d for page B after it", id_a, id_b);
+      wait_drained("page B after the core reset");
+
+      // Ask for page A again
+      send(1, domain_a, page_a);
+      wait_drained("page A after the core reset");
+      expect_walks(domain_a, page_a, 1, "page A after the core reset");
+    end
+  endtask
+
+  // CORE_READY reads 0 from the 5th fabric edge after core_rst_n falls and 1
+  // from the 5th edge after its release, and a core register access whose
+  // address phase is taken there is served
+  task automatic core_ready_around_reset();
+    logic [31:0] data;
+    int response;
+    int kind;
+    string names [3] = '{"STATUS in the reset", "STATUS after the release", "CONTROL after the release"};
+    logic [11:0] addresses [3] = '{REG_STATUS, REG_STATUS, REG_CONTROL};
+    for (int trial = 0; trial < 6; trial++) begin
+      kind = trial % 3;
+      $display("core_reset: %s at fabric edge %0d, trial %0d", names[kind], CORE_READY_FABRIC_CYCLES + 1, trial);
+      cycles(trial);
+      if (kind == 0) begin
+        fork
+          core_reset_pulse();
+          begin
+            wait (core_reset_on);
+            ahb_access_at(core_assert_fabric_edge + CORE_READY_FABRIC_CYCLES + 1, REG_STATUS, 0, '0, data, response);
+          end
+        join
+      end else begin
+        core_reset_pulse();
+        ahb_access_at(core_release_fabric_edge + CORE_READY_FABRIC_CYCLES + 1, addresses[kind], 0, '0, data,
+                      response);
+      end
+      if (response != RESPONSE_OKAY || (kind == 2 && data != 32'd1)) begin
+        fail($sformatf("%s at fabric edge %0d answered %0d with %h", names[kind], CORE_READY_FABRIC_CYCLES + 1,
+                       response, data));
+      end
+    end
+  endtask
+
   task automatic test_core_reset();
     int length;
     for (int trial = 0; trial < 4; trial++) begin
@@ -822,6 +1157,11 @@
       wait_drained("after a reset in a transfer");
     end
     garbage_in_reset = 0;
+
+    // Walker state and release timing
+    wait_drained("before the directed resets");
+    reset_with_walk_outstanding();
+    core_ready_around_reset();
   endtask
 
   // Fabric reset alone
