@@ -37,15 +37,16 @@ FLOW_COMMON := flow/libs.tcl flow/common.tcl
 BANK_VIEWS := $(addprefix $(BUILD)/s2ac_bank/s2ac_bank,.lef _slow.lib _fast.lib _typical.lib)
 PARTITION_VIEWS_s2ac_top := $(BANK_VIEWS)
 PARTITION_GDS_s2ac_top := $(BUILD)/s2ac_bank/6_final.gds
+PARTITION_REPORT_s2ac_top := flow/partition.tcl $(BUILD)/s2ac_bank/reports/final.txt
 
 # Stage inputs
 define level_stamps
 $(call stamp,$(1),synth,flow/synth.tcl flow/libs.tcl flow/$(1).settings.tcl designs/$(1).json $(call design_files,$(1)))
 $(call stamp,$(1),floorplan,flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/1_synth.v $(PARTITION_VIEWS_$(1)))
 $(call stamp,$(1),pdn,flow/pdn.tcl $(FLOW_COMMON) flow/$(1).settings.tcl $(BUILD)/$(1)/2_floorplan.odb)
-$(call stamp,$(1),global,flow/place.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/3_pdn.odb)
-$(call stamp,$(1),place,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/4_1_global.odb)
-$(call stamp,$(1),cts,flow/cts.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/4_place.odb)
+$(call stamp,$(1),global,flow/place.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/3_pdn.odb $(PARTITION_REPORT_$(1)))
+$(call stamp,$(1),place,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/4_1_global.odb $(PARTITION_REPORT_$(1)))
+$(call stamp,$(1),cts,flow/cts.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/4_place.odb $(PARTITION_REPORT_$(1)))
 $(call stamp,$(1),route,flow/route.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/5_1_cts.odb)
 $(call stamp,$(1),finish,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/5_2_route.odb)
 $(call stamp,$(1),report,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef)
@@ -222,12 +223,39 @@ check-flat-fault: $(BUILD)/s2ac_bank/6_final.spef $(BUILD)/s2ac_top/6_final.spef
 	@grep -q 'FAIL negative setup slack' $(BUILD)/checks/flat_fault.log
 	@echo "the flat check rejects a 600 ps period"
 
+# Static IR drop of each level against its share, and of both levels together
+# The partition runs first, because the top adds the partition's worst drop to
+# its own drop at the partition pins.
+check-ir: $(BUILD)/s2ac_bank/6_final.odb $(BUILD)/s2ac_top/6_final.odb $(BUILD)/s2ac_bank/s2ac_bank_typical.lib
+	@status=0; for level in s2ac_bank s2ac_top; do \
+		mkdir -p $(BUILD)/checks/ir_$$level; \
+		S2AC_LEVEL=$$level S2AC_ODB=$(BUILD)/$$level/6_final.odb S2AC_IR_OUT=$(BUILD)/checks/ir_$$level \
+			S2AC_IR_PARTITION=$(BUILD)/checks/ir_s2ac_bank/result.txt \
+			$(OPENROAD) -no_init -exit scripts/ir_split.tcl > $(BUILD)/checks/ir_$$level/ir.log 2>&1 || status=1; \
+		grep -E '^(ir: |IR SPLIT )' $(BUILD)/checks/ir_$$level/ir.log || tail -n 20 $(BUILD)/checks/ir_$$level/ir.log; \
+	done; exit $$status
+
+# The IR check must fail on a partition whose supply enters on one strap in four
+IR_FAULT_ODB ?= $(BUILD)/s2ac_bank/6_final.odb
+check-ir-fault: $(IR_FAULT_ODB)
+	@mkdir -p $(BUILD)/checks/ir_fault
+	@S2AC_ODB=$(IR_FAULT_ODB) S2AC_DAMAGED=$(BUILD)/checks/ir_fault/few_pins.odb $(OPENROAD) -no_init -exit tests/cases/ir_few_pins.tcl \
+		> $(BUILD)/checks/ir_fault/damage.log 2>&1 || { tail -n 20 $(BUILD)/checks/ir_fault/damage.log; exit 1; }
+	@grep '^damage: ' $(BUILD)/checks/ir_fault/damage.log
+	@if S2AC_LEVEL=s2ac_bank S2AC_ODB=$(BUILD)/checks/ir_fault/few_pins.odb S2AC_IR_OUT=$(BUILD)/checks/ir_fault \
+		$(OPENROAD) -no_init -exit scripts/ir_split.tcl > $(BUILD)/checks/ir_fault/ir.log 2>&1; then \
+		echo "the IR check passed a partition fed on one strap in four"; exit 1; fi
+	@grep -E '^(ir: (pass|FAIL) |IR SPLIT )' $(BUILD)/checks/ir_fault/ir.log
+	@grep -q '^ir: FAIL s2ac_bank VDD worst drop' $(BUILD)/checks/ir_fault/ir.log
+	@grep -q '^ir: FAIL s2ac_bank VSS worst drop' $(BUILD)/checks/ir_fault/ir.log
+	@echo "the IR check rejects a partition fed on one strap in four"
+
 # Full sign-off from a clean checkout
 # Every level is rebuilt to GDS, then both sign-off runs and the own checks
 # run, each to its end, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CHECKS := check-floorplan-bank check-floorplan-top check-floorplan-fault check-reset check-reset-fault \
-	check-reset-retime-final check-reset-retime-fault \
+	check-reset-retime-final check-reset-retime-fault check-ir check-ir-fault \
 	check-scan-final check-scan-fault check-slvt-final check-slvt-fault check-flat check-flat-fault
 signoff:
 	$(MAKE) clean-flow
@@ -268,3 +296,4 @@ ci test:
 .PHONY: signoff check-flat check-flat-fault check-floorplan-bank check-floorplan-top check-scan-final check-slvt-final
 .PHONY: check-reset-retime check-reset-retime-fault check-reset-retime-final
 .PHONY: check-floorplan check-floorplan-fault check-reset check-reset-fault check-scan check-scan-fault check-slvt check-slvt-fault ci test
+.PHONY: check-ir check-ir-fault

@@ -31,6 +31,25 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins held off the tree"
 
+# Take the partition clock pins off the tree
+# A partition clocks its registers through its own tree, so its clock pin is
+# hung on the top's tree after it is built, at the point that arrives earlier
+# than the top's registers by the partition's own insertion delay.
+set partition_clocks {}
+if {[info exists partition_masters]} {
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $partition_masters [[$inst getMaster] getName]] < 0} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ne $partition_clock_pin} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      lappend partition_clocks [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+  puts "cts: [llength $partition_clocks] partition clock pins held off the tree"
+}
+
 # Build the tree
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
@@ -62,6 +81,28 @@ proc leaf_nets {root} {
   return $leaves
 }
 
+# Every net of the tree below a root net
+proc tree_nets {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # Hang each SRAM clock pin on the nearest leaf of its own tree
 foreach entry $sram_clocks {
   lassign $entry iterm root
@@ -83,6 +124,61 @@ foreach entry $sram_clocks {
   }
   $iterm connect $best
   puts [format "cts: [[$iterm getInst] getName] on [$best getName], %.1f um from its driver" [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Hang each partition clock pin where the tree arrives early by the
+# partition's insertion delay
+if {[llength $partition_clocks]} {
+  source flow/partition.tcl
+  set partition_latency [partition_latency]
+  set ::clock_tree_built 1
+  read_sdc_scan_free $func_sdc
+  estimate_parasitics -placement
+  lassign [clock_latency_summary core_clk ss] least most register_latency
+  set target [expr {$register_latency - $partition_latency}]
+  puts [format "cts: top registers at %.1f ps, partition tree %.1f ps, partition pins wanted at %.1f ps" \
+    $register_latency $partition_latency $target]
+  # Take the nearest net that arrives within 20 ps of the wanted time, else
+  # the net nearest that time
+  foreach entry $partition_clocks {
+    lassign $entry iterm root
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    set best_error 1e30
+    set best_distance 1e30
+    foreach net [concat [list $root] [tree_nets $root]] {
+      # The clock port's own net arrives at the source latency, taken as 0
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set arrival_ps 0.0
+      } else {
+        set pin [sta::get_pin_error pin [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $arrival core_clk ss]} continue
+        set arrival_ps [expr {[dict get $arrival core_clk ss] * 1e12}]
+      }
+      set error [expr {abs($arrival_ps - $target)}]
+      set distance 0
+      if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      }
+      set close [expr {$error <= 20.0}]
+      set best_close [expr {$best_error <= 20.0}]
+      if {($close && (!$best_close || $distance < $best_distance)) || (!$close && !$best_close && $error < $best_error)} {
+        set best $net
+        set best_error $error
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "cts: no tree net for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    puts [format "cts: [[$iterm getInst] getName] on [$best getName], %.1f ps from the wanted arrival, %.1f um away" \
+      $best_error [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+  estimate_parasitics -placement
 }
 repair_clock_nets
 detailed_placement
@@ -113,7 +209,12 @@ foreach clock [get_clocks *] {
 close $report
 
 # Repair setup at SS and hold at FF
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
+if {![info exists repair_setup_after_place]} {
+  set repair_setup_after_place 1
+}
+if {$repair_setup_after_place} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 optimize_mirroring

@@ -5,8 +5,14 @@ source flow/scan.tcl
 
 # Global placement
 # The stage runs in two steps, so that CI can stop after global placement.
+if {[info exists partition_masters]} {
+  source flow/partition.tcl
+}
 if {$::env(S2AC_STEP) eq "global"} {
   load_stage 3_pdn.odb
+  if {[info exists partition_masters]} {
+    align_partition_clocks
+  }
   set_dont_use $dont_use_cells
   global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 
@@ -16,6 +22,9 @@ if {$::env(S2AC_STEP) eq "global"} {
   exit
 }
 load_stage 4_1_global.odb
+if {[info exists partition_masters]} {
+  align_partition_clocks
+}
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,6 +34,9 @@ foreach {clock first count} $chain_plan {
   set chains [stitch_chains $clock $count $chain_column_width $sync_first_stage_pattern]
   set index $first
   foreach flops $chains {
+    if {[info exists chain_ends_near_ports] && $chain_ends_near_ports} {
+      set flops [end_near_port $flops scan_out\[$index\] $sync_first_stage_pattern]
+    }
     connect_chain $flops scan_in\[$index\] scan_out\[$index\]
     incr index
   }

@@ -40,7 +40,12 @@ puts [format "route: global hold wns_ps %.1f" [sta::time_sta_ui [sta::worst_slac
 # Repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+if {![info exists repair_setup_after_place]} {
+  set repair_setup_after_place 1
+}
+if {$repair_setup_after_place} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 detailed_placement
 global_connect

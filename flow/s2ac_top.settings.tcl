@@ -12,7 +12,11 @@ set synth_blackboxes {s2ac_bank}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDF* ICG* DHL* DLL*}
 
 # Macros and the partition abstract
+# A trial can point the top at views in another folder
 set partition_dir build/s2ac_bank
+if {[info exists ::env(S2AC_PARTITION_DIR)]} {
+  set partition_dir $::env(S2AC_PARTITION_DIR)
+}
 set macro_lefs [list $lef_source/fakeram_256x64.lef $lef_source/fakeram7_128x64.lef $partition_dir/s2ac_bank.lef]
 set macro_libs [list $lib_source/fakeram_256x64.lib $lib_source/fakeram7_128x64.lib]
 set corner_macro_libs(ss) [list $partition_dir/s2ac_bank_slow.lib]
@@ -55,11 +59,22 @@ set place_density 0.55
 set setup_margin 0
 set chain_plan {core_clk 16 7 fabric_clk 23 1}
 set chain_column_width 10.0
+# The top's serpentine ends far from the south-edge scan outputs, so each
+# chain ends at the flop nearest its output port
+set chain_ends_near_ports 1
 set sync_first_stage_pattern {*first_stage*}
 set image_resolution 0.24
 
 # Clock tree
 set sram_clock_pin clk
+set partition_masters {s2ac_bank}
+set partition_clock_pin core_clk
+set partition_latency_report $partition_dir/reports/final.txt
+# The top's loop paths miss by far more than repair can recover, and setup
+# repair after the tree ran for over 15 minutes without ending its first
+# pass, so the top repairs setup at placement only. Hold and electrical
+# repair run at every stage.
+set repair_setup_after_place 0
 # Flat timing reads hold inside the partition a few ps worse than the
 # partition alone, so hold is repaired with this margin in ps.
 set hold_margin 8

@@ -131,6 +131,39 @@ proc stitch_chains {clock chains column_width first_stage_pattern} {
   return $lists
 }
 
+# Move the flop nearest a chain's output port to the chain's end
+# In functional mode the chain-end flop's path to scan_out is the only timed
+# path of a chain, because scan_en selects D. The longer shift-mode wire to
+# the moved flop has the 5 ns shift period. Synchronizer stages keep their
+# place, so that a first stage stays directly ahead of its second stage.
+proc end_near_port {flops out_port first_stage_pattern} {
+  set block [ord::get_db_block]
+  set box [[$block findBTerm $out_port] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  set previous_first 0
+  for {set index 0} {$index < [llength $flops]} {incr index} {
+    set inst [lindex $flops $index]
+    set is_first [string match $first_stage_pattern [$inst getName]]
+    if {!$is_first && !$previous_first} {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    set previous_first $is_first
+  }
+  if {$best < 0} {
+    return $flops
+  }
+  set moved [lindex $flops $best]
+  return [linsert [lreplace $flops $best $best] end $moved]
+}
+
 # Flop that a synchronizer stage drives, through inverters only
 proc sync_follower {inst} {
   set net [[$inst findITerm QN] getNet]

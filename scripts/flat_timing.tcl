@@ -71,6 +71,50 @@ if {[info exists ::env(S2AC_FLAT_PERIOD)]} {
 set ::clock_tree_built 1
 read_sdc $sdc_run
 
+# Clock insertion delay and skew across the hierarchy
+# Register clock pins are grouped by level, SRAM clock pins apart, from the
+# same latency measure that the port budgets use.
+set groups [dict create]
+dict for {clock pins} [::clock_arrival::latencies] {
+  dict for {pin corners} $pins {
+    if {![dict exists $corners $corner]} continue
+    set instance [sta::get_full_name [$pin instance]]
+    set cell [get_name [get_lib_cells -of_objects [get_cells $instance]]]
+    if {[string match fakeram* $cell]} {
+      set group SRAMs
+    } elseif {[regexp {^(u_bank[0-9]+)/} $instance -> bank]} {
+      set group $bank
+    } else {
+      set group top
+    }
+    dict lappend groups "$clock $group" [expr {[dict get $corners $corner] * 1e12}]
+  }
+}
+set skew_report $out_dir/${mode}_${corner}_clock.txt
+set handle [open $skew_report w]
+foreach clock [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]] {
+  set every {}
+  foreach key [lsort [dict keys $groups]] {
+    if {[lindex $key 0] ne $clock} continue
+    set values [dict get $groups $key]
+    set every [concat $every $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set line [format "flat: %s %s %s latency %.1f to %.1f ps, mean %.1f, %d pins" $mode $corner $key \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean [llength $values]]
+    puts $line
+    puts $handle $line
+  }
+  set line [format "flat: %s %s %s skew over every level %.1f ps" $mode $corner $clock \
+    [expr {[tcl::mathfunc::max {*}$every] - [tcl::mathfunc::min {*}$every]}]]
+  puts $line
+  puts $handle $line
+}
+close $handle
+if {![dict size $groups]} {
+  puts "flat: FAIL no register clock latency could be measured"
+  exit 1
+}
+
 # Fail on any net without parasitics
 set report $out_dir/${mode}_$corner.txt
 report_parasitic_annotation -report_unannotated > $out_dir/${mode}_${corner}_annotation.txt
