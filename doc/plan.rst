@@ -132,6 +132,14 @@ at SS (0.63 V, 100 C) with maximum RC for setup and at FF with minimum RC for
 hold, with 5% on-chip variation on cells and nets. The SRAMs have a typical
 view only, so they are derated by 10% and their figures are estimates.
 
+Each partition has its own clock tree, which the partition's timing views
+carry in every arc. The top's tree therefore drives each partition's
+``core_clk`` pin early by the partition's mean insertion delay at SS, so that
+the partition's registers are clocked with the top's. Until the top's tree is
+built, placement models this with a negative clock latency of the same value
+on the partition pins. The SRAM clock pins hang on the nearest leaf of the
+register tree.
+
 The only crossings are the AHB-Lite register handshake (a request toggle and
 an acknowledge toggle, each through ``s2ac_sync``, with held address, data and
 read data) and the reset state of each domain synchronized into the other.

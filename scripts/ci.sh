@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-jobs=${CI_JOBS:-8}
+jobs=${CI_JOBS:-7}
 passed=0
 failed=0
 failures=()
@@ -46,15 +46,32 @@ mkdir -p build/ci
 # Check the locked limits
 step lock verdict build/ci/lock.log lock
 
-# Check the design description and the bench at both levels
-step bank_function verdict build/ci/bank_function.log run signoff/s2ac_bank.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/s2ac_bank
-step top_function verdict build/ci/top_function.log run signoff/s2ac_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/s2ac_top
+# Check the top's description and bench in the background
+# The top's mutants take most of CI, so they run beside the partition's flow
+# steps, each on about half of the cores.
+echo "=== top_function: started in the background, log build/ci/top_function.log"
+top_start=$SECONDS
+( verdict build/ci/top_function.log run signoff/s2ac_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/s2ac_top > /dev/null 2>&1 ) &
+top_pid=$!
 
 # Place the partition and hold it to the floorplan and scan targets
 step bank_global make ci-flow
 step bank_place make build/s2ac_bank/4_place.odb
 step bank_targets make check-floorplan LEVEL=s2ac_bank
 step bank_targets_reject make check-floorplan-fault
+
+# Check the partition's description and bench
+step bank_function verdict build/ci/bank_function.log run signoff/s2ac_bank.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/s2ac_bank
+
+# Collect the top's result
+top_wait() {
+    wait "$top_pid"
+    local status=$?
+    cat build/ci/top_function.log
+    return $status
+}
+echo "=== top_function: waiting, $((SECONDS - top_start)) s since its start"
+step top_function top_wait
 
 # Hold every level's constraints to the specification
 step top_synth make build/s2ac_top/1_synth.v
