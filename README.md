@@ -15,48 +15,67 @@ with 23 SRAM macros.
 
 ## Status
 
-This is a trial implementation and it is not signed off. Both levels are
-synthesized at full size and placed on their designed floorplans, and the
-bank has been taken through its clock tree and global routing.
+S2AC is not signed off. This is the first full pass: both levels have been
+taken through scan, clock trees and routing towards GDS, with routing stopped
+early, and every miss is listed in `signoff/pending` with its figure.
 
-The figures below come from the runs named in `runs/index.rst`, at the
-commits given there; the RTL and bench figures are from commit 0fb156c or
-later of this branch. Placement figures rest on estimated parasitics, ideal
-clocks and the typical-only SRAM views derated by 10%, so they are estimates.
+RTL freeze is declared at commit 1afcbd9, which retimes every reset
+synchronizer's output through two plain flops (review finding R19). Later RTL
+changes need a reason from a report, a review finding or a failing test.
+
+The figures below come from the runs in `runs/index.rst`. RTL, bench,
+coverage and mutant figures are from commit dd195f4 or later; flow figures
+name their run. Placement figures rest on estimated parasitics and ideal
+clocks, and the SRAMs have typical views only, derated by 10%.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Hit latency at most 9 core cycles | 8 cycles (`bench_hit_latency_cycles`) | bench, workload run | met on RTL |
 | Four lookups a cycle on hits spread over the banks | 4.0 (`bench_lookups_per_cycle`) | bench, workload run | met on RTL |
-| Back-to-back misses to one page issue one walk | checked in every run | bench, misses run | met on RTL |
+| Line and branch coverage at 90% | bank 100% and 98.75%, top 99.39% and 99.46% | coverage, both levels | met |
+| Mutants (85% and 70%) | bank 93.3% and 95.0%, top 90.0% and 90.0% | mutants with the bench of dd195f4 | met |
 | Port budgets (500, 380, 350/380, 1,100 ps) | constraints pass the early check at both levels | CI early checks | met in constraints |
-| Partition utilization 46% (routed) | 42.1% placed, 46% aimed at for the routed bank | trial placement | open: not routed |
-| Channels at most 10 um | 6.01 um | target check of the placed top | met |
-| Top height over width 1.5 to 2.5 | 2.27 | target check of the placed top | met |
-| Partitions on M1 to M5, top on M1 to M7 | flow settings and pins held to them | target checks | met |
-| SLVT at most 32% of cells | bank 5.5%, whole design 5.7% | `scripts/slvt_share` on the placed levels | met at placement |
-| Placed func-mode WNS at SS within -47 ps | bank +4.1 ps, top -127.3 ps | trial placement, top long paths | open at the top |
-| Setup and hold at every corner after routing | bank -29.6 ps setup, -20.7 ps hold after global-route repair | bank route | open: not routed |
-| Static IR drop at most 1.5% per level | not run | | open |
-| Sign-off of both levels | not run | | open |
-| Mutants (85% and 70%) | bank 93.3% and 95.0%, top 90.0% and 90.0% | bank and top mutant runs with the extended bench | met |
+| Partition utilization 46% | 46.0% predicted at floorplan, 42.1% placed | trial placement | open: not measured on the routed partition |
+| Channels at most 10 um, top ratio 1.5 to 2.5 | 6.01 um, 2.27 | target check of the placed top | met at placement |
+| SLVT at most 32% of cells | bank 8.5% synthesized, top 6.7% placed | synthesis and placement logs | met |
+| Placed func-mode WNS at SS within -47 ps | bank +4.1 ps, top -127.3 ps (best of three attempts) | trial placement, top long paths | open at the top |
+| Setup and hold after routing | bank -29.6 ps setup, -20.7 ps hold on global routes; top -569.6 ps and -273.6 ps | first full pass | open |
+| Detailed routing without violations | bank 9,711 after one iteration (614 after four in a lost run), top not converged | first full pass | open |
+| Static IR drop at most 1.5% per level, 3% in all | bank 0.51% (VDD) and 0.55% (VSS) on the clock-tree database | IR split check | open: not run on routed levels |
+| Sign-off of both levels | see the first full pass record | first full pass | open |
 
 Closed: the specification and its protocol model check, the full-size RTL of
-every unit, the self-checking bench (twelve runs, all passing), the
-constraints of both levels and modes, the flow through placement of both
-levels on designed floorplans, the bank's clock tree and global routing
-without overflow, and the project's own checks (floorplan and scan targets,
-four-state reset, scan shift, SLVT share), each shown to fail on a bad input.
+every unit, the self-checking bench (twelve runs, all passing, with directed
+phases for every case of the second plan review), coverage and mutants in
+CI, the constraints of both levels and modes, scan stitched by placement with
+chains ending near their ports at the top, clock trees at both levels with
+the partition pins aligned to the partition's own insertion delay, global
+routing without overflow at both levels, and the project's own checks
+(floorplan and scan targets, four-state reset, reset retiming, scan shift,
+SLVT share, IR split), each shown to fail on a bad input. The flat timing
+script and its bad input have not run yet, because they need both levels'
+final netlists and parasitics.
 
-Open, each listed in `signoff/pending`: the top's placed timing (-127.3 ps
-after three attempts, limited by the one-cycle match-and-allocate loop) and
-the bank's detailed routing (493 violations when it was stopped). The top's
-``scan_out`` paths also miss their functional-mode budget of 380 ps at
-placement (-69.6 ps), because the chain-end flops lie far from the ports. No GDS, hand-off view, whole sign-off run, flat timing or IR-drop
-analysis exists yet, and the ECO revisions have not been started. The
-partition is 14,195 placed cells against the estimate of 25,000 and the top
-39,368 synthesized cells against 15,000, as the plan's section Sizes
-explains.
+Open, each listed in `signoff/pending`:
+
+- The top's timing. Placement stays at -127.3 ps after three attempts,
+  limited by the one-cycle match-and-allocate loop. The top's clock tree
+  spreads 244 ps at SS with a mean insertion of 728 ps, and the tree
+  builder's latency balancing adds about 280 ps of delay buffers to every
+  path. Setup and hold repair after the tree did not end in the time given,
+  so this pass of the top has no hold repair.
+- Detailed routing. The partition took 20 to 25 minutes an iteration and was
+  at 614 violations after four iterations; that database was lost when its
+  run's script was edited under it, and the pass was finished on a partition
+  routed for one iteration. The top stops after one iteration.
+- The top was placed and routed on views written from the partition's
+  clock-tree database, not on the routed partition's views.
+- No ECO stage has run on a routed database yet.
+- The sizes: the partition is 14,195 placed cells against the estimate of
+  25,000 and the top 38,767 synthesized cells against 15,000, as the plan's
+  section Sizes explains.
+- The `duplicates` tool lists repeated structure (the distributor's fill and
+  replay buffers, the two SRAM models, port lists); not refactored.
 
 ## Documents
 
@@ -86,8 +105,8 @@ Make `build/` a link to a scratch folder first, for example
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants at both levels, the bank through placement with its checks, early constraint checks at both levels, and the own checks with their bad inputs; ends with `N passed, N failed` |
-| `make flow` | both levels through placement (the bank first, then the top on its abstract) |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the bank through placement with its checks, early constraint checks at both levels, and the own checks with their bad inputs; ends with `N passed, N failed` |
+| `make flow` | both levels to GDS, the bank first, then the top on the bank's views |
 | `make model` | the protocol models (outside CI) |
 | `make check-floorplan LEVEL=s2ac_bank` | floorplan and scan targets of a placed level |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks (outside CI; not yet run to the end) |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks (outside CI; takes hours, not yet run to the end) |
