@@ -215,7 +215,12 @@ if {![info exists repair_setup_after_place]} {
 if {$repair_setup_after_place} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+if {![info exists repair_hold]} {
+  set repair_hold 1
+}
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+}
 detailed_placement
 optimize_mirroring
 global_connect

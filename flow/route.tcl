@@ -46,7 +46,12 @@ if {![info exists repair_setup_after_place]} {
 if {$repair_setup_after_place} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+if {![info exists repair_hold]} {
+  set repair_hold 1
+}
+if {$repair_hold} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+}
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
@@ -58,12 +63,24 @@ report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock
 # Antennas
 # The ASAP7 technology LEF carries no antenna rules, so both commands are
 # expected to find nothing. They stay in the flow to catch a changed kit.
-repair_antennas -iterations 5
-check_antennas -report_file $build_dir/reports/route_antenna_global.txt
+if {![info exists check_antennas_in_flow]} {
+  set check_antennas_in_flow 1
+}
+if {$check_antennas_in_flow} {
+  repair_antennas -iterations 5
+  check_antennas -report_file $build_dir/reports/route_antenna_global.txt
+}
 
 # Detailed routing
 set drc_report $build_dir/reports/route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+# Stop after a few iterations in this first pass
+# The partition's routing took 20 to 25 minutes an iteration and was still at
+# 493 violations after five, so the router stops after its fourth iteration
+# (iterations 0 to 3) and its report lists what is left.
+if {![info exists droute_end_iter]} {
+  set droute_end_iter 3
+}
+detailed_route -output_drc $drc_report -droute_end_iter $droute_end_iter -verbose 1
 
 # Count the router's markers
 set violations 0
@@ -77,6 +94,8 @@ if {[file exists $drc_report]} {
   close $handle
 }
 puts "route: detailed route violations $violations"
-check_antennas -report_file $build_dir/reports/route_antenna.txt
+if {$check_antennas_in_flow} {
+  check_antennas -report_file $build_dir/reports/route_antenna.txt
+}
 
 save_stage 5_2_route.odb

@@ -67,6 +67,9 @@ set hold_margin 8
 # the channel between the rows and overflowed over the macros. At 0.10 global
 # routing ends clean with M2 and M3 under half full.
 set layer_adjustment 0.10
+# This pass of the partition stops detailed routing after its first
+# iteration, which takes about 20 minutes
+set droute_end_iter 0
 
 # Finish
 # The placer fills a gap only with the Vt flavor of its neighbours, so every

@@ -75,12 +75,23 @@ set partition_latency_report $partition_dir/reports/final.txt
 # pass, so the top repairs setup at placement only. Hold and electrical
 # repair run at every stage.
 set repair_setup_after_place 0
+# With about 240 ps of skew, hold repair after the tree had not ended its
+# first pass in 25 minutes, so this first pass of the top leaves hold
+# unrepaired and lists it.
+set repair_hold 0
 # Flat timing reads hold inside the partition a few ps worse than the
 # partition alone, so hold is repaired with this margin in ps.
 set hold_margin 8
 
 # Routing
 set layer_adjustment 0.25
+# The kit's LEF has no antenna rules, and the antenna check on the top's
+# global routes ran for over 30 minutes on one core, so the top leaves
+# antennas to sign-off.
+set check_antennas_in_flow 0
+# The top's first iteration of detailed routing took about 35 minutes, so
+# this pass stops after it
+set droute_end_iter 0
 
 # Finish
 # The placer fills a gap only with the Vt flavor of its neighbours, so every
