@@ -119,3 +119,36 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 
      - 27 of 30 and 18 of 20 caught
      - :doc:`bank_mutants`
+   * - coverage and mutants, second review bench
+     - dd195f4
+     - both
+     - sign-off, lock to mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bank 100% lines, 98.75% branches, 93.3% and 95.0%; top 99.39%, 99.46%, 90.0% and 90.0%
+     - :doc:`first_pass`
+   * - first full pass, partition
+     - 928ad5b
+     - s2ac_bank
+     - detailed routing, one iteration
+     - -29.6 (global route)
+     - -105.3
+     - -20.7
+     - 0
+     - 9,711 (iteration 0)
+     - 14,195 placed
+     - :doc:`first_pass`
+   * - first full pass, top
+     - 928ad5b
+     - s2ac_top
+     - detailed routing, one iteration, on the partition's clock-tree views
+     - -569.6 (global route)
+     - -619,937
+     - -273.6
+     - 0
+     - see the record
+     - 45,736 placed
+     - :doc:`first_pass`
