@@ -34,7 +34,9 @@ if {$missing} {
 # Cell and SRAM views of the one corner
 set build_dir $bank_dir
 source flow/libs.tcl
-suppress_message STA 1212
+if {[info commands suppress_message] ne ""} {
+  suppress_message STA 1212
+}
 set flavor_corner [dict get {ss SS ff FF tt TT} $corner]
 foreach lib [cell_libraries $flavor_corner {RVT LVT SLVT}] {
   read_liberty $lib
@@ -77,7 +79,9 @@ read_sdc $sdc_run
 set groups [dict create]
 dict for {clock pins} [::clock_arrival::latencies] {
   dict for {pin corners} $pins {
-    if {![dict exists $corners $corner]} continue
+    # One corner is loaded, which sta names default
+    if {[dict size $corners] != 1} continue
+    set seconds [lindex [dict values $corners] 0]
     set instance [sta::get_full_name [$pin instance]]
     set cell [get_name [get_lib_cells -of_objects [get_cells $instance]]]
     if {[string match fakeram* $cell]} {
@@ -87,7 +91,7 @@ dict for {clock pins} [::clock_arrival::latencies] {
     } else {
       set group top
     }
-    dict lappend groups "$clock $group" [expr {[dict get $corners $corner] * 1e12}]
+    dict lappend groups "$clock $group" [expr {$seconds * 1e12}]
   }
 }
 set skew_report $out_dir/${mode}_${corner}_clock.txt

@@ -11,7 +11,7 @@ word can reach a port. It is built in ASAP7 at 1.06 GHz as one top level,
 `s2ac_top`, around four copies of one hardened bank partition, `s2ac_bank`,
 with 23 SRAM macros.
 
-![Placed bank partition](runs/s2ac_bank_place.png)
+![Routed bank partition](runs/s2ac_bank_route.png)
 
 ## Status
 
@@ -41,8 +41,9 @@ clocks, and the SRAMs have typical views only, derated by 10%.
 | Placed func-mode WNS at SS within -47 ps | bank +4.1 ps, top -127.3 ps (best of three attempts) | trial placement, top long paths | open at the top |
 | Setup and hold after routing | bank -29.6 ps setup, -20.7 ps hold on global routes; top -569.6 ps and -273.6 ps | first full pass | open |
 | Detailed routing without violations | bank 9,711 after one iteration (614 after four in a lost run), top not converged | first full pass | open |
-| Static IR drop at most 1.5% per level, 3% in all | bank 0.51% (VDD) and 0.55% (VSS) on the clock-tree database | IR split check | open: not run on routed levels |
-| Sign-off of both levels | see the first full pass record | first full pass | open |
+| Static IR drop at most 1.5% per level, 3% in all | bank 0.48% on VDD and VSS, routed; sign-off's IR check passed on the bank; top not run | first full pass | open at the top |
+| Sign-off of both levels | partition: SIGNOFF FAIL, 20 checks passed, 8 failed; top: not run | first full pass | open |
+| Flat timing in both modes at SS and FF | func -541.5 ps setup at SS, -215.8 ps hold; skew over every level 259.1 ps | first full pass | open |
 
 Closed: the specification and its protocol model check, the full-size RTL of
 every unit, the self-checking bench (twelve runs, all passing, with directed
@@ -52,9 +53,9 @@ chains ending near their ports at the top, clock trees at both levels with
 the partition pins aligned to the partition's own insertion delay, global
 routing without overflow at both levels, and the project's own checks
 (floorplan and scan targets, four-state reset, reset retiming, scan shift,
-SLVT share, IR split), each shown to fail on a bad input. The flat timing
-script and its bad input have not run yet, because they need both levels'
-final netlists and parasitics.
+SLVT share, IR split), each shown to fail on a bad input. Flat timing has run
+on the first pass (it fails, see the record); its own bad input, a 600 ps
+period, has not been run.
 
 Open, each listed in `signoff/pending`:
 
