@@ -89,7 +89,7 @@ set layer_adjustment 0.25
 # global routes ran for over 30 minutes on one core, so the top leaves
 # antennas to sign-off.
 set check_antennas_in_flow 0
-# The top's first iteration of detailed routing took about 35 minutes, so
+# The top's first iteration of detailed routing took about 45 minutes, so
 # this pass stops after it
 set droute_end_iter 0
 
