@@ -223,6 +223,10 @@ The skew over every level is 259.1 ps at SS and 176.1 ps at FF. The check
 was not run on a tightened period this time; its bad input is the 600 ps
 period of ``make check-flat-fault``.
 
+The scan shift simulation of the top's final netlist with the routed
+partition's netlist in all four copies took 579 s and delivered the pattern
+through all 24 chains after exactly their length (``SCAN SHIFT PASS``).
+
 The reset retiming check passed on the top's final netlist once it ignored
 scan inputs, which the chains connect to the retiming flops' outputs; before
 that change it reported the three synchronizers whose retiming flop also
