@@ -2,10 +2,14 @@ include = "signoff/s2ac_bank.limits.toml"
 design = "designs/s2ac_bank.json"
 patience = 4
 
+# The build folder; a run of another folder passes -D build=PATH
+[vars]
+build = "build"
+
 [files]
-synth = "build/s2ac_bank/1_synth.v"
-odb = "build/s2ac_bank/6_final.odb"
-gds = "build/s2ac_bank/6_final.gds"
+synth = "$build/s2ac_bank/1_synth.v"
+odb = "$build/s2ac_bank/6_final.odb"
+gds = "$build/s2ac_bank/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -2,10 +2,14 @@ include = "signoff/s2ac_top.limits.toml"
 design = "designs/s2ac_top.json"
 patience = 6
 
+# The build folder; a run of another folder passes -D build=PATH
+[vars]
+build = "build"
+
 [files]
-synth = "build/s2ac_top/1_synth.v"
-odb = "build/s2ac_top/6_final.odb"
-gds = "build/s2ac_top/6_final.gds"
+synth = "$build/s2ac_top/1_synth.v"
+odb = "$build/s2ac_top/6_final.odb"
+gds = "$build/s2ac_top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -39,9 +43,9 @@ model = ["tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "s2ac_bank"
-lef = "build/s2ac_bank/s2ac_bank.lef"
-gds = "build/s2ac_bank/6_final.gds"
-lib = { slow = "build/s2ac_bank/s2ac_bank_slow.lib", fast = "build/s2ac_bank/s2ac_bank_fast.lib", typical = "build/s2ac_bank/s2ac_bank_typical.lib" }
+lef = "$build/s2ac_bank/s2ac_bank.lef"
+gds = "$build/s2ac_bank/6_final.gds"
+lib = { slow = "$build/s2ac_bank/s2ac_bank_slow.lib", fast = "$build/s2ac_bank/s2ac_bank_fast.lib", typical = "$build/s2ac_bank/s2ac_bank_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -10,8 +10,18 @@ module s2ac_tb;
   real drive_delay = 0.1;
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic fabric_rst_n = 1'b0;
+  // Both resets fall 50 ps after time zero, ahead of the first edge of either
+  // clock. A reset held low from time zero has no falling edge, so a
+  // two-state simulator leaves the asynchronous clears of the reset
+  // synchronizers unapplied until the first clock edge, one edge later than
+  // the part, and the outputs would read high at the third core edge.
+  logic core_rst_n = 1'b1;
+  logic fabric_rst_n = 1'b1;
+  initial begin
+    #(0.05);
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+  end
 
   // Request and attribute ports
   logic [3:0]  req_valid = '0;
