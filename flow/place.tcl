@@ -14,7 +14,11 @@ if {$::env(S2AC_STEP) eq "global"} {
     align_partition_clocks
   }
   set_dont_use $dont_use_cells
-  global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+  set placement_options [list -timing_driven -density $place_density -pad_left 1 -pad_right 1]
+  if {[info exists place_routability] && $place_routability} {
+    lappend placement_options -routability_driven
+  }
+  global_placement {*}$placement_options
 
   # Connect the supplies of the buffers that timing-driven placement added
   global_connect
@@ -44,6 +48,10 @@ foreach {clock first count} $chain_plan {
 remove_dangling [$block findNet scan_tie_low_net]
 
 # Port buffers and electrical repair
+# scan_en reaches every scan flop. Under its case analysis, buffer_ports skips
+# it and repair_design sees a constant, which left it unbuffered with a slew
+# of tens of ns, so the case analysis is lifted here and the net gets a tree.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design

@@ -10,7 +10,15 @@ set ::clock_tree_built 1
 read_sdc_scan_free $func_sdc
 
 # Global routing
-set_global_routing_layer_adjustment M2-$top_layer $layer_adjustment
+# One adjustment for every layer, or one for each layer where the settings
+# give them
+if {[info exists layer_adjustments]} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+} else {
+  set_global_routing_layer_adjustment M2-$top_layer $layer_adjustment
+}
 set congestion_report $build_dir/reports/route_congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $congestion_report -allow_congestion -verbose
 

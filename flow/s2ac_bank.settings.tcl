@@ -49,7 +49,13 @@ set strap_pitch 5.4
 set strap_offset 1.0
 
 # Placement
-set place_density 0.62
+# The first routed pass left 9,711 markers after the first iteration of
+# detailed routing, spread over the whole core rather than at the SRAM pins,
+# with M2 and M3 near half full on the global routes and M4 and M5 under a
+# fifth. The cells are therefore spread further and placed with routability
+# in view.
+set place_density 0.55
+set place_routability 1
 set setup_margin 0
 set chain_plan {core_clk 0 4}
 set chain_column_width 10.0
@@ -67,9 +73,15 @@ set hold_margin 8
 # the channel between the rows and overflowed over the macros. At 0.10 global
 # routing ends clean with M2 and M3 under half full.
 set layer_adjustment 0.10
-# This pass of the partition stops detailed routing after its first
-# iteration, which takes about 20 minutes
-set droute_end_iter 0
+# In the first routed pass, M2 held 5,054 of the 9,711 markers after the
+# first iteration of detailed routing and M3 2,772, while M4 and M5 carried
+# under a fifth of their tracks on the global routes. Heavier adjustments on
+# M2 and M3 move wires up; on the first pass's clock-tree database they left
+# no overflow, with M4 at 21% and M5 at 11%.
+set layer_adjustments {M2 0.30 M3 0.25 M4 0.05 M5 0.05}
+# Each iteration of detailed routing took about 20 minutes in the first pass,
+# so the router stops after six
+set droute_end_iter 5
 
 # Finish
 # The placer fills a gap only with the Vt flavor of its neighbours, so every
