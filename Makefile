@@ -222,6 +222,12 @@ check-flat-fault: $(BUILD)/s2ac_bank/6_final.spef $(BUILD)/s2ac_top/6_final.spef
 	@grep '^flat: ' $(BUILD)/checks/flat_fault.log
 	@grep -q 'FAIL negative setup slack' $(BUILD)/checks/flat_fault.log
 	@echo "the flat check rejects a 600 ps period"
+	@if S2AC_MODE=func S2AC_CORNER=ff S2AC_FLAT_DROP_SPEF=u_bank2 S2AC_FLAT_OUT=$(BUILD)/checks/flat_timing_fault \
+		sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/checks/flat_fault_spef.log 2>&1; then \
+		echo "the flat check passed a partition copy without parasitics"; exit 1; fi
+	@grep '^flat: ' $(BUILD)/checks/flat_fault_spef.log
+	@grep -q 'FAIL [0-9]* nets without parasitics' $(BUILD)/checks/flat_fault_spef.log
+	@echo "the flat check rejects a partition copy without parasitics"
 
 # Static IR drop of each level against its share, and of both levels together
 # The partition runs first, because the top adds the partition's worst drop to

@@ -52,8 +52,16 @@ puts "flat: linked s2ac_top with [llength [get_cells -hierarchical *]] instances
 
 # Parasitics of every copy of the partition
 read_spef $top_dir/6_final.spef
+# The check's own fault test can leave one copy without its parasitics.
+set dropped ""
+if {[info exists ::env(S2AC_FLAT_DROP_SPEF)]} {
+  set dropped $::env(S2AC_FLAT_DROP_SPEF)
+  puts "flat: fault test, $dropped read without parasitics"
+}
 foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
-  read_spef -path $bank $bank_dir/6_final.spef
+  if {$bank ne $dropped} {
+    read_spef -path $bank $bank_dir/6_final.spef
+  }
 }
 
 # Constraints on the built tree
@@ -125,23 +133,75 @@ report_parasitic_annotation -report_unannotated > $out_dir/${mode}_${corner}_ann
 set handle [open $out_dir/${mode}_${corner}_annotation.txt r]
 set annotation [read $handle]
 close $handle
-set unannotated 0
-if {[regexp {Not annotated nets\s*=?\s*(\d+)} $annotation -> count]} {
-  set unannotated $count
-} elseif {[regexp {(\d+)\s+unannotated} $annotation -> count]} {
-  set unannotated $count
-} else {
+# Read both sections of the report: drivers with no parasitics at all, one
+# a line, then drivers with some loads unannotated, each followed by its loads
+set unannotated -1
+set partial -1
+set section ""
+set names {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+    set unannotated $count
+    set section full
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+    set partial $count
+    set section partial
+  } elseif {[string trim $line] eq "" || $section eq "partial"} {
+    continue
+  } elseif {$section eq "full" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend names $name
+  } else {
+    puts "flat: FAIL unparsed line in the annotation report: $line"
+    exit 1
+  }
+}
+if {$unannotated < 0 || $partial < 0} {
   puts "flat: FAIL the annotation report could not be read"
   puts $annotation
   exit 1
 }
+if {[llength $names] != $unannotated} {
+  puts "flat: FAIL the annotation report lists [llength $names] drivers for a count of $unannotated"
+  exit 1
+}
+
+# A driver whose net has no load has no wire, so it has nothing to extract.
+# Such drivers (unread input bits and SRAM outputs) are counted apart; every
+# other driver without parasitics fails the check, as does a listed name that
+# can't be found, and so does every driver with only some loads annotated.
+set unloaded 0
+set unresolved 0
+foreach name $names {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins]} {
+    set net [get_nets -quiet -of_objects $pins]
+  } else {
+    set ports [get_ports -quiet $name]
+    if {![llength $ports]} {
+      puts "flat: unresolved unannotated driver $name"
+      incr unresolved
+      continue
+    }
+    set net [get_nets -quiet [get_full_name $ports]]
+  }
+  set loads 0
+  if {[llength $net]} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$loads == 0} {
+    incr unloaded
+  }
+}
+set unannotated [expr {$unannotated - $unloaded}]
+puts "flat: $unloaded unannotated drivers have no load and are not counted"
 
 # Worst slack of both checks
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts [format "flat: %s %s setup_wns_ps %.1f hold_wns_ps %.1f unannotated_nets %d" $mode $corner $setup $hold $unannotated]
+puts [format "flat: %s %s setup_wns_ps %.1f hold_wns_ps %.1f unannotated_nets %d partly_annotated_nets %d" $mode $corner $setup $hold $unannotated $partial]
 
 set failures 0
 if {$setup < 0} {
@@ -150,6 +210,14 @@ if {$setup < 0} {
 }
 if {$hold < 0} {
   puts "flat: FAIL negative hold slack, see $report"
+  incr failures
+}
+if {$unresolved > 0} {
+  puts "flat: FAIL $unresolved unannotated drivers could not be found in the netlist"
+  incr failures
+}
+if {$partial > 0} {
+  puts "flat: FAIL $partial nets partly without parasitics, see $out_dir/${mode}_${corner}_annotation.txt"
   incr failures
 }
 if {$unannotated > 0} {
