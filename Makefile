@@ -39,6 +39,9 @@ PARTITION_VIEWS_s2ac_top := $(BANK_VIEWS)
 PARTITION_GDS_s2ac_top := $(BUILD)/s2ac_bank/6_final.gds
 PARTITION_REPORT_s2ac_top := flow/partition.tcl $(BUILD)/s2ac_bank/reports/final.txt
 
+# A level whose settings turn on the ECO stage finishes the ECO database
+$(foreach level,$(LEVELS),$(eval ROUTED_$(level) := $(if $(shell grep -s '^set eco_stage 1' flow/$(level).settings.tcl),5_3_eco.odb,5_2_route.odb)))
+
 # Stage inputs
 define level_stamps
 $(call stamp,$(1),synth,flow/synth.tcl flow/libs.tcl flow/$(1).settings.tcl designs/$(1).json $(call design_files,$(1)))
@@ -48,7 +51,8 @@ $(call stamp,$(1),global,flow/place.tcl $(FLOW_COMMON) flow/$(1).settings.tcl co
 $(call stamp,$(1),place,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/4_1_global.odb $(PARTITION_REPORT_$(1)))
 $(call stamp,$(1),cts,flow/cts.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/4_place.odb $(PARTITION_REPORT_$(1)))
 $(call stamp,$(1),route,flow/route.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/5_1_cts.odb)
-$(call stamp,$(1),finish,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/5_2_route.odb)
+$(call stamp,$(1),eco,flow/eco.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/5_2_route.odb)
+$(call stamp,$(1),finish,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/$(ROUTED_$(1)))
 $(call stamp,$(1),report,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef)
 $(call stamp,$(1),gds,$(BUILD)/$(1)/6_final.def $(PARTITION_GDS_$(1)) $(PARTITION_VIEWS_$(1)))
 $(call stamp,$(1),abstract,flow/abstract.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef)
@@ -87,6 +91,10 @@ $(BUILD)/%/5_1_cts.odb: $(BUILD)/%/stamps/cts.sum
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/stamps/route.sum
 	@echo "routing: $*"
 	@$(call run_openroad,$*,route)
+
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/stamps/eco.sum
+	@echo "eco: $*"
+	@$(call run_openroad,$*,eco)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/finish.sum
 	@echo "finish: $*"

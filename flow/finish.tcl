@@ -7,7 +7,12 @@ set spef $build_dir/6_final.spef
 
 # Fill, final views and parasitics
 if {$step eq "fill"} {
-  load_stage 5_2_route.odb
+  # A level with the ECO stage finishes its ECO database
+  if {[info exists eco_stage] && $eco_stage} {
+    load_stage 5_3_eco.odb
+  } else {
+    load_stage 5_2_route.odb
+  }
   set block [ord::get_db_block]
 
   # Fill every row

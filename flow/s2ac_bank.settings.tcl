@@ -83,6 +83,14 @@ set layer_adjustments {M2 0.30 M3 0.25 M4 0.05 M5 0.05}
 # so the router stops after six
 set droute_end_iter 5
 
+# Timing ECO on the routed database
+# The first pass ended at -59.2 ps of setup at SS and -20.5 ps of hold at FF
+# on its extracted wires, after repair on global-route estimates. The ECO
+# stage repairs both on the extracted wires and routes only what it changed;
+# on the first pass's routed database it reached +0.012 ps and +8.0 ps before
+# routing, with 54 cells resized and 107 hold buffers.
+set eco_stage 1
+
 # Finish
 # The placer fills a gap only with the Vt flavor of its neighbours, so every
 # flavor's fillers are given.
