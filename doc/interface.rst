@@ -346,7 +346,10 @@ Registers
 
 The AHB-Lite slave decodes ``ahb_haddr[11:0]``. Only 32-bit accesses
 (``ahb_hsize`` = 2) to word addresses listed here complete with OKAY. Any other
-access gets the two-cycle ERROR response. Registers marked core are held in
+access gets the two-cycle ERROR response. An access starts in an address
+phase with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high: NONSEQ and
+SEQ are served alike and IDLE and BUSY are ignored, so ``ahb_htrans[0]`` is
+not read. Registers marked core are held in
 the core domain and reached through a toggle handshake, so their accesses take
 several wait states.
 
