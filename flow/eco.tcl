@@ -60,6 +60,17 @@ foreach inst [$block getInsts] {
 # Setup is repaired by sizing, pin swaps and Vt only: rebuffering needs a
 # global route of the net, which the routed database no longer has for every
 # net (RSZ-0074 on the first trial). Hold repair adds delay buffers.
+# The routed database keeps no global routes, so the incremental start
+# routes every net again and needs the level's layer adjustments; the
+# stage's first trial on the partition ran without them and wrote 191,768
+# guides, after which detailed routing stood at 497,811 markers.
+if {[info exists layer_adjustments]} {
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+} else {
+  set_global_routing_layer_adjustment M2-$top_layer $layer_adjustment
+}
 global_route -start_incremental
 if {![info exists eco_setup]} {
   set eco_setup 1

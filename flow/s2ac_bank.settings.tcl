@@ -88,8 +88,12 @@ set droute_end_iter 5
 # on its extracted wires, after repair on global-route estimates. The ECO
 # stage repairs both on the extracted wires and routes only what it changed;
 # on the first pass's routed database it reached +0.012 ps and +8.0 ps before
-# routing, with 54 cells resized and 107 hold buffers.
-set eco_stage 1
+# routing, with 54 cells resized and 107 hold buffers. On the second pass's
+# routed database (240 markers left, setup -22.8 ps, hold -25.5 ps) it
+# resized 14 cells and added 120 hold buffers, but its detailed routing stood
+# at 497,811 markers at 60% of its first iteration after ten minutes and was
+# stopped, so the stage stays off until its routing step is mended.
+set eco_stage 0
 
 # Finish
 # The placer fills a gap only with the Vt flavor of its neighbours, so every

@@ -152,3 +152,47 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - see the record
      - 45,736 placed
      - :doc:`first_pass`
+   * - gate-level simulation, power-up reset with a falling edge
+     - 1cf83c0
+     - s2ac_bank
+     - sign-off, gatesim only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 24 of 24 items passed
+     - :doc:`routed_views`
+   * - top on the routed partition's views
+     - d277ce7
+     - s2ac_top
+     - final, one iteration of detailed routing
+     - -625.7 (extracted)
+     - -677,374
+     - -217.4
+     - 0
+     - 21,652 (iteration 0)
+     - 45,724 placed
+     - :doc:`routed_views`
+   * - top sign-off, whole run
+     - 1cf83c0
+     - s2ac_top
+     - sign-off, every check
+     - -625.7
+     - 
+     - -292.2 (SS)
+     - 
+     - 15 of 18 rules fail
+     - SIGNOFF FAIL, 19 passed
+     - :doc:`routed_views`
+   * - flat timing on routed views
+     - 6bf0397
+     - both
+     - flat timing, both modes
+     - -625.4
+     - 
+     - -291.9 (SS)
+     - 
+     - 
+     - no loaded net without parasitics
+     - :doc:`routed_views`
