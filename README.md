@@ -11,68 +11,86 @@ word can reach a port. It is built in ASAP7 at 1.06 GHz as one top level,
 `s2ac_top`, around four copies of one hardened bank partition, `s2ac_bank`,
 with 23 SRAM macros.
 
-![Routed bank partition](runs/s2ac_bank_route.png)
+![Routed bank partition, second pass](runs/s2ac_bank_route.png)
 
 ## Status
 
-S2AC is not signed off. This is the first full pass: both levels have been
-taken through scan, clock trees and routing towards GDS, with routing stopped
-early, and every miss is listed in `signoff/pending` with its figure.
+S2AC is not signed off. The first full pass is complete: both levels have a
+routed database, a GDS and a whole `signoff` run in both modes at every
+corner, flat timing of the whole design has run in both modes at SS and FF,
+and every miss is listed in `signoff/pending` with its figure. The top was
+placed and routed on the routed partition's views. Neither level's routing
+is clean and neither level meets timing after routing.
 
 RTL freeze is declared at commit 1afcbd9, which retimes every reset
 synchronizer's output through two plain flops (review finding R19). Later RTL
-changes need a reason from a report, a review finding or a failing test.
+changes need a reason from a report, a review finding or a failing test;
+none has been made since. The bench changed once after it: the power-up
+resets now fall 50 ps after time zero (commit 1cf83c0), because a reset low
+from time zero has no falling edge and the two-state simulator then applied
+the synchronizers' asynchronous clears one edge late, which failed
+gate-level simulation from random start states.
 
 The figures below come from the runs in `runs/index.rst`. RTL, bench,
-coverage and mutant figures are from commit dd195f4 or later; flow figures
-name their run. Placement figures rest on estimated parasitics and ideal
-clocks, and the SRAMs have typical views only, derated by 10%.
+coverage and mutant figures are from commit dd195f4 or later; flow and
+sign-off figures name their run. The SRAMs have typical views only, derated
+by 10%. `signoff` judges both levels; the project's own checks cover what it
+does not trace (scan chains, the IR split between levels, flat timing).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| Hit latency at most 9 core cycles | 8 cycles (`bench_hit_latency_cycles`) | bench, workload run | met on RTL |
+| Hit latency at most 9 core cycles | 8 cycles (`bench_hit_latency_cycles`) | bench, workload run; sign-off runs of both levels | met on RTL |
 | Four lookups a cycle on hits spread over the banks | 4.0 (`bench_lookups_per_cycle`) | bench, workload run | met on RTL |
+| Gate-level simulation from random start states | partition: 24 of 24 runs pass on both netlists; top: 24 of 24 | sign-off runs of a4be8b7 (partition) and 1cf83c0 (top) | met |
 | Line and branch coverage at 90% | bank 100% and 98.75%, top 99.39% and 99.46% | coverage, both levels | met |
 | Mutants (85% and 70%) | bank 93.3% and 95.0%, top 90.0% and 90.0% | mutants with the bench of dd195f4 | met |
 | Port budgets (500, 380, 350/380, 1,100 ps) | constraints pass the early check at both levels | CI early checks | met in constraints |
-| Partition utilization 46% | 46.0% predicted at floorplan, 42.1% placed | trial placement | open: not measured on the routed partition |
-| Channels at most 10 um, top ratio 1.5 to 2.5 | 6.01 um, 2.27 | target check of the placed top | met at placement |
-| SLVT at most 32% of cells | bank 8.5% synthesized, top 6.7% placed | synthesis and placement logs | met |
-| Placed func-mode WNS at SS within -47 ps | bank +4.1 ps, top -127.3 ps (best of three attempts) | trial placement, top long paths | open at the top |
-| Setup and hold after routing | bank -29.6 ps setup, -20.7 ps hold on global routes; top -569.6 ps and -273.6 ps | first full pass | open |
-| Detailed routing without violations | bank 9,711 after one iteration (614 after four in a lost run), top not converged | first full pass | open |
-| Static IR drop at most 1.5% per level, 3% in all | bank 0.48% on VDD and VSS, routed; sign-off's IR check passed on the bank; top not run | first full pass | open at the top |
-| Sign-off of both levels | partition: SIGNOFF FAIL, 20 checks passed, 8 failed; top: not run | first full pass | open |
-| Flat timing in both modes at SS and FF | func -541.5 ps setup at SS, -215.8 ps hold; skew over every level 259.1 ps | first full pass | open |
+| Partition utilization 46% | 46.0% predicted at floorplan, 42.5% placed | second pass of the partition, a4be8b7 | open: placed below the plan's figure |
+| Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 2.48 | floorplan of the top on routed views, d277ce7 | met |
+| SLVT at most 32% of cells | bank 5.4% placed, top 6.18% of the routed top with its partitions | second pass; own SLVT check on the routed top | met |
+| Placed func-mode WNS at SS within -47 ps | bank +7.4 ps; top -127.3 ps (best of three attempts), -213.3 ps on the routed partition's views | second pass; top long paths; top on routed views | open at the top |
+| Setup and hold after routing, every mode and corner | partition -22.8 ps setup at SS, -25.5 ps hold at FF; top -625.7 ps and -292.2 ps | sign-off runs of both levels | open |
+| Clock slew and port register skew | partition 147.1 ps clock slew at TT (limit 60); top skew 147.5 ps (limit 47.15) | sign-off runs of both levels | open |
+| Detailed routing without violations | partition 240 markers after six iterations, at one spot; top 21,652 after one iteration | second pass; top on routed views | open |
+| DRC and LVS | partition 21 DRC errors and 20 shorts; top 15 of 18 rules failing and 1,331 shorts | sign-off runs of both levels | open |
+| Static IR drop at most 1.5% per level, 3% in all | partition passes sign-off's IR check (second pass) and the own check (0.48%, first pass); top 9.73% on VSS in a channel between partitions | sign-off runs; own IR check | open at the top |
+| Sign-off of both levels | partition SIGNOFF FAIL: 21 passed, six open, and the record check failed on a stale pending row, since removed; top SIGNOFF FAIL, 19 passed | whole runs with `--record` | open |
+| Flat timing in both modes at SS and FF | func -625.4 ps setup and -291.9 ps hold at SS, -217.2 ps hold at FF; shift -110.2 ps hold at FF; skew over every level 298.0 ps | flat timing of 6bf0397 | open |
 
 Closed: the specification and its protocol model check, the full-size RTL of
 every unit, the self-checking bench (twelve runs, all passing, with directed
 phases for every case of the second plan review), coverage and mutants in
 CI, the constraints of both levels and modes, scan stitched by placement with
-chains ending near their ports at the top, clock trees at both levels with
-the partition pins aligned to the partition's own insertion delay, global
-routing without overflow at both levels, and the project's own checks
-(floorplan and scan targets, four-state reset, reset retiming, scan shift,
-SLVT share, IR split), each shown to fail on a bad input. Flat timing has run
-on the first pass (it fails, see the record); its own bad input, a 600 ps
-period, has not been run.
+a buffered scan enable, clock trees at both levels with the partition pins
+aligned to the partition's own insertion delay, global routing without
+overflow at both levels, GDS and hand-off views (LEF, one Liberty per corner,
+each written in a session of its own), whole sign-off runs of both levels,
+flat timing, and the project's own checks (floorplan and scan targets,
+four-state reset, reset retiming, scan shift, SLVT share, IR split, flat
+timing), each shown to fail on a bad input.
 
-Open, each listed in `signoff/pending`:
+Open, each listed in `signoff/pending` with its figure:
 
-- The top's timing. Placement stays at -127.3 ps after three attempts,
-  limited by the one-cycle match-and-allocate loop. The top's clock tree
-  spreads 244 ps at SS with a mean insertion of 728 ps, and the tree
-  builder's latency balancing adds about 280 ps of delay buffers to every
-  path. Setup and hold repair after the tree did not end in the time given,
-  so this pass of the top has no hold repair.
-- Detailed routing. The partition took 20 to 25 minutes an iteration and was
-  at 614 violations after four iterations; that database was lost when its
-  run's script was edited under it, and the pass was finished on a partition
-  routed for one iteration. The top stops after one iteration.
-- The top was placed and routed on views written from the partition's
-  clock-tree database, not on the routed partition's views.
-- No ECO stage has run on a routed database yet.
-- The sizes: the partition is 14,195 placed cells against the estimate of
+- The top's timing and clock tree. Placement stays at -127.3 ps after three
+  attempts, limited by the one-cycle match-and-allocate loop. The top's tree
+  is 17 levels deep, with 528.6 to 827.6 ps of insertion at SS, and this pass
+  has no hold repair at the top. A trial with LVT clock buffers and no cells
+  in the channels between partitions is recorded in `runs/routed_views.rst`.
+- Routing. The partition's second pass ends at 240 markers, 237 of them at
+  the west mouth of the channel between the tag SRAM rows. The top stops
+  after one iteration of detailed routing.
+- The top's IR drop: cells placed in the 6 um channels between partitions
+  have rails that reach no strap.
+- The ECO stage (`flow/eco.tcl`) repairs setup and hold on extracted wires,
+  but its routing step failed on the partition (497,811 markers in its first
+  iteration) and it is off.
+- The top's own scan shift check fails on two of 24 chains of the top routed
+  on the partition's views, likely through shift-mode hold races.
+- The top was placed and routed on the first pass's partition, not on the
+  second pass's.
+- `make signoff` has not been run from a clean checkout to its end; its
+  stages and checks have run one by one.
+- The sizes: the partition is 14,320 placed cells against the estimate of
   25,000 and the top 38,767 synthesized cells against 15,000, as the plan's
   section Sizes explains.
 - The `duplicates` tool lists repeated structure (the distributor's fill and
