@@ -196,3 +196,25 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 
      - no loaded net without parasitics
      - :doc:`routed_views`
+   * - partition, second pass
+     - a4be8b7
+     - s2ac_bank
+     - final, six iterations of detailed routing
+     - -22.8 (extracted)
+     - -52.0
+     - -25.5
+     - 0
+     - 240 (iteration 5)
+     - 14,320 placed
+     - :doc:`routed_views`
+   * - partition sign-off, second pass
+     - a4be8b7
+     - s2ac_bank
+     - sign-off, every check
+     - -22.8
+     - 
+     - -25.5
+     - 
+     - 21 errors in 36 of 121 windows
+     - SIGNOFF FAIL, 21 passed, six open
+     - :doc:`routed_views`

@@ -168,3 +168,74 @@ it must on both bad inputs: a 600 ps period (setup -968.4 ps) and one
 partition copy read without its SPEF (16,433 nets without parasitics and 162
 partly annotated). Skew over every level is 298.0 ps at SS: the partitions'
 registers at 653.3 to 773.7 ps mean, the top's at 659.8 ps.
+
+The partition's second pass
+---------------------------
+
+The partition was built again from synthesis with ``scan_en`` buffered and
+three changes for routing, each from the first pass's reports (run of
+a4be8b7, 7 cores):
+
+- global placement with routability in view, at a density of 0.55 for 0.62,
+  because the first pass's markers lay over the whole core;
+- per-layer global-route adjustments (M2 0.30, M3 0.25, M4 and M5 0.05), as
+  M2 held 5,054 and M3 2,772 of its 9,711 markers while M4 and M5 carried
+  under a fifth of their tracks; on the first pass's clock-tree database
+  they left no overflow, with M4 at 21% and M5 at 11%;
+- up to six iterations of detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Second pass
+   * - placed cells, WNS at placement (ps)
+     - 14,195, +4.1
+     - 14,320, +7.4
+   * - clock latency at SS after the tree (ps)
+     - 245.3 to 321.5, spread 76.2
+     - 273.2 to 318.2, spread 45.0
+   * - global route before and after repair, setup / hold (ps)
+     - -198.3 / -66.1, then -29.6 / -20.7
+     - -162.3 / -48.9, then -27.1 / -46.7
+   * - detailed route markers by iteration
+     - 9,711 (one iteration)
+     - 7,434, 1,703, 1,324, 293, 252, 240
+   * - minutes for the first iteration
+     - 19
+     - 15
+   * - final setup at SS / hold at FF, func (ps)
+     - -59.2 / -20.5
+     - -22.8 / -25.5
+   * - final hold at FF, shift (ps)
+     - -14.9
+     - -13.8
+
+Global routing took about 15 minutes, against 35 s at the stock adjustment,
+while it removed the overflow of the heavier adjustments. 237 of the 240
+markers left lie at the west mouth of the 12 um channel between the two rows
+of tag SRAMs (x 10 to 30 um, y 40 to 50 um), where the west-to-east wires
+enter the channel beside the region table's entry clock nets. Hold repair on
+the global routes left -46.7 ps, on scan inputs of the region table.
+
+The ECO stage then ran on this routed database: on the extracted wires it
+found setup -22.8 ps and hold -25.5 ps, resized 14 cells and added 120 hold
+buffers, and marked 306 nets to route again. Its global route, which starts
+from no stored routes, wrote 191,768 guides without the level's layer
+adjustments, and detailed routing stood at 497,811 markers at 60% of its
+first iteration after ten minutes. It was stopped; the stage now applies
+the adjustments but has not been tried again, and it is off. The second
+pass was finished from the routed database without it.
+
+Its whole sign-off run (``--record``, 7 jobs, 21 minutes) passed 21 checks:
+lock, size, structure, design, grid, parasitics, corners, equivalence,
+exceptions, constrained, SDC, macros, power, IR, bench, coverage, crossings,
+RTL match, gatesim, mutants and placement. Routing, DRC (21 errors), LVS (20
+shorts), slack, clock slew (147.1 ps at TT on 224 pins) and data slew (44
+pins up to 0.364 ns at FF) stayed open on the pending list with the second
+pass's figures; the record check failed because the pending list still held
+a row for it, which is removed. The DRC deck ran on 36 of the die's 121
+windows, as the check chooses. The project's scan shift check passes on its
+final netlist (four chains, each after exactly its length), and its SLVT
+share is 5.4% at placement.
