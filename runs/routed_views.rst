@@ -228,7 +228,7 @@ first iteration after ten minutes. It was stopped; the stage now applies
 the adjustments but has not been tried again, and it is off. The second
 pass was finished from the routed database without it.
 
-Its whole sign-off run (``--record``, 7 jobs, 21 minutes) passed 21 checks:
+Its whole sign-off run (``--record``, 7 jobs, 17 minutes) passed 21 checks:
 lock, size, structure, design, grid, parasitics, corners, equivalence,
 exceptions, constrained, SDC, macros, power, IR, bench, coverage, crossings,
 RTL match, gatesim, mutants and placement. Routing, DRC (21 errors), LVS (20
@@ -239,3 +239,42 @@ a row for it, which is removed. The DRC deck ran on 36 of the die's 121
 windows, as the check chooses. The project's scan shift check passes on its
 final netlist (four chains, each after exactly its length), and its SLVT
 share is 5.4% at placement.
+
+Channels kept free of cells: a failed trial
+-------------------------------------------
+
+To mend the top's IR drop, the floorplan put a hard placement blockage over
+each of the three channels between partitions, and the top was placed again
+(flow of 6db42c3 with that change, on the first pass's partition views).
+Detailed placement after the port buffers and electrical repair then
+failed::
+
+  [INFO DPL-0034] Detailed placement failed on the following 21 instances:
+  [ERROR DPL-0036] Detailed placement failed.
+
+The 21 cells were buffers that ``repair_design`` had put on nets crossing
+the channels; the nearest legal site lies past the partition's edge, beyond
+the legalizer's reach of 500 sites. The blockage was taken out again. The
+channels need straps of their own instead, or repair that keeps its buffers
+out of them; neither is done.
+
+Scan shift of the top: a race in the simulation
+-----------------------------------------------
+
+The project's scan shift check failed on the top routed on the partition's
+routed views (run of 90d78e5's tree)::
+
+  scan_shift: 17       1351         1350       yes  first known bit after 1350 cycles, chain holds 1351 flops
+  scan_shift: 18       1351         1343       yes  first known bit after 1343 cycles, chain holds 1351 flops
+
+The 22 other chains passed. A trace of the netlist found no fork and no cut
+in chains 17 and 18: each runs through 1,351 scan flops, one scan input to
+the next. The kit's cell models switch in zero time, so in the simulation a
+flop behind a deeper clock tree sees its clock some delta cycles after its
+upstream neighbour has already changed, and takes the new value in the same
+edge; the chain then loses a stage that the part keeps. The check now gives
+every flop 20 ps from clock to output in its copy of the models. With that
+the top passes, all 24 chains after exactly their length (661 s), the
+partition passes, and the cut chain of the fault test still fails (cycle
+533 of ``scan_out[0]``). Shift-mode hold at the top is a separate matter:
+static timing reads -110.2 ps at FF, listed under slack.

@@ -84,8 +84,6 @@ Open, each listed in `signoff/pending` with its figure:
 - The ECO stage (`flow/eco.tcl`) repairs setup and hold on extracted wires,
   but its routing step failed on the partition (497,811 markers in its first
   iteration) and it is off.
-- The top's own scan shift check fails on two of 24 chains of the top routed
-  on the partition's views, likely through shift-mode hold races.
 - The top was placed and routed on the first pass's partition, not on the
   second pass's.
 - `make signoff` has not been run from a clean checkout to its end; its
