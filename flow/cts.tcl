@@ -51,7 +51,12 @@ if {[info exists partition_masters]} {
 }
 
 # Build the tree
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+# The Vt flavor of the clock buffers is the level's choice (R by default)
+if {![info exists clock_buffer_flavor]} {
+  set clock_buffer_flavor R
+}
+set clock_buffers [lmap size {4 8 12} {format BUFx%d_ASAP7_75t_%s $size $clock_buffer_flavor}]
+clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # Leaf nets of the tree below a root net
 proc leaf_nets {root} {

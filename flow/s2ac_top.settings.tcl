@@ -67,6 +67,9 @@ set image_resolution 0.24
 
 # Clock tree
 set sram_clock_pin clk
+# The first passes built the tree of RVT buffers 17 levels deep, with 528.6
+# to 827.6 ps of insertion at SS; the top's tree takes LVT buffers.
+set clock_buffer_flavor L
 set partition_masters {s2ac_bank}
 set partition_clock_pin core_clk
 set partition_latency_report $partition_dir/reports/final.txt

@@ -262,7 +262,7 @@ Scan shift of the top: a race in the simulation
 -----------------------------------------------
 
 The project's scan shift check failed on the top routed on the partition's
-routed views (run of 90d78e5's tree)::
+routed views (the top built with the flow of d277ce7)::
 
   scan_shift: 17       1351         1350       yes  first known bit after 1350 cycles, chain holds 1351 flops
   scan_shift: 18       1351         1343       yes  first known bit after 1343 cycles, chain holds 1351 flops
