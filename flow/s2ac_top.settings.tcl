@@ -12,8 +12,12 @@ set synth_blackboxes {s2ac_bank}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFLQN* SDF* ICG* DHL* DLL*}
 
 # Macros and the partition abstract
-# A trial can point the top at views in another folder
+# The partition is taken from the same build folder as the top, and a trial
+# can point the top at views in another folder
 set partition_dir build/s2ac_bank
+if {[info exists ::env(S2AC_BUILD)]} {
+  set partition_dir [file join [file dirname $::env(S2AC_BUILD)] s2ac_bank]
+}
 if {[info exists ::env(S2AC_PARTITION_DIR)]} {
   set partition_dir $::env(S2AC_PARTITION_DIR)
 }

@@ -278,3 +278,42 @@ the top passes, all 24 chains after exactly their length (661 s), the
 partition passes, and the cut chain of the fault test still fails (cycle
 533 of ``scan_out[0]``). Shift-mode hold at the top is a separate matter:
 static timing reads -110.2 ps at FF, listed under slack.
+
+Top clock tree of LVT buffers
+-----------------------------
+
+The top was placed again with the flow of 722e564, on the first pass's
+partition views as before (the settings then fixed the partition folder
+to ``build/s2ac_bank``), with one change: the tree builder takes LVT
+buffers (BUFx4, BUFx8 and BUFx12) at the top instead of RVT. Placement was
+the same to the last figure (-213.3 ps), so the table compares the trees
+alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS unless named)
+     - RVT tree (d277ce7)
+     - LVT tree (722e564)
+   * - register clock latency (ps)
+     - 622.4 to 887.5, mean 736.8, spread 265.1
+     - 525.5 to 760.2, mean 627.9, spread 234.6
+   * - latency at FF (ps)
+     - 380.1 to 552.0, spread 171.9
+     - 343.2 to 508.8, spread 165.6
+   * - setup / hold after the tree (ps)
+     - -584.2 / -264.3
+     - -519.6 / -224.0
+   * - global route setup / hold (ps)
+     - -660.7 / -316.0
+     - -548.7 / -230.9
+   * - global route setup TNS (ps)
+     - -779,580
+     - -588,896
+
+The LVT tree takes 109 ps off the mean insertion and 31 ps off the spread,
+and the paths gain about as much. The tree stays deep, and its spread of
+235 ps is still four times the port skew limit; the trunk and the
+balancing of the gated branches are the next things to change. The setting
+stays in the flow. The trial's detailed routing was left running when this
+record was written.
