@@ -218,3 +218,25 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 21 errors in 36 of 121 windows
      - SIGNOFF FAIL, 21 passed, six open
      - :doc:`routed_views`
+   * - top, LVT clock tree
+     - 722e564
+     - s2ac_top
+     - global routing (detailed routing left running)
+     - -548.7 (global route)
+     - -588,896
+     - -230.9
+     - 0
+     - 
+     - 45,724 placed
+     - :doc:`routed_views`
+   * - top, channels blocked
+     - 6db42c3 with a blockage
+     - s2ac_top
+     - failed in detailed placement (DPL-0036)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 21 cells without a legal site
+     - :doc:`routed_views`

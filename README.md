@@ -74,13 +74,17 @@ Open, each listed in `signoff/pending` with its figure:
 - The top's timing and clock tree. Placement stays at -127.3 ps after three
   attempts, limited by the one-cycle match-and-allocate loop. The top's tree
   is 17 levels deep, with 528.6 to 827.6 ps of insertion at SS, and this pass
-  has no hold repair at the top. A trial with LVT clock buffers and no cells
-  in the channels between partitions is recorded in `runs/routed_views.rst`.
+  has no hold repair at the top. LVT clock buffers, now in the flow, took
+  109 ps off the mean insertion and brought global-route setup from -660.7
+  to -548.7 ps on the same placement (`runs/routed_views.rst`); the routed
+  top and its sign-off figures above are from the RVT tree.
 - Routing. The partition's second pass ends at 240 markers, 237 of them at
   the west mouth of the channel between the tag SRAM rows. The top stops
   after one iteration of detailed routing.
 - The top's IR drop: cells placed in the 6 um channels between partitions
-  have rails that reach no strap.
+  have rails that reach no strap. Keeping cells out of the channels by a
+  placement blockage failed in detailed placement (21 repair buffers found
+  no legal site); the channels need straps of their own.
 - The ECO stage (`flow/eco.tcl`) repairs setup and hold on extracted wires,
   but its routing step failed on the partition (497,811 markers in its first
   iteration) and it is off.
