@@ -24,7 +24,34 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 if {$design ne "s2ac_bank"} {
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $upper_pitch -offset 2.0 -extend_to_boundary
+  # One M6 pair in the middle of every channel between partitions
+  # The rails of cells in a 6 um channel reached no strap when the M6 pitch
+  # was 10.8 um (9.73% of VSS drop in the top's first sign-off run), so the
+  # M6 pitch is a tenth of the partition pitch and its offset centres a
+  # pair in the first channel, and so in every channel.
+  set m6_pitch $upper_pitch
+  set m6_offset 2.0
+  if {[info exists partition_masters]} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set partition_y {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $partition_masters [[$inst getMaster] getName]] < 0} continue
+      lappend partition_y [list [expr {[[$inst getBBox] yMin] / double($dbu)}] [expr {[[$inst getBBox] yMax] / double($dbu)}]]
+    }
+    set partition_y [lsort -real -index 0 $partition_y]
+    if {[llength $partition_y] >= 2} {
+      set partition_pitch [expr {[lindex $partition_y 1 0] - [lindex $partition_y 0 0]}]
+      set m6_pitch [expr {round($partition_pitch / 10.0 / 0.024) * 0.024}]
+      set channel_middle [expr {([lindex $partition_y 0 1] + [lindex $partition_y 1 0]) / 2.0}]
+      set core_bottom [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+      set pair [expr {2 * 0.288 + 0.096}]
+      set m6_offset [expr {fmod($channel_middle - $core_bottom - $pair / 2.0, $m6_pitch)}]
+      set m6_offset [expr {round($m6_offset / 0.024) * 0.024}]
+      puts [format "pdn: M6 pitch %.3f um, offset %.3f um, a pair in the middle of each channel" $m6_pitch $m6_offset]
+    }
+  }
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset -extend_to_boundary
   add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch $upper_pitch -offset 2.0 -extend_to_boundary
   add_pdn_connect -grid core -layers {M5 M6}
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}

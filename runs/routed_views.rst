@@ -317,3 +317,43 @@ and the paths gain about as much. The tree stays deep, and its spread of
 balancing of the gated branches are the next things to change. The setting
 stays in the flow. The trial's detailed routing was left running when this
 record was written.
+
+M6 straps in the channels between partitions
+--------------------------------------------
+
+The top's power grid now sets its M6 pitch to a tenth of the partition
+pitch (10.656 um) and offsets it so that a VDD and VSS pair runs in the
+middle of each channel between partitions (flow of 0c9bd4f with this
+change, placed again in a folder of its own on the first pass's partition
+views). The channel then holds one M6 strap of each net, 35 M5 strap
+segments with their M5 to M6 vias, and the rails' via stacks. Judged at
+placement by the project's IR check, against the same check on the
+placement of d277ce7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (own IR check, placed top, TT)
+     - M6 pitch 10.8 um
+     - M6 pair in each channel
+   * - VDD worst drop in the top
+     - 28.80 mV (4.11%)
+     - 29.20 mV (4.17%)
+   * - VSS worst drop in the top
+     - 372.0 mV (53.14%)
+     - 372.0 mV (53.14%)
+   * - VDD at the partition pins plus inside
+     - 24.37 mV (3.48%)
+     - 16.75 mV (2.39%)
+   * - VSS at the partition pins plus inside
+     - 23.82 mV (3.40%)
+     - 16.95 mV (2.42%)
+
+The straps bring the partitions' supply within the 3% that the levels
+share, but the worst VSS node has not moved: 32 cells over 50 mV, all in
+the top row of the channels (y 135.54 and 241.92 um), with the worst at
+``wire17986``. The likely cause, not yet confirmed, is that the partition
+grid's 1 um halo cuts the core grid's rails next to each partition, so that
+the channel's top row has no rail of its own and its cells draw through the
+cells beside them. The straps stay in the flow; the top has not been routed
+with them.
