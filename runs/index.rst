@@ -240,3 +240,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 
      - 21 cells without a legal site
      - :doc:`routed_views`
+   * - top, M6 pair in each channel
+     - 0c9bd4f with the grid of 79b3d6a
+     - s2ac_top
+     - detailed placement, own IR check
+     - -213.3
+     - -236,300
+     - 
+     - 
+     - 
+     - VSS 372 mV worst, partition pins 2.42%
+     - :doc:`routed_views`

@@ -84,7 +84,10 @@ Open, each listed in `signoff/pending` with its figure:
 - The top's IR drop: cells placed in the 6 um channels between partitions
   have rails that reach no strap. Keeping cells out of the channels by a
   placement blockage failed in detailed placement (21 repair buffers found
-  no legal site); the channels need straps of their own.
+  no legal site). An M6 pair in every channel, now in the flow, brought the
+  drop at the partition pins within the shared 3% at placement, but the
+  worst VSS node (372 mV, the channels' top row) did not move; the top has
+  not been routed with it.
 - The ECO stage (`flow/eco.tcl`) repairs setup and hold on extracted wires,
   but its routing step failed on the partition (497,811 markers in its first
   iteration) and it is off.
