@@ -112,3 +112,20 @@ proc clock_latency_summary {clock corner} {
   }
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [expr {$sum / [llength $values]}] [llength $values]]
 }
+
+# Count the markers in a detailed router's report
+# A missing report stops the stage rather than reading as no markers.
+proc count_router_markers {report} {
+  if {![file exists $report]} {
+    error "the router wrote no report at $report"
+  }
+  set markers 0
+  set handle [open $report r]
+  foreach line [split [read $handle] "\n"] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $handle
+  return $markers
+}

@@ -119,16 +119,7 @@ if {![info exists eco_droute_end_iter]} {
   set eco_droute_end_iter 10
 }
 detailed_route -output_drc $drc_report -droute_end_iter $eco_droute_end_iter -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report r]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $handle
-}
+set violations [count_router_markers $drc_report]
 puts "eco: detailed route violations $violations"
 
 # Slack on the wires as routed now

@@ -90,17 +90,7 @@ if {![info exists droute_end_iter]} {
 }
 detailed_route -output_drc $drc_report -droute_end_iter $droute_end_iter -verbose 1
 
-# Count the router's markers
-set violations 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report r]
-  foreach line [split [read $handle] "\n"] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $handle
-}
+set violations [count_router_markers $drc_report]
 puts "route: detailed route violations $violations"
 if {$check_antennas_in_flow} {
   check_antennas -report_file $build_dir/reports/route_antenna.txt
