@@ -52,7 +52,7 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Setup and hold after routing, every mode and corner | partition -22.8 ps setup at SS, -25.5 ps hold at FF; top -625.7 ps and -292.2 ps | sign-off runs of both levels | open |
 | Clock slew and port register skew | partition 147.1 ps clock slew at TT (limit 60); top skew 147.5 ps (limit 47.15) | sign-off runs of both levels | open |
 | Detailed routing without violations | partition 240 markers after six iterations, at one spot; top 21,652 after one iteration | second pass; top on routed views | open |
-| DRC and LVS | partition 21 DRC errors and 20 shorts; top 15 of 18 rules failing and 1,331 shorts | sign-off runs of both levels | open |
+| DRC and LVS | partition 21 DRC errors (the deck ran on 36 of 121 windows) and 20 shorts; top 15 of 18 rules failing and 1,331 shorts | sign-off runs of both levels | open |
 | Static IR drop at most 1.5% per level, 3% in all | partition passes sign-off's IR check (second pass) and the own check (0.48%, first pass); top 9.73% on VSS in a channel between partitions | sign-off runs; own IR check | open at the top |
 | Sign-off of both levels | partition SIGNOFF FAIL: 21 passed, six open, and the record check failed on a stale pending row, since removed; top SIGNOFF FAIL, 19 passed | whole runs with `--record` | open |
 | Flat timing in both modes at SS and FF | func -625.4 ps setup and -291.9 ps hold at SS, -217.2 ps hold at FF; shift -110.2 ps hold at FF; skew over every level 298.0 ps | flat timing of 6bf0397 | open |
@@ -81,13 +81,14 @@ Open, each listed in `signoff/pending` with its figure:
 - Routing. The partition's second pass ends at 240 markers, 237 of them at
   the west mouth of the channel between the tag SRAM rows. The top stops
   after one iteration of detailed routing.
-- The top's IR drop: cells placed in the 6 um channels between partitions
-  have rails that reach no strap. Keeping cells out of the channels by a
+- The top's IR drop (VSS 9.73% in sign-off) lies in the 6 um channels
+  between partitions, at first traced to rails that reach no strap. Keeping cells out of the channels by a
   placement blockage failed in detailed placement (21 repair buffers found
   no legal site). An M6 pair in every channel, now in the flow, brought the
   drop at the partition pins within the shared 3% at placement, but the
-  worst VSS node (372 mV, the channels' top row) did not move; the top has
-  not been routed with it.
+  worst VSS node (372 mV, the channels' top row) did not move, likely
+  because the partition grid's halo cuts that row's rail; the top has not
+  been routed with the straps.
 - The ECO stage (`flow/eco.tcl`) repairs setup and hold on extracted wires,
   but its routing step failed on the partition (497,811 markers in its first
   iteration) and it is off.
