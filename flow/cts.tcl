@@ -56,7 +56,11 @@ if {![info exists clock_buffer_flavor]} {
   set clock_buffer_flavor R
 }
 set clock_buffers [lmap size {4 8 12} {format BUFx%d_ASAP7_75t_%s $size $clock_buffer_flavor}]
-clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+# A level may bound the clustering of the clock gates' tree
+if {![info exists cts_extra_args]} {
+  set cts_extra_args {}
+}
+clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$cts_extra_args
 
 # Leaf nets of the tree below a root net
 proc leaf_nets {root} {
@@ -141,6 +145,11 @@ if {[llength $partition_clocks]} {
   estimate_parasitics -placement
   lassign [clock_latency_summary core_clk ss] least most register_latency
   set target [expr {$register_latency - $partition_latency}]
+  # With padding after the tree, a pin is hung early and padded up, since a
+  # pad can add delay but never take it away
+  if {[info exists clock_pad_quantile]} {
+    set target [expr {$target - $partition_hang_early}]
+  }
   puts [format "cts: top registers at %.1f ps, partition tree %.1f ps, partition pins wanted at %.1f ps" \
     $register_latency $partition_latency $target]
   # Take the nearest net that arrives within 20 ps of the wanted time, else
@@ -188,6 +197,31 @@ if {[llength $partition_clocks]} {
 repair_clock_nets
 detailed_placement
 global_connect
+
+# Pad early branches of the core clock towards a common arrival
+# The first pass sets the target; each pass pads its share of what is
+# still short of it, on the arrivals after the pass before.
+if {[info exists clock_pad_quantile]} {
+  source flow/clock_pad.tcl
+  set ::clock_tree_built 1
+  read_sdc_scan_free $func_sdc
+  estimate_parasitics -placement
+  set extra_latency {}
+  if {[llength $partition_clocks]} {
+    set extra_latency [dict create [lindex $partition_masters 0] $partition_latency]
+  }
+  set pad_target ""
+  set pass 0
+  foreach share $clock_pad_shares {
+    lassign [clock_pad core_clk ss $clock_pad_quantile $pad_target $clock_pad_tolerance \
+      $clock_pad_cell $clock_pad_delay $extra_latency $share] added pad_target
+    estimate_parasitics -placement
+    lassign [clock_latency_summary core_clk ss] least most mean count
+    puts [format "cts: after padding pass %d, core_clk ss latency %.1f to %.1f ps, mean %.1f" $pass $least $most $mean]
+    incr pass
+  }
+  detailed_placement
+}
 
 # Read the constraints again on the built tree
 # The port budgets now refer to the registers' mean clock arrival.

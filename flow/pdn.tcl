@@ -57,16 +57,25 @@ if {$design ne "s2ac_bank"} {
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 }
 
+# Macro grids cut the core grid within their halo. With the halo as wide as
+# the rows' keep-out, the M5 straps over a channel stopped 0.07 um above the
+# top row's rail, no via stack reached it, and that rail was fed only from
+# the strips at its ends (372 mV of VSS drop in the project's IR check of
+# the placed top). A level can give the grids a narrower halo than its rows.
+if {![info exists pdn_macro_halo]} {
+  set pdn_macro_halo 1.0
+}
+
 # SRAM connections
 # Each SRAM carries its supply on horizontal M4 bars. The core's M5 straps run
 # over the macros and drop V4 cuts on every bar that they cross, so each SRAM
 # (about 10 mA) is fed from three straps.
-define_pdn_grid -name sram -macro -cells $sram_masters -orient {R0 R180 MX MY} -halo 1.0
+define_pdn_grid -name sram -macro -cells $sram_masters -orient {R0 R180 MX MY} -halo $pdn_macro_halo
 add_pdn_connect -grid sram -layers {M4 M5}
 
 # Partition pins
 if {$design ne "s2ac_bank"} {
-  define_pdn_grid -name partition -macro -cells s2ac_bank -orient {R0 R180 MX MY} -halo 1.0
+  define_pdn_grid -name partition -macro -cells s2ac_bank -orient {R0 R180 MX MY} -halo $pdn_macro_halo
   add_pdn_connect -grid partition -layers {M5 M6}
 }
 

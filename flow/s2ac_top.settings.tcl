@@ -57,6 +57,8 @@ set strap_spacing 0.072
 set strap_pitch 5.4
 set strap_offset 1.0
 set upper_pitch 10.8
+# Half the rows' keep-out, so that the straps reach every row's rails
+set pdn_macro_halo 0.5
 
 # Placement
 set place_density 0.55
@@ -77,13 +79,29 @@ set clock_buffer_flavor L
 set partition_masters {s2ac_bank}
 set partition_clock_pin core_clk
 set partition_latency_report $partition_dir/reports/final.txt
+# The tree builder put the 116 clock gates on a tree of their own, in
+# clusters of four up to 210 um across, and its paths to a gate ran 14 cells
+# deep; clusters of at most eight within 60 um took 55 ps off the mean.
+set cts_extra_args {-macro_clustering_max_diameter 60 -macro_clustering_size 8}
+# The tree builder balances the gates' tree against the register tree only
+# at its root, and the registers' arrivals spread over 235 ps. Early branches
+# are padded up to the arrival that 97% of the sinks reach, in two passes.
+# BUFx2 (RVT) gave about 25 ps a cell in front of the tree's buffers. The
+# partition pins are hung 40 ps early and padded up with the rest.
+set clock_pad_quantile 0.97
+set clock_pad_tolerance 8.0
+set clock_pad_cell BUFx2_ASAP7_75t_R
+set clock_pad_delay 25.0
+set clock_pad_shares {0.8 1.0}
+set partition_hang_early 40.0
 # The top's loop paths miss by far more than repair can recover, and setup
 # repair after the tree ran for over 15 minutes without ending its first
 # pass, so the top repairs setup at placement only. Hold and electrical
 # repair run at every stage.
 set repair_setup_after_place 0
 # With about 240 ps of skew, hold repair after the tree had not ended its
-# first pass in 25 minutes, so this first pass of the top leaves hold
+# first pass in 25 minutes, and on the padded tree (about 80 ps of spread,
+# 4,622 endpoints under hold) it had not ended in 35, so the top leaves hold
 # unrepaired and lists it.
 set repair_hold 0
 # Flat timing reads hold inside the partition a few ps worse than the
