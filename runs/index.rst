@@ -251,3 +251,36 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 
      - VSS 372 mV worst, partition pins 2.42%
      - :doc:`routed_views`
+   * - clean-checkout rebuild
+     - 1d29888
+     - s2ac_bank
+     - third iteration of detailed routing (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 7,434, 1,703, 1,324 markers, equal to the second pass
+     - 
+     - :doc:`clock_padding`
+   * - top on second-pass views, padded tree
+     - cfead5d
+     - s2ac_top
+     - one iteration of detailed routing, final reports, GDS
+     - -443.8 (final; -174.8 placed)
+     - -412,649
+     - -87.2 (FF)
+     - 0
+     - 20,919 markers
+     - 45,840 placed
+     - :doc:`clock_padding`
+   * - partition, channel kept free
+     - cfead5d with a blockage
+     - s2ac_bank
+     - failed in global routing
+     - +2.6 (placed)
+     - 0
+     - 
+     - 2,568 markers
+     - 
+     - 14,310 placed
+     - :doc:`clock_padding`

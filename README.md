@@ -49,9 +49,9 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 2.48 | floorplan of the top on routed views, d277ce7 | met |
 | SLVT at most 32% of cells | bank 5.4% placed, top 6.18% of the routed top with its partitions | second pass; own SLVT check on the routed top | met |
 | Placed func-mode WNS at SS within -47 ps | bank +7.4 ps; top -127.3 ps (best of three attempts), -213.3 ps on the routed partition's views | second pass; top long paths; top on routed views | open at the top |
-| Setup and hold after routing, every mode and corner | partition -22.8 ps setup at SS, -25.5 ps hold at FF; top -625.7 ps and -292.2 ps | sign-off runs of both levels | open |
+| Setup and hold after routing, every mode and corner | partition -22.8 ps setup at SS, -25.5 ps hold at FF; top -625.7 ps and -292.2 ps (sign-off), -443.8 ps and -87.2 ps at FF in the flow's final report of cfead5d | sign-off runs of both levels; top run of cfead5d | open |
 | Clock slew and port register skew | partition 147.1 ps clock slew at TT (limit 60); top skew 147.5 ps (limit 47.15) | sign-off runs of both levels | open |
-| Detailed routing without violations | partition 240 markers after six iterations, at one spot; top 21,652 after one iteration | second pass; top on routed views | open |
+| Detailed routing without violations | partition 240 markers after six iterations, at one spot; top 20,919 after one iteration | second pass; top run of cfead5d | open |
 | DRC and LVS | partition 21 DRC errors (the deck ran on 36 of 121 windows) and 20 shorts; top 15 of 18 rules failing and 1,331 shorts | sign-off runs of both levels | open |
 | Static IR drop at most 1.5% per level, 3% in all | partition passes sign-off's IR check (second pass) and the own check (0.48%, first pass); top 9.73% on VSS in a channel between partitions | sign-off runs; own IR check | open at the top |
 | Sign-off of both levels | partition SIGNOFF FAIL: 21 passed, six open, and the record check failed on a stale pending row, since removed; top SIGNOFF FAIL, 19 passed | whole runs with `--record` | open |
@@ -72,30 +72,40 @@ timing), each shown to fail on a bad input.
 Open, each listed in `signoff/pending` with its figure:
 
 - The top's timing and clock tree. Placement stays at -127.3 ps after three
-  attempts, limited by the one-cycle match-and-allocate loop. The top's tree
-  is 17 levels deep, with 528.6 to 827.6 ps of insertion at SS, and this pass
-  has no hold repair at the top. LVT clock buffers, now in the flow, took
-  109 ps off the mean insertion and brought global-route setup from -660.7
-  to -548.7 ps on the same placement (`runs/routed_views.rst`); the routed
-  top and its sign-off figures above are from the RVT tree.
+  attempts, limited by the one-cycle match-and-allocate loop. The tree
+  builder balances the clock gates' tree against the register tree only at
+  its root; the flow now pads early branches to a common arrival
+  (`flow/clock_pad.tcl`). On the second pass's partition views (run of
+  cfead5d, `runs/clock_padding.rst`) the registers' spread after the tree
+  fell from 265.1 to 113.9 ps, global-route setup and hold from -660.7 and
+  -316.0 to -463.1 and -126.5 ps, and the final report reads -443.8 ps
+  setup at SS and -87.2 ps hold at FF. The top still has no hold repair
+  (it had not ended in 35 minutes on the padded tree), and that run has no
+  sign-off figures: its whole run was stopped unfinished. The sign-off
+  figures in the table above are from the run of 1cf83c0.
 - Routing. The partition's second pass ends at 240 markers, 237 of them at
-  the west mouth of the channel between the tag SRAM rows. The top stops
-  after one iteration of detailed routing.
-- The top's IR drop (VSS 9.73% in sign-off) lies in the 6 um channels
-  between partitions, at first traced to rails that reach no strap. Keeping cells out of the channels by a
-  placement blockage failed in detailed placement (21 repair buffers found
-  no legal site). An M6 pair in every channel, now in the flow, brought the
-  drop at the partition pins within the shared 3% at placement, but the
-  worst VSS node (372 mV, the channels' top row) did not move, likely
-  because the partition grid's halo cuts that row's rail; the top has not
-  been routed with the straps.
+  the west mouth of the channel between the tag SRAM rows, where the placer
+  filled the channel to 53% with the region table's cells and entry clock
+  trees. Keeping the channel free of placement moved the congestion over
+  the east SRAM column (2,568 global-route overflow markers) and was not
+  kept. The top stops after one iteration of detailed routing (20,919
+  markers in the run of cfead5d).
+- The top's IR drop (VSS 9.73% in sign-off, run of 1cf83c0). Its cause was
+  found: the partition grid's 1.0 um halo left the channels' top-row rail
+  without a via stack to the straps. The grid halo is now 0.5 um, and the
+  own check at placement fell from 372 to 25 mV on VSS, but it still fails
+  (VDD 4.17%) at BUFx24 repeaters on `scan_en`, which it counts as
+  switching; no sign-off run has judged the mended grid.
 - The ECO stage (`flow/eco.tcl`) repairs setup and hold on extracted wires,
   but its routing step failed on the partition (497,811 markers in its first
   iteration) and it is off.
-- The top was placed and routed on the first pass's partition, not on the
-  second pass's.
-- `make signoff` has not been run from a clean checkout to its end; its
-  stages and checks have run one by one.
+- The top's whole sign-off run is still on the first pass's partition
+  views; the top of cfead5d is built on the second pass's views but has no
+  sign-off run.
+- `make signoff` has not been run from a clean checkout to its end. In a
+  fresh clone it repeated the partition's second pass exactly through three
+  iterations of detailed routing and was stopped for lack of time (the
+  whole target takes about six hours on 8 threads).
 - The sizes: the partition is 14,320 placed cells against the estimate of
   25,000 and the top 38,767 synthesized cells against 15,000, as the plan's
   section Sizes explains.
