@@ -110,7 +110,7 @@ Open, each listed in `signoff/pending` with its figure:
   25,000 and the top 38,767 synthesized cells against 15,000, as the plan's
   section Sizes explains.
 - The `duplicates` tool lists repeated structure (the distributor's fill and
-  replay buffers, the two SRAM models, port lists); not refactored.
+  replay buffers, the two SRAM models, port lists, and in `flow/clock_pad.tcl` its two pad loops and a tree walk like one in `flow/cts.tcl`); not refactored.
 
 ## Documents
 
