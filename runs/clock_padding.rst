@@ -160,6 +160,23 @@ time ran short, so this top has no sign-off figures; those in the pending
 list and the README remain from the run of 1cf83c0. The routed picture in
 ``runs/s2ac_top_route.png`` is this run's.
 
+The project's own checks on this top and the second pass's partition (run
+from the same build folder)::
+
+  ir: FAIL s2ac_top VDD worst drop 14.40 mV, 2.06% of 0.7 V, share 1.5%
+  ir: FAIL s2ac_top VSS worst drop 14.60 mV, 2.09% of 0.7 V, share 1.5%
+  ir: pass VDD drop at the partition pins 14.40 mV plus 5.04 mV inside, 19.44 mV, 2.78% of 0.7 V, limit 3.0%
+  ir: pass VSS drop at the partition pins 14.62 mV plus 4.10 mV inside, 18.72 mV, 2.67% of 0.7 V, limit 3.0%
+  flat: func ss setup_wns_ps -443.8 hold_wns_ps -116.9 unannotated_nets 0 partly_annotated_nets 0
+  flat: func ff setup_wns_ps 133.4 hold_wns_ps -92.9 unannotated_nets 0 partly_annotated_nets 0
+  flat: shift ss setup_wns_ps 1866.4 hold_wns_ps -56.6 unannotated_nets 0 partly_annotated_nets 0
+  flat: shift ff setup_wns_ps 2116.5 hold_wns_ps -51.4 unannotated_nets 0 partly_annotated_nets 0
+
+The routed top's own IR check read VDD 3.50% and VSS 55.00% before (run of
+d277ce7); skew over every level is 139.3 ps at SS (298.0 before), with the
+partitions' register means at 555.0 to 604.7 ps against the top's 603.9.
+Both checks still fail.
+
 The partition's channel kept free: a failed attempt
 ---------------------------------------------------
 

@@ -53,9 +53,9 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Clock slew and port register skew | partition 147.1 ps clock slew at TT (limit 60); top skew 147.5 ps (limit 47.15) | sign-off runs of both levels | open |
 | Detailed routing without violations | partition 240 markers after six iterations, at one spot; top 20,919 after one iteration | second pass; top run of cfead5d | open |
 | DRC and LVS | partition 21 DRC errors (the deck ran on 36 of 121 windows) and 20 shorts; top 15 of 18 rules failing and 1,331 shorts | sign-off runs of both levels | open |
-| Static IR drop at most 1.5% per level, 3% in all | partition passes sign-off's IR check (second pass) and the own check (0.48%, first pass); top 9.73% on VSS in a channel between partitions | sign-off runs; own IR check | open at the top |
+| Static IR drop at most 1.5% per level, 3% in all | partition passes sign-off's IR check (second pass) and the own check (0.72%); top 9.73% on VSS in sign-off (run of 1cf83c0), 2.09% in the own check of the top of cfead5d, 2.78% at the partition pins with the partition's own | sign-off runs; own IR check | open at the top |
 | Sign-off of both levels | partition SIGNOFF FAIL: 21 passed, six open, and the record check failed on a stale pending row, since removed; top SIGNOFF FAIL, 19 passed | whole runs with `--record` | open |
-| Flat timing in both modes at SS and FF | func -625.4 ps setup and -291.9 ps hold at SS, -217.2 ps hold at FF; shift -110.2 ps hold at FF; skew over every level 298.0 ps | flat timing of 6bf0397 | open |
+| Flat timing in both modes at SS and FF | func -443.8 ps setup and -116.9 ps hold at SS, -92.9 ps hold at FF; shift -56.6 ps hold at SS; skew over every level 139.3 ps | flat timing of the top of cfead5d on the second pass's partition | open |
 
 Closed: the specification and its protocol model check, the full-size RTL of
 every unit, the self-checking bench (twelve runs, all passing, with directed
