@@ -238,7 +238,11 @@ module s2ac_miss_merge
       logic [ENTRIES-1:0] hit;
       logic [3:0]         slot;
       logic [2:0]         index;
-      hit = pick_upper[pair] ? offer_match[2 * pair + 1] : offer_match[2 * pair];
+      // An AND-OR select, not a multiplexer: synthesis moves a multiplexer
+      // in front of the compares that feed it (operator sharing), which put
+      // the key select and its fan-out back into the loop.
+      hit = ({ENTRIES{pick_upper[pair]}} & offer_match[2 * pair + 1]) |
+            ({ENTRIES{~pick_upper[pair]}} & offer_match[2 * pair]);
       slot = '0;
       index = '0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
