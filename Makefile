@@ -425,6 +425,48 @@ check-ir-fault: $(IR_FAULT_ODB)
 	@grep -q '^ir: FAIL s2ac_bank VSS worst drop' $(BUILD)/checks/ir_fault/ir.log
 	@echo "the IR check rejects a partition fed on one strap in four"
 
+# Hand-off
+# The views of both revisions are collected into build/handoff with a
+# manifest. A build folder named by HANDOFF_BUILD is read as it stands and
+# never rebuilt, so the commit that built it must be given as HANDOFF_COMMIT.
+HANDOFF_BUILD ?= $(BUILD)
+REVISIONS ?= base eco
+HANDOFF_OWN := $(filter $(BUILD),$(HANDOFF_BUILD))
+HANDOFF_COMMIT ?= $(if $(HANDOFF_OWN),$(shell git describe --always --dirty --abbrev=12))
+HANDOFF_LEVELS_base := s2ac_bank s2ac_top
+HANDOFF_LEVELS_eco := eco-s2ac_bank eco-s2ac_top
+HANDOFF_VIEWS_base := $(BANK_VIEWS)
+HANDOFF_VIEWS_eco := $(ECO_BANK_VIEWS)
+handoff_run = python3 scripts/handoff $(1) --build $(HANDOFF_BUILD) --commit "$(HANDOFF_COMMIT)" --revisions "$(REVISIONS)" --out $(2)
+
+handoff: $(if $(HANDOFF_OWN),$(foreach revision,$(REVISIONS),$(HANDOFF_LEVELS_$(revision))))
+	$(call handoff_run,collect,$(BUILD)/handoff)
+
+# Refresh the committed partition abstracts, which sign-off compares with the rebuilt ones
+handoff-abstracts: $(if $(HANDOFF_OWN),$(foreach revision,$(REVISIONS),$(HANDOFF_VIEWS_$(revision))))
+	$(call handoff_run,abstracts,handoff)
+
+# The hand-off must take a complete stand-in build and refuse one without a view
+# The stand-in folders hold only the deliverables, so the script reads them
+# without make's stage rules.
+HANDOFF_FAULT := $(BUILD)/checks/handoff
+check-handoff-fault:
+	@rm -rf $(HANDOFF_FAULT)
+	@bash tests/cases/handoff_build.sh $(HANDOFF_FAULT)/complete
+	@python3 scripts/handoff collect --build $(HANDOFF_FAULT)/complete --commit stand-in --out $(HANDOFF_FAULT)/out \
+		> $(HANDOFF_FAULT)/complete.log 2>&1 || { cat $(HANDOFF_FAULT)/complete.log; echo "the hand-off refused a complete build"; exit 1; }
+	@tail -n 1 $(HANDOFF_FAULT)/complete.log
+	@bash tests/cases/handoff_build.sh $(HANDOFF_FAULT)/missing eco/s2ac_bank/s2ac_bank_fast.lib
+	@if python3 scripts/handoff collect --build $(HANDOFF_FAULT)/missing --commit stand-in --out $(HANDOFF_FAULT)/out \
+		> $(HANDOFF_FAULT)/missing.log 2>&1; then \
+		echo "the hand-off passed a build without the ECO partition's fast Liberty"; exit 1; fi
+	@grep FAIL $(HANDOFF_FAULT)/missing.log
+	@grep -q '^handoff: FAIL eco/s2ac_bank/s2ac_bank_fast.lib: missing' $(HANDOFF_FAULT)/missing.log
+	@test ! -e $(HANDOFF_FAULT)/out/manifest.txt || { echo "the hand-off left the earlier manifest in place"; exit 1; }
+	@echo "the hand-off refuses a build without a view"
+
+.PHONY: handoff handoff-abstracts check-handoff-fault
+
 # Full sign-off from a clean checkout
 # The partition is built first. Its sign-off run and checks then go beside the
 # top's flow, then the ECO partition and its sign-off. The top's sign-off run
