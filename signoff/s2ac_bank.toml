@@ -11,6 +11,16 @@ synth = "$build/s2ac_bank/1_synth.v"
 odb = "$build/s2ac_bank/6_final.odb"
 gds = "$build/s2ac_bank/6_final.gds"
 
+# Committed partition abstract against the one just built
+# make handoff-abstracts refreshes the committed copies from a build.
+[[rebuilt]]
+committed = "handoff/base/s2ac_bank/s2ac_bank.lef"
+built = "$build/s2ac_bank/s2ac_bank.lef"
+
+[[rebuilt]]
+committed = "handoff/base/s2ac_bank/s2ac_bank_*.lib"
+built = "$build/s2ac_bank/s2ac_bank_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/s2ac_bank.func.sdc"]

@@ -19,6 +19,16 @@ start = "$build/s2ac_bank/6_final.odb"
 keep = ["pins", "outline", "clock_tree"]
 reason = "revision A1 changes the resolve logic after netlist freeze"
 
+# Committed partition abstract against the one just built
+# make handoff-abstracts refreshes the committed copies from a build.
+[[rebuilt]]
+committed = "handoff/eco/s2ac_bank/s2ac_bank.lef"
+built = "$build/eco/s2ac_bank/s2ac_bank.lef"
+
+[[rebuilt]]
+committed = "handoff/eco/s2ac_bank/s2ac_bank_*.lib"
+built = "$build/eco/s2ac_bank/s2ac_bank_*.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/s2ac_bank.func.sdc"]
