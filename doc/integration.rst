@@ -71,4 +71,6 @@ used by the top, are its LEF abstract and one Liberty timing model for each
 corner (slow, fast, typical), each written in a session of its own from the
 partition's constraints without port drivers. Supply pins are VDD and VSS on
 M5 in the partition and on M7 at the top. The partition uses M1 to M5, so the
-top routes its west-to-east spine over the partitions on M6 and M7.
+top routes its west-to-east spine over the partitions on M6 and M7. The
+document S2AC hand-off lists every delivered file of both revisions, its
+manifest, and how to rebuild it.

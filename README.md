@@ -173,6 +173,8 @@ Open, each listed in `signoff/pending` with its figure:
   invalidation protocol and what they found.
 - `doc/design_review.rst`: the review findings and the test or run that covers
   each.
+- `doc/handoff.rst`: what is handed to chip integration for each revision,
+  how to rebuild it, and where its results are recorded.
 - `runs/index.rst`: the runs table and a record of each run that decided
   something.
 
@@ -202,4 +204,6 @@ every OpenROAD session (8 unless set).
 | `make eco-flow` | both ECO layouts; the top's ECO B script is not written yet, so its half fails |
 | `make check-eco-floorplan LEVEL=s2ac_bank` | SRAM places and supply shapes of an ECO database against its base |
 | `make check-floorplan LEVEL=s2ac_bank` | floorplan and scan targets of a placed level; with `STAGE=6_final` also the routed utilization |
+| `make handoff` | both revisions' GDS, final netlists, SPEF, SDC by mode and partition abstracts in `build/handoff`, with a manifest of sizes, SHA-256 and the run that built them; `REVISIONS=base` for the base revision alone (the ECO revision waits for the ECO B script) |
+| `make handoff-abstracts` | the partition abstracts of both revisions copied into `handoff/`, where sign-off compares them with the rebuilt ones |
 | `make signoff` | every level and ECO layout from a clean checkout to GDS, then the sign-off command at each level and ECO level and the own checks (outside CI; takes hours, not yet run to the end) |
