@@ -118,7 +118,8 @@ for each file.
    * - sha256
      - its SHA-256 digest
    * - modified
-     - the time at which the build wrote it, in UTC
+     - the modification time of its source in UTC, which for a built file is
+       the time at which the build wrote it
    * - source
      - the file that it was copied from
    * - use
