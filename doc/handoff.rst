@@ -222,7 +222,9 @@ built and every Liberty figure to lie within 1% or 0.5 ps of it. The files
 are not edited by hand. ``make handoff-abstracts`` writes them from a build,
 and you commit them together with the manifest that it writes beside them.
 Until the abstracts of the closed runs are committed, the check finds no file
-and stands on the pending list.
+and stands on the pending list. Remove each revision's row when you commit
+its abstract, because sign-off fails a pending row under which nothing
+fails.
 
 Results
 -------
