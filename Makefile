@@ -94,6 +94,7 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/stamps/route.sum
 
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/stamps/eco.sum
 	@echo "eco: $*"
+	@$(call run_openroad,$*,eco,S2AC_STEP=extract,_extract)
 	@$(call run_openroad,$*,eco)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/finish.sum

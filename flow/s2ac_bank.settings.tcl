@@ -113,10 +113,11 @@ set droute_end_iter 12
 # -25.5 ps) the stage resized 14 cells and added 120 hold buffers, which
 # left 306 nets to route. Incremental detailed routing stood at 1,156, 532,
 # 514 and 217 markers after iterations 0 to 3, each about 15 to 30 minutes on
-# 3 threads, so the router stops after its fourth iteration. The stage stays
-# off in the base flow until a whole run has routed clean.
-set eco_stage 0
-set eco_droute_end_iter 3
+# 3 threads. On the routed SRAM-row partition of 79e9e07 (setup -4.7 ps) it
+# resized 2 cells and added 22 hold buffers, and 48 nets went from 263 to 11
+# markers in four iterations, so the router may now run to its own end.
+set eco_stage 1
+set eco_droute_end_iter 12
 
 # Finish
 # The placer fills a gap only with the Vt flavor of its neighbours, so every
