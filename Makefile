@@ -227,6 +227,8 @@ eco-synth: $(ECO_SYNTH)
 # The top's ECO revision takes the ECO partition's views and GDS.
 ECO_SCRIPT_s2ac_bank := eco/s2ac_bank_eco_a.tcl
 ECO_SCRIPT_s2ac_top := eco/s2ac_top_eco_b.tcl
+# ECO B copies logic from the ECO revision's synthesis in its build folder
+ECO_INPUTS_s2ac_top := $(ECO_DIR)/s2ac_top/1_synth.v
 ECO_BANK_VIEWS := $(addprefix $(ECO_DIR)/s2ac_bank/s2ac_bank,.lef _slow.lib _fast.lib _typical.lib)
 ECO_PARTITION_s2ac_top := S2AC_PARTITION_DIR=$(ECO_DIR)/s2ac_bank
 ECO_PARTITION_GDS_s2ac_top := $(ECO_DIR)/s2ac_bank/6_final.gds
@@ -239,7 +241,7 @@ run_eco_openroad = S2AC_LEVEL=$(1) S2AC_BUILD=$(ECO_DIR)/$(1) S2AC_ECO_BUILD=1 $
 	grep -E '^[a-z]+: ' $(ECO_DIR)/$(1)/logs/$(2)$(4).log || true
 
 define eco_level
-$(call stamp,eco/$(1),eco,flow/eco.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(ECO_SCRIPT_$(1)) $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(ECO_VIEWS_$(1)))
+$(call stamp,eco/$(1),eco,flow/eco.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(ECO_SCRIPT_$(1)) $(ECO_INPUTS_$(1)) $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(ECO_VIEWS_$(1)))
 $(call stamp,eco/$(1),finish,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(ECO_DIR)/$(1)/5_3_eco.odb)
 $(call stamp,eco/$(1),report,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(ECO_DIR)/$(1)/6_final.odb $(ECO_DIR)/$(1)/6_final.spef)
 $(call stamp,eco/$(1),gds,$(ECO_DIR)/$(1)/6_final.def $(ECO_PARTITION_GDS_$(1)) $(ECO_VIEWS_$(1)))

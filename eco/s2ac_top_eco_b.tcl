@@ -737,12 +737,56 @@ if {[llength $unplaced]} {
   error "eco: [llength $unplaced] new cells have no placed driver"
 }
 
-# Join each new flop to the clock leaf and the chain of its nearest register
+# Trace the scan chains
+# Each chain of the plan runs from its scan_in port through SI and QN of scan
+# flops, with buffers on some hops, to its scan_out port.
+proc eco_b::next_flop {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  if {$depth >= 64} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set found [next_flop [$output getNet] [expr {$depth + 1}]]
+    if {$found ne ""} {
+      return $found
+    }
+  }
+  return ""
+}
+
+set eco_b_chain_of [dict create]
+foreach {clock first count} $chain_plan {
+  for {set index $first} {$index < $first + $count} {incr index} {
+    set net [[$eco_b::block findBTerm "scan_in\[$index\]"] getNet]
+    set previous ""
+    set length 0
+    while {[set flop [eco_b::next_flop $net 0]] ne "" && $length <= [llength $eco_b_cells]} {
+      dict set eco_b_chain_of [$flop getName] [list $index $previous]
+      set previous [$flop getName]
+      incr length
+      set net [[$flop findITerm QN] getNet]
+    }
+    set eco_b_chain_length($index) $length
+    lappend eco_b_domain_chains($clock) $index
+  }
+}
+
+# Join each new flop to a clock leaf and a chain
 # The nearest register of the same unit on the same clock in the ECO
-# revision gives the leaf net and the scan enable, and the new flop goes into
-# that register's chain just ahead of it. A register whose chain predecessor
-# is a synchronizer's first stage is passed over, so that the first stage
-# stays directly ahead of its second stage.
+# revision gives the leaf net and the scan enable. The new flop goes into a
+# chain of its clock just ahead of the nearest such register on the shortest
+# chain that holds one, which keeps the chains balanced where the unit
+# spans them. A register right behind a synchronizer's first stage is passed
+# over, so that the first stage stays directly ahead of its second stage.
 foreach cell $eco_b_cells {
   lassign $cell name master pins
   if {[dict exists $pins CLK] && [regexp {^(DFF|SDF)} $master]} {
@@ -753,36 +797,69 @@ foreach inst $eco_b_flops {
   set name [$inst getName]
   set clock [dict get [lindex $eco_b::eco_cell($name) 1] CLK]
   set unit [lindex [split $name .] 0].
+
+  # Find the clock's port
+  set root $clock
+  while {[info exists eco_b::eco_driver($root)] && [lindex $eco_b::eco_driver($root) 0] ne "PORT"} {
+    lassign $eco_b::eco_driver($root) driver
+    set driver_pins [lindex $eco_b::eco_cell($driver) 1]
+    set root [expr {[dict exists $driver_pins CLK] ? [dict get $driver_pins CLK] : [dict get $driver_pins A]}]
+  }
+  if {![info exists eco_b_domain_chains($root)]} {
+    error "eco: no scan chain of $root for $name"
+  }
+
+  # Rank the unit's registers on that clock by distance
   lassign [$inst getLocation] x y
-  set nearest NULL
-  set nearest_distance 0
+  set neighbours {}
   foreach other_name $eco_b_clocked($clock) {
     if {[string first $unit $other_name] != 0 || $other_name in $eco_b_new_keys} continue
     set other [$eco_b::block findInst $other_name]
-    if {$other eq "NULL" || [[$other findITerm SI] getNet] eq "NULL"} continue
+    if {$other eq "NULL"} continue
     lassign [$other getLocation] other_x other_y
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$nearest ne "NULL" && $distance >= $nearest_distance} continue
-    set previous ""
-    foreach iterm [[[$other findITerm SI] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set previous [[$iterm getInst] getName]
-      }
-    }
-    if {[info exists sync_first_stage_pattern] && [string match $sync_first_stage_pattern $previous]} continue
-    set nearest $other
-    set nearest_distance $distance
+    lappend neighbours [list [expr {abs($other_x - $x) + abs($other_y - $y)}] $other]
   }
-  if {$nearest eq "NULL"} {
+  set neighbours [lsort -integer -index 0 $neighbours]
+  if {![llength $neighbours]} {
     error "eco: no register of $unit on the clock of $name"
   }
-  [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
-  [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
-  set scan_input [$nearest findITerm SI]
-  set chain [$scan_input getNet]
+  set leaf [lindex $neighbours 0 1]
+
+  # Pick the chain and the register to go ahead of
+  set best ""
+  foreach neighbour $neighbours {
+    set other [lindex $neighbour 1]
+    if {![dict exists $eco_b_chain_of [$other getName]]} continue
+    lassign [dict get $eco_b_chain_of [$other getName]] chain previous
+    if {$chain ni $eco_b_domain_chains($root)} continue
+    if {[info exists sync_first_stage_pattern] && [string match $sync_first_stage_pattern $previous]} continue
+    if {$best eq "" || $eco_b_chain_length($chain) < $eco_b_chain_length([lindex $best 0])} {
+      set best [list $chain $other $previous]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no chain of $root holds a register of $unit"
+  }
+  lassign $best chain ahead previous
+
+  # Connect the clock, the scan enable and the chain
+  [$inst findITerm CLK] connect [[$leaf findITerm CLK] getNet]
+  [$inst findITerm SE] connect [[$ahead findITerm SE] getNet]
+  set scan_input [$ahead findITerm SI]
+  set chain_net [$scan_input getNet]
   $scan_input disconnect
-  [$inst findITerm SI] connect $chain
+  [$inst findITerm SI] connect $chain_net
   $scan_input connect [[$inst findITerm QN] getNet]
-  puts "eco: $name on leaf [[[$nearest findITerm CLK] getNet] getName], ahead of [$nearest getName] in its chain"
+  dict set eco_b_chain_of $name [list $chain $previous]
+  dict set eco_b_chain_of [$ahead getName] [list $chain $name]
+  incr eco_b_chain_length($chain)
+  puts "eco: $name on leaf [[[$leaf findITerm CLK] getNet] getName] of [$leaf getName], in chain $chain ahead of [$ahead getName]"
+}
+foreach clock [array names eco_b_domain_chains] {
+  set lengths {}
+  foreach chain $eco_b_domain_chains($clock) {
+    lappend lengths $eco_b_chain_length($chain)
+  }
+  puts "eco: $clock chains [join $eco_b_domain_chains($clock) ,] now hold [join $lengths ,] flops"
 }
 puts "eco: B added [llength $eco_b_added] cells and [llength $eco_b_flops] flops, moved [llength $eco_b_moved] loads, removed $eco_b_removed cells"
