@@ -637,7 +637,7 @@ foreach key $eco_b_misses {
   $iterm connect $net
 }
 lappend eco_b_added {*}$eco_b::added
-puts "eco: copied the cones of [llength $eco_b_misses] points through [llength $eco_b::added] new cells: [lrange [lsort $eco_b_misses] 0 11]"
+puts "eco: copied the cones of [llength $eco_b_misses] points through [llength $eco_b::added] new cells: [lsort $eco_b_misses]"
 
 # Remove the logic that now drives nothing
 set eco_b_removed 0
