@@ -87,6 +87,16 @@ streams and abstracts the result there. The ECO script finds the resolve
 logic by name and adds one gate, because the allow bit already reaches the
 resolve stage in the lookup word.
 
+``make eco-s2ac_top`` applies ``eco/s2ac_top_eco_b.tcl`` to the top's final
+database in the same way. The script adds the eight count flops and gives
+the arbitration a view of each fill buffer's head that is cleared while the
+count is 3. It then copies from the ECO revision's synthesis the logic that
+still differs, the buffer's own valid logic and the count, which it finds by
+simulating both netlists with the same random words on every register and
+port. Each new flop hangs on the clock leaf of the nearest distributor
+register and goes into the shortest of the chains that hold distributor
+registers.
+
 Hit pipeline
 ------------
 

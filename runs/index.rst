@@ -482,3 +482,25 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 
      - all draw 86.7%, control 95.0%, coverage 99.60% and 99.47%
      - :doc:`offer_stage`
+   * - ECO B on the top's clock tree stage, edit and legalization
+     - 9d24dcd
+     - s2ac_top
+     - ECO edit and legalization; equivalence and frozen
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 75 added, 24 removed, 0 moved; equivalence and frozen pass
+     - :doc:`eco_b`
+   * - ECO B on the routed top of cfead5d
+     - 4118101
+     - s2ac_top
+     - ECO stage to incremental global routing, without repair
+     - -443.8 (start)
+     - -412,670 (start)
+     - -126.0 (start)
+     - 
+     - 
+     - 75 added, 26 removed, 180 nets to route again
+     - :doc:`eco_b`

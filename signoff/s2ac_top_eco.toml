@@ -18,7 +18,7 @@ gds = "$build/eco/s2ac_top/6_final.gds"
 start = "$build/s2ac_top/6_final.odb"
 keep = ["pins", "outline", "clock_tree"]
 except = ["u_distributor.fill_run*"]
-reason = "revision B0 adds the distributor's consecutive-fill count, whose eight flops are new sinks on the arbitration state's existing clock leaves"
+reason = "revision B0 adds the distributor's consecutive-fill count, whose eight flops are the only new sinks of the clock tree, each on the existing leaf of the nearest distributor register on the ungated core clock"
 
 [[mode]]
 name = "func"

@@ -124,8 +124,17 @@ Open, each listed in `signoff/pending` with its figure:
   to the synthesis of the patched RTL, keeps pins, outline, clock tree, SRAM
   places and grid, and disturbs 134 cells against 150, but ends at 534
   markers, -4.0 ps setup and -10.1 ps hold. Its GDS and views are written
-  and its LEF equals the base's; it has no whole sign-off run yet. ECO B has no script yet, so the top's ECO layout and
-  its sign-off run fail.
+  and its LEF equals the base's; it has no whole sign-off run yet.
+- ECO B (`eco/s2ac_top_eco_b.tcl`) adds the eight count flops and a view of
+  each fill buffer's head for the arbitration, and copies the logic that
+  then still differs from the ECO revision's synthesis. No routed top of the
+  current base exists, so it was tried on the newest top with a clock tree,
+  edit and legalization only (commit 9d24dcd, `runs/eco_b.rst`): it is
+  proved equivalent to the synthesis of that top's RTL with the B0 patch,
+  keeps pins, outline and clock tree, and disturbs 75 cells against 300.
+  The eight flops lengthen four of the seven core chains, so the chains
+  differ by two flops where the target check allows one. The stage's repair
+  and routing have not run on it.
 - The top's whole sign-off run is still on the first pass's partition
   views; the top of cfead5d is built on the second pass's views but has no
   sign-off run.
@@ -151,8 +160,8 @@ Open, each listed in `signoff/pending` with its figure:
   and region hits) applies and passes. On the revision with B0, the random
   `mixed` run finds a walk for a cached page, not yet diagnosed. The B0
   slot-order tests were written with a monitor bound inside the partition,
-  which sign-off's bench rules forbid, so they are not in `eco/`. ECO B has
-  no script, and neither ECO level has a whole sign-off run.
+  which sign-off's bench rules forbid, so they are not in `eco/`. Neither
+  ECO level has a whole sign-off run.
 - The partition's third run (commit 975d7b4: 348 rows for 46% routed
   utilization, SRAM input branches) reached global route at -19.7 ps of
   setup after repair and was stopped in its third detailed-routing
@@ -199,7 +208,7 @@ every OpenROAD session (8 unless set).
 | `make eco-model` | the protocol models of the ECO revision (outside CI) |
 | `make eco-synth` | synthesis of both levels of the ECO revision into `build/eco/s2ac_bank` and `build/eco/s2ac_top` |
 | `make eco-s2ac_bank` | ECO A on the partition's final database, finished to GDS and views in `build/eco/s2ac_bank` |
-| `make eco-flow` | both ECO layouts; the top's ECO B script is not written yet, so its half fails |
+| `make eco-flow` | both ECO layouts |
 | `make check-eco-floorplan LEVEL=s2ac_bank` | SRAM places and supply shapes of an ECO database against its base |
 | `make check-floorplan LEVEL=s2ac_bank` | floorplan and scan targets of a placed level; with `STAGE=6_final` also the routed utilization |
 | `make signoff` | every level and ECO layout from a clean checkout to GDS, then the sign-off command at each level and ECO level and the own checks (outside CI; takes hours, not yet run to the end) |
