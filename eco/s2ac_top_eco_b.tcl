@@ -253,6 +253,7 @@ proc eco_b::signature {word} {
 # Read the database into a model, simulate it and index its signatures
 proc eco_b::load_database {} {
   variable block
+  variable index
   set started [clock seconds]
   set cells {}
   foreach inst [$block getInsts] {
@@ -277,13 +278,8 @@ proc eco_b::load_database {} {
     error "eco: $loops cells of the database lie on combinational loops"
   }
   simulate database
-  index
-  puts "eco: database read and simulated in [expr {[clock seconds] - $started}] s"
-}
 
-# Index the database's nets by signature
-proc eco_b::index {} {
-  variable index
+  # Index the nets by signature
   upvar #0 ::eco_b::database_value value ::eco_b::database_driver driver
   array unset index
   foreach net [array names value] {
@@ -291,6 +287,7 @@ proc eco_b::index {} {
     if {$signature eq "" || [lindex $driver($net) 0] eq "PORT"} continue
     lappend index($signature) $net
   }
+  puts "eco: database read and simulated in [expr {[clock seconds] - $started}] s"
 }
 
 # Points of the ECO revision that the database does not yet compute
@@ -367,13 +364,14 @@ proc eco_b::materialize {eco_net} {
   variable added
   upvar #0 ::eco_b::eco_source eco_source ::eco_b::eco_driver eco_driver ::eco_b::eco_value eco_value
   upvar #0 ::eco_b::eco_cell eco_cell ::eco_b::database_source database_source
+  upvar #0 ::eco_b::eco_net_source net_source
   if {[info exists built($eco_net)]} {
     return $built($eco_net)
   }
 
   # Take a source by its name
-  set key [source_key $eco_net]
-  if {$key ne ""} {
+  if {[info exists net_source($eco_net)]} {
+    set key $net_source($eco_net)
     if {![info exists database_source($key)]} {
       error "eco: $key of the ECO revision is not in the database"
     }
@@ -415,15 +413,6 @@ proc eco_b::materialize {eco_net} {
     set built($net) [$output getName]
   }
   return $built($eco_net)
-}
-
-# Source name of an ECO revision's net, or empty for a logic net
-proc eco_b::source_key {eco_net} {
-  upvar #0 ::eco_b::eco_net_source net_source
-  if {[info exists net_source($eco_net)]} {
-    return $net_source($eco_net)
-  }
-  return ""
 }
 
 # Bits of a connection, most significant first
