@@ -133,6 +133,16 @@ trial's files and the partition views that the database was built on::
   PASS  equiv        6 of 6 items passed, 88 s
           note: compared only with scan_en = 0
 
+The script of commit 6a965df, which only moves two lookups inline, gave the
+same cells and figures in ``build/trial/out3``, and the same three checks
+passed on it (``build/so_eco_b_eq3``). A run with ``--only frozen,goals``
+(``build/so_eco_b_goals``) computed the disturbance goal::
+
+  figures: eco_disturbed_cells=75
+
+Its goals check as a whole failed, because the locked bench goals need the
+bench, which that run left out.
+
 .. list-table::
    :header-rows: 1
 
