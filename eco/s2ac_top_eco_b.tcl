@@ -549,10 +549,17 @@ set eco_b_loosened {}
 set eco_b_moved {}
 for {set bank 0} {[set head [$eco_b::block findInst "u_distributor.fill_head_valid\\\[$bank\\\]_reg"]] ne "NULL"} {incr bank} {
   set head_inverted [[$head findITerm QN] getNet]
-  set run_low [[[$eco_b::block findInst "u_distributor.fill_run\\\[[expr {2 * $bank}]\\\]_reg"] findITerm QN] getNet]
-  set run_high [[[$eco_b::block findInst "u_distributor.fill_run\\\[[expr {2 * $bank + 1}]\\\]_reg"] findITerm QN] getNet]
+  set runs {}
+  foreach bit {0 1} {
+    set run [$eco_b::block findInst "u_distributor.fill_run\\\[[expr {2 * $bank + $bit}]\\\]_reg"]
+    if {$run eq "NULL" || $run ni $eco_b_flops} {
+      error "eco: no new count flop for bank $bank bit $bit"
+    }
+    lappend runs [[$run findITerm QN] getNet]
+  }
+  lassign $runs run_low run_high
 
-  # Add the view: yields = fill_run == 3, view = head & ~yields
+  # Add the view of the head while fill_run is not 3
   set cells {}
   set nets {}
   foreach {master inputs} [list NOR2x1_ASAP7_75t_R [list $run_low $run_high] OR2x2_ASAP7_75t_R {} NOR2x1_ASAP7_75t_R {}] {
@@ -600,6 +607,9 @@ for {set bank 0} {[set head [$eco_b::block findInst "u_distributor.fill_head_val
     }
   }
   puts "eco: bank $bank fill head has [dict size $copies] copies, $moved loads moved to its view"
+}
+if {!$bank} {
+  error "eco: no fill head valid register in the distributor"
 }
 eco_b::load_database
 set eco_b_misses [eco_b::mismatches]
