@@ -141,7 +141,9 @@ passed on it (``build/so_eco_b_eq3``). A run with ``--only frozen,goals``
   figures: eco_disturbed_cells=75
 
 Its goals check as a whole failed, because the locked bench goals need the
-bench, which that run left out.
+bench, which that run left out. The script of commit 928cf39, which adds only
+two plain error messages, wrote a netlist equal to that of 6a965df
+(``build/trial/out4``).
 
 .. list-table::
    :header-rows: 1
@@ -259,5 +261,11 @@ Not run
 
 The stage's repair, incremental routing and fill on a routed top, the
 ECO top's final reports and views, and every other sign-off check of the
-ECO level. Its disturbance figure will include the stage's hold buffers,
-which were 129 of ECO A's 134.
+ECO level. The disturbance figure counts every cell that the stage adds
+against the base, so it will include the stage's hold buffers, which were
+129 of ECO A's 134. The routed top of cfead5d starts at -126.0 ps of hold
+at FF, and hold repair of that size would not fit in the 225 cells that the
+edit leaves, so the base top has to be hold-clean before the ECO runs on it.
+The chains differ by two flops where the project's target check allows
+one, because the distributor's registers lie on only four of the seven core
+chains in this floorplan.
