@@ -45,6 +45,9 @@ foreach {clock first count} $chain_plan {
     incr index
   }
 }
+if {[info exists partition_masters]} {
+  land_partition_chains core_clk $sync_first_stage_pattern
+}
 remove_dangling [$block findNet scan_tie_low_net]
 
 # Port buffers and electrical repair
