@@ -32,11 +32,12 @@ proc align_partition_clocks {} {
   puts [format "partition: %d partition clock pins %.1f ps early" [llength $pins] $latency]
 }
 
-# Land each partition scan input in a top flop beside its port
+# Land each partition scan input in a top flop beside the partition
 # The functional budget of a scan input (380 ps of input delay) leaves no room
-# for the wire up the partition column, so the flop nearest the port is taken
-# out of its top chain and put ahead of the partition's chain. The path from
-# that flop to the partition is then a register-to-partition path.
+# for the wire up the partition column beside the partition's own share, so
+# the top flop nearest the partition's scan input is taken out of its chain
+# and put ahead of the partition's chain. The long wire then ends at that
+# flop, which has the whole cycle.
 proc land_partition_chains {clock first_stage_pattern} {
   global partition_masters
   set block [ord::get_db_block]
@@ -46,7 +47,9 @@ proc land_partition_chains {clock first_stage_pattern} {
     foreach iterm [$inst getITerms] {
       if {![string match scan_in* [[$iterm getMTerm] getName]]} continue
       set input_net [$iterm getNet]
-      lassign [net_source_location $input_net] x y
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
       set flop [nearest_chain_flop $clock $x $y $first_stage_pattern $used]
       lappend used $flop
 
@@ -69,20 +72,6 @@ proc land_partition_chains {clock first_stage_pattern} {
   if {![llength $used]} {
     error "no partition scan inputs found"
   }
-}
-
-# Location of a net's port or driver in DBU
-proc net_source_location {net} {
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
-    }
-  }
-  error "net [$net getName] has no port or driver"
 }
 
 # Chain flop nearest a point that can leave its chain
