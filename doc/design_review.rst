@@ -329,14 +329,16 @@ run that closes it, or says that it is open.
    * - C6
      - Top: the match-and-allocate loop includes the miss queues' pops.
      - A registered offer stage inside the table (R20, R21).
-     - open: the top with the offer stage and a region a unit places at
-       -124.4 ps (run of 812543e), bound by the loop's logic depth from the
-       candidate register
+     - placed top of 95ba7fc, -0.3 ps: the loop's match select is an AND-OR,
+       because synthesis's operator sharing had put the key select ahead of
+       the compares (was -124.4 ps on 812543e, ``runs/top_loop.rst``)
    * - C7
      - Top: the top's own cells had no regions and spread along two
        full-height strips.
      - Height over width 2.0 and a placement region for every unit.
-     - placed top of 8b371f9, -85.6 ps (was -174.8 ps); open against -47 ps
+     - placed top of 8b371f9, -85.6 ps (was -174.8 ps); with the parallel
+       match and the partition scan inputs landed in top flops, -0.3 ps
+       (run of 95ba7fc), within -47 ps
    * - C8
      - Top: the clock tree is too deep to balance (R22).
      - Partition insertion cut to 200.8 to 227.0 ps; top clock gates on the

@@ -311,9 +311,6 @@ and this table follows it.
 
    * - Pending row
      - What is open
-   * - ``place_wns_s2ac_top``
-     - The top places at -124.4 ps with the offer stage (run of 812543e)
-       against -47 ps, bound by the logic depth of the miss-merge loop.
    * - ``route_s2ac_top``
      - The top's clock tree clocks its gates early by their subtrees. Setup
        after the tree is -180.1 ps after 300 iterations of repair, global

@@ -504,3 +504,25 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 
      - 75 added, 26 removed, 180 nets to route again
      - :doc:`eco_b`
+   * - top placement, parallel match
+     - fac4dab
+     - s2ac_top
+     - detailed placement
+     - -85.6
+     - -240.3
+     - 
+     - 
+     - 
+     - 50,335
+     - :doc:`top_loop`
+   * - top placement, landed scan inputs
+     - 95ba7fc
+     - s2ac_top
+     - detailed placement
+     - -0.3
+     - -0.6
+     - 
+     - 
+     - 
+     - 50,316
+     - :doc:`top_loop`
