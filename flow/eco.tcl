@@ -91,6 +91,34 @@ if {[info exists ::env(S2AC_ECO_EDIT)]} {
   source $::env(S2AC_ECO_EDIT)
 }
 
+# Drive constant inputs from their tie cells again
+# The clock tree stage gives each SRAM its own buffered branch of every
+# shared input net, the tie nets of the bits written as zero too. Sign-off
+# times such a buffer's output although its input is constant, and the one on
+# the attribute SRAM's 36 zero bits had 1.39 ns of slew at SS.
+set constant_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set input_net [[$inst findITerm A] getNet]
+  if {$input_net eq "NULL"} continue
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      lappend constant_buffers $inst
+    }
+  }
+}
+foreach inst $constant_buffers {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  foreach iterm [$output_net getITerms] {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+}
+puts "eco: [llength $constant_buffers] buffers on constant nets removed"
+
 # Repair setup and hold
 # Setup is repaired by sizing, pin swaps and Vt only, so that no net of the
 # routed database is split by a new buffer. Hold repair adds delay buffers.
