@@ -84,9 +84,29 @@ The placed WNS is within the specification's -47 ps. The worst paths are
 now the loop's offer registers to the entry keys, at the stage's setup
 margin of 0 ps.
 
+Clock tree on this placement
+----------------------------
+
+The tree stage of 95ba7fc ran on this placement at 6 threads and was
+stopped in setup repair after the tree::
+
+  cts: 120 clock gates, subtrees 76.0 to 133.9 ps, registers without a gate at 380.0 ps, 120 gates on taps
+  cts: core_clk ss latency 418.9 to 504.7 ps, mean 470.5, spread 85.8, 9688 registers
+  cts: core_clk ff latency 258.1 to 327.3 ps, mean 284.5, spread 69.3, 9688 registers
+
+Setup after the tree read -253.7 ps before repair, with 1,818 endpoints
+missing, the worst at the clock gate enables of the table's entries
+(``u_miss_merge.g_entry[14].u_gate.u_cell/ENA``). Repair reached -173.5 ps
+after 90 iterations, at the same kind of endpoint, and was stopped to free
+the cores. The loop that placement now meets ends at these enables, and
+each entry gate is clocked early by its subtree, so the enable loses that
+much of the cycle on top of the gate's own setup (88.5 ps with a 134 ps
+slew on its enable). Two remedies are open: entry gates that drive their
+registers directly (no subtree, so the gate is not early), or enables that
+come from a register. The second is an RTL change to the table.
+
 Not run
 -------
 
 These placements use the second pass's partition views, not the SRAM-row
-partition. The tree, routing and sign-off of the top follow from this
-placement.
+partition. Routing and sign-off of the top did not run on this placement.
