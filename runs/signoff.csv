@@ -1,18 +1,18 @@
 name,figure,value
 s2ac_bank,bench_hit_latency_cycles,8
 s2ac_bank,bench_lookups_per_cycle,4
-s2ac_bank,cell_area_um2,2669.8
+s2ac_bank,cell_area_um2,2669.44
 s2ac_bank,core_area_um2,9361.23
 s2ac_bank,die_area_um2,10216.2
 s2ac_bank,excepted_endpoints,0
 s2ac_bank,exceptions,2
-s2ac_bank,hold_slack_ns,0.007755
+s2ac_bank,hold_slack_ns,0.007287
 s2ac_bank,period_ns,0.943
-s2ac_bank,power_mw,42.4647
-s2ac_bank,setup_slack_ns,0.01535
+s2ac_bank,power_mw,42.4645
+s2ac_bank,setup_slack_ns,0.017435
 s2ac_bank,synth_cells,13724
 s2ac_bank,timed_endpoints,15912
-s2ac_bank,wire_length_um,121481
+s2ac_bank,wire_length_um,121456
 s2ac_top,bench_hit_latency_cycles,8
 s2ac_top,bench_lookups_per_cycle,4
 s2ac_top,cell_area_um2,7448.78
