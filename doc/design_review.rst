@@ -266,8 +266,9 @@ written.
        second slot, the lookup takes the seventh slot, and nothing is issued
        into a fill's second slot. The bench counts in slots and checks that
        nothing enters a fill's second slot.
-     - ECO revision bench run of a fill stream to one bank with waiting
-       lookups
+     - ECO revision bench, fill rows in ``+test=contention``: six fills to
+       each bank against a waiting hit stream, judged at the ports, with even
+       rows and the lookup in the seventh slot
    * - R24
      - Keeping the clock tree frozen fails by construction for ECO B, whose
        eight new count flops are new sinks on existing clock tree leaves. The

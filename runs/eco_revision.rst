@@ -161,11 +161,181 @@ states, 12 s) and of 1 (884,450 states, 10 s), both passing, beside the
 unchanged message model and the two earlier-rule runs, which still reproduce
 their counterexamples.
 
+Mixed run on A1 and B0
+----------------------
+
+The ECO top's random run ``+test=mixed +seed=3`` failed on A1 and B0 with
+the A1 bench patch (run of 2fa3714)::
+
+  BENCH ERROR t=9513000 edge=10077: walk for domain 8001 page 5f64af6775, which is cached and cannot have been evicted
+
+The same seed passes on A1 alone, whose slot timing is the base revision's
+(2,253 requests, 1,389 walks). A monitor in a scratch build, which is not
+kept, printed bank 3's slots and region-table writes. The page lies in a
+1 GB block of domain 8001, and the lookup of another page of that block
+missed first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Bank 3
+   * - 9902
+     - lookup of page 5f64afc544 misses, which walks for the block
+   * - 9994
+     - lookup of page 5f64af6775, same block, misses
+   * - 10003
+     - region fill of the block for page 5f64afc544, written at edge 10005
+   * - 10018
+     - lookup of page 5f64afc544 hits, and the bench marks the block resident
+   * - 10077
+     - the miss of edge 9994 issues its own walk, and the bench stops
+   * - 10093
+     - region fill for page 5f64af6775 rewrites the same entry, and the replay
+       hits at edge 10106
+
+The design follows the specification here. A miss is merged by domain and
+page, and a marker flags only misses of its own page, so a lookup of another
+page that takes its slot before the block's fill misses and walks again. The
+bench's residency record had no time. It held any hit of the block's key as
+proof that every later walk of the block was a fault, even for a request
+whose lookup took its slot before that hit. The same order can arise in the
+base revision. B0 only moved the slots so that seed 3 met it.
+
+The fix is in the bench, in ``eco/b0_bench.patch``. The residency record now
+keeps the slot of the first hit seen since the last invalidation, and the
+check fires only for a walk whose oldest waiting request was accepted at or
+after that slot. With it all twelve runs pass on A1 and B0, ``mixed`` at
+seed 3 among them (run of 9e4bf00, ``build/so_eco_bench``). The base bench
+keeps the untimed check, so the frozen bench can report the same false walk
+on some seed.
+
+The B0 rule lets a lookup go ahead of a fill and never a fill ahead of a
+lookup that has taken its slot. A lookup that goes ahead of its own page's
+fill misses and is replayed after the marker, as section Revision B0 of the
+interface specification states, so the rule lets no fill overtake a waiting
+lookup of its page in a way that the specification forbids.
+
+B0 slot order at the ports
+--------------------------
+
+A bench may not reach inside the design, so the B0 tests judge the slot order
+from the ports alone (``eco/b0_bench.patch``, which applies after
+``eco/a1_bench.patch`` and is taken by ``make eco-src`` with the others). A
+word of a bank at edge *w* answers a lookup, request or replay, that took the
+bank's slot at edge *w* - 7. Port 0 streams hits into one bank while port 3's
+misses wait for their walks. The bench follows the bank's credits from the
+words, and a slot in which port 0's oldest request waited with a credit while
+no lookup entered went to the fill buffer.
+
+Each bank gets six fills (four pages, a 2 MB block and a 1 GB block) against
+a hit every five cycles. The six misses hold six credits, and such a stream
+needs at most two, so port 0 waits only for the fill buffer. Bank 2 then gets
+six page invalidations in a domain that no request uses, against a hit in
+every cycle. The phase runs in ``+test=contention`` and checks that:
+
+- port 0 never waits with a credit through more than six fill slots, or three
+  invalidation slots, between two lookups, so no lookup starves;
+- the longest row that port 0 waits through whole is exactly six slots for
+  fills and three for invalidations, so the seventh and the fourth slot go to
+  a lookup;
+- each whole row of fill slots has an even length, so no lookup enters a
+  fill's second slot;
+- the last replay of the six walks comes while port 0's hits still run, so
+  the fills do not wait for the lookups to end;
+- 400 hits spread over the banks afterwards all take the fixed 8 cycles.
+
+The phase fails on the base slot rule and passes on B0. The base row is the
+ECO copy built without ``eco/b0_slot.patch`` (``make eco-src`` with
+``ECO_PATCHES`` naming the other four patches, run of 9e4bf00,
+``build/so_b0_base``)::
+
+  BENCH ERROR t=2486000 edge=2633: fill rows: port 0 waited with a credit through 10 slots of bank 0 before edge 2381, above 6
+  BENCH ERROR t=3674000 edge=3891: invalidation rows: port 0 waited with a credit through 4 slots of bank 2 before edge 3803, above 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot rule
+     - Fill rows, each bank
+     - Invalidation rows, bank 2
+     - ``+test=contention``
+   * - base
+     - 10 slots waited, no whole row
+     - 4 slots
+     - fails with 10 errors
+   * - B0
+     - longest whole row 6 slots, all even
+     - longest row 3 slots
+     - passes
+
+ECO bench, coverage and mutants
+-------------------------------
+
+Both ECO configurations ran design, bench, coverage and mutants on the copy
+that ``make eco-src`` builds from all five patches (commit 9e4bf00).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bench
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - top (``build/so_eco_top``)
+     - 12 of 12 runs
+     - 99.61%
+     - 99.48%
+     - 26 of 30 (86.7%)
+     - 19 of 20 (95.0%)
+   * - partition (``build/so_eco_bank``)
+     - 12 of 12 runs, through the top bench
+     - 100.00%
+     - 98.75%
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95.0%)
+
+No drawn mutant lies in a line of either patch. Four of the top's five
+survivors are the base revision's known ones (the offer stage's marker gate
+clocked inverted, the never-reset first stage of a reset synchronizer, a
+fill-push term of bank 3's fill buffer and a constant bit of the bank's LRU
+update compare). The fifth, a control mutant, inverts that same compare
+(``update_set == 8'(set)`` in bank 1), which the bench does not catch. The
+partition's three survivors lie in the region table's lowest-line pick, the
+LRU write data and the valid clear of a domain invalidation, none in the A1
+resolve lines.
+
+Because the draw missed the B0 lines, three changed forms of the B0 arbiter
+were built by hand in scratch copies, which are not kept, and each ran
+``+test=fill_rows`` (the contention run's B0 phase alone).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Changed arbiter
+     - First errors of the fill rows
+   * - a lookup may take every fill's second slot
+     - rows of 7, 1, 5 and 3 slots, ``a lookup took bank 0's slot at edge 470 after 1 fill slots, inside a fill``, and second walks of filled pages
+   * - after three fills the lookup takes the third fill's second slot, the
+       form that review finding R23 describes
+     - ``a lookup took bank 0's slot at edge 380 after 1 fill slots, inside a fill``
+   * - the fill buffer waits while any request for its bank waits
+     - no row at all on any bank, ``longest row of bank 0 is 0 slots``, and
+       ``walk_rsp_ready`` low for 400 cycles later in the run
+
+The check that the last replay comes while the hits still run did not fire in
+the third form, because port 0's sparse stream leaves the fill buffer gaps.
+The row checks catch it instead.
+
+The fill rows add 1,883 core cycles to ``+test=contention`` (2,711 to 4,594)
+and about 0.2 s to each of its runs, so bench, coverage and mutants together
+grow by about 15 s of simulation. The residency change costs nothing.
+
 Not run
 -------
 
 Gate-level simulation of the ECO revision, the equivalence of the ECO
-netlists, and the ECO revision's sign-off wait for the bench patches, the ECO
-scripts on the routed databases and the ECO sign-off configurations. The
-coverage and mutant figures above are from the base bench with one changed
-line and stand in for none of the ECO bench's.
+netlists, and the ECO revision's whole sign-off wait for the ECO scripts on
+the routed databases. The ECO B script does not exist yet.

@@ -317,6 +317,39 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 
      - A1: 0 of 12 runs, every error A1's rule; B0 alone: 12 of 12
      - :doc:`eco_revision`
+   * - ECO revision, A1 and B0 bench patches
+     - 9e4bf00
+     - s2ac_top
+     - sign-off, design, bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs; lines 99.61%, branches 99.48%; mutants 86.7% and 95.0%
+     - :doc:`eco_revision`
+   * - ECO revision, A1 and B0 bench patches
+     - 9e4bf00
+     - s2ac_bank
+     - sign-off, design, bench, coverage and mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 12 of 12 runs; lines 100%, branches 98.75%; mutants 93.3% and 95.0%
+     - :doc:`eco_revision`
+   * - B0 bench on the base slot rule
+     - 9e4bf00
+     - s2ac_top
+     - sign-off, design and bench only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - contention fails as it must (10 and 4 slots waited); 11 other runs pass
+     - :doc:`eco_revision`
    * - offer stage in the miss-merge table
      - aa409c2
      - s2ac_top

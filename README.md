@@ -38,8 +38,9 @@ the synchronizers' asynchronous clears one edge late, which failed
 gate-level simulation from random start states.
 
 The ECO revision (revision A1 in the partition, B0 at the top) is kept as
-patches in `eco/` and built from a copy by `make eco-src`; its bench patches,
-the ECO scripts on the routed databases and its sign-off are still open
+patches in `eco/` and built from a copy by `make eco-src`. Its bench patches
+pass all twelve runs with coverage and mutants at both levels; the ECO
+scripts on the routed databases and its sign-off are still open
 (`runs/eco_revision.rst`).
 
 The test command, `make ci`, ends with 17 passed and 0 failed on a clean
@@ -148,11 +149,14 @@ Open, each listed in `signoff/pending` with its figure:
 - The ECO revision's bench: the A1 patch (`eco/a1_bench.patch`, the
   reference model's A1 rule and a directed phase over all 32 combinations of
   No Snoop hint, snoop override, allow bit and type through replays, hits
-  and region hits) applies and passes. On the revision with B0, the random
-  `mixed` run finds a walk for a cached page, not yet diagnosed. The B0
-  slot-order tests were written with a monitor bound inside the partition,
-  which sign-off's bench rules forbid, so they are not in `eco/`. ECO B has
-  no script, and neither ECO level has a whole sign-off run.
+  and region hits) and the B0 patch (`eco/b0_bench.patch`, fill and
+  invalidation rows judged at the ports) apply, and all twelve runs pass on
+  the ECO revision. The `mixed` run's walk for a cached page was a bench
+  fault: a page of a 1 GB block whose lookup took its slot before the
+  block's fill walks again, as the specification requires, and the untimed
+  residency check took it for an eviction (`runs/eco_revision.rst`). The
+  frozen base bench keeps that check. ECO B has no script, and neither ECO
+  level has a whole sign-off run.
 - The partition's third run (commit 975d7b4: 348 rows for 46% routed
   utilization, SRAM input branches) reached global route at -19.7 ps of
   setup after repair and was stopped in its third detailed-routing
