@@ -309,8 +309,7 @@ run that closes it, or says that it is open.
      - Partition utilization was judged at placement, from 38% to 46.5%.
      - ``check_targets.tcl`` judges the routed database, from 45% to 47%,
        and ``make check-utilization-fault`` shows it failing.
-     - open: 44.4% on the routed partition of 79e9e07; the run of 975d7b4
-       with 348 rows places at 44.0% and has no routed figure yet
+     - routed partition of 4f37eda (348 rows), 46.4%
    * - C3
      - Partition clock slew 147.1 ps at TT under the region entries' gates.
      - Leaf clusters of at most 16 sinks within 20 um, and each SRAM clock
@@ -320,13 +319,13 @@ run that closes it, or says that it is open.
      - Partition hold -25.5 ps and data slew 0.364 ns at FF.
      - Repair at both corners with the flow's margins, slew repaired on the
        global routes.
-     - sign-off of the partition of 79e9e07, hold +4.9 ps, slew met
+     - sign-off of the partition of 4f37eda, hold +7.3 ps, slew met
    * - C5
      - The ECO stage re-routed the whole partition.
      - The stage routes incrementally. Extraction runs in a session of its
        own, since it rewrote the routed wires it read.
-     - open: the timing ECO on the second pass fell from 1,156 to 217
-       markers in four iterations and was stopped
+     - partition of 4f37eda: 106 nets routed again, no markers after four
+       iterations, setup -10.7 to +17.4 ps; SIGNOFF PASS
    * - C6
      - Top: the match-and-allocate loop includes the miss queues' pops.
      - A registered offer stage inside the table (R20, R21).

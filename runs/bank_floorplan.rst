@@ -332,12 +332,67 @@ and 915 markers after its first two iterations, close to the second run's
 the session. It has no routed figures and no sign-off run, so the second
 run's figures stand in the README.
 
+Third run routed and closed
+---------------------------
+
+The third run (flow of 975d7b4) was routed again from its tree at 8
+threads. Global routing ended as before (-96.3 ps before repair, -19.7 ps
+after), and detailed routing reached no markers in seven iterations, about
+60 minutes. The worst paths at global route run from the set index
+(``input_word[2]_reg``) through the 256-entry valid and replacement tables
+to the victim register, behind the index's fan-out buffers. On the
+extracted wires of the routed database they read -10.7 ps, better than the
+global routes.
+
+The timing ECO stage then ran on the routed database (commit e0de153):
+extraction in a session of its own, setup repair by sizing, pin swaps and
+Vt only, hold repair with the flow's 8 ps margin, and incremental routing of
+the changed nets to the router's own end::
+
+  eco: start setup wns_ps -10.7 tns_ps -26.9
+  eco: repaired setup wns_ps 15.3 tns_ps 0.0
+  eco: 14 cells added, 0 removed, 28 resized, 106 nets to route again
+  eco: detailed route violations 0
+
+Its sign-off run (SIGNOFF FAIL, 28 passed) failed only electrical, on one
+pin: ``sram_branch_02654/Y``, 1.39 ns of slew at SS. The tree stage had
+given each SRAM its own buffered branch of every shared input net, the tie
+net of the attribute SRAM's 36 data bits that are always written as zero
+too, and sign-off times that buffer's output although its input is
+constant. The ECO stage now removes buffers whose input a tie cell drives
+and connects their loads to the tie net again (commit 4f37eda, five
+buffers). The stage took 30 minutes; detailed routing went 564, 237, 234
+and 0 markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (partition of 4f37eda)
+     - Value
+   * - setup at SS, func (ps)
+     - +17.4 (final report), +17.4 (sign-off)
+   * - hold at FF, func (ps)
+     - +7.8 (final report), +7.3 (sign-off)
+   * - register clock latency at SS (ps)
+     - 174.0 to 206.0, spread 32.0
+   * - routed utilization (own check)
+     - 46.4%, within 45% to 47%
+   * - die
+     - 103.95 x 98.28 um, 10,216 um2 (goal at most 10,470)
+   * - cell area
+     - 2,669.4 um2
+   * - detailed-routing markers
+     - 0
+
+Whole sign-off with ``--record`` (flow of 4f37eda, run from commit
+b582e20)::
+
+  SIGNOFF PASS s2ac_bank: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
 Not done
 --------
 
-Setup at SS (-4.7 ps) and the routed utilization (44.4%) stay open in
-``signoff/pending``. The top has not been placed on the new partition
-views, whose outline is 103.95 x 100.44 um against 104.87 x 100.44 um, so
-flat timing and the top's IR split were not run on them. The settings'
-``layer_adjustment`` of 0.10 and its comment describe the old cluster; the
-level's per-layer adjustments override it.
+The top has not been placed on these partition views, whose outline is
+103.95 x 98.28 um, so flat timing and the top's IR split were not run on
+them. The settings' ``layer_adjustment`` of 0.10 and its comment describe
+the old cluster; the level's per-layer adjustments override it.

@@ -559,3 +559,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 
      - 50,316
      - :doc:`top_loop`
+   * - partition, third run routed and timing ECO
+     - 4f37eda
+     - s2ac_bank
+     - sign-off
+     - +17.4
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 13,724 synthesized, 2,669.4 um2 placed
+     - :doc:`bank_floorplan`
