@@ -15,23 +15,27 @@ with 23 SRAM macros.
 
 ## Status
 
-S2AC is not signed off. Both levels have a routed database, a GDS and a
-whole `signoff` run in both modes at every corner, flat timing of the whole
-design has run in both modes at SS and FF, and every miss is listed in
-`signoff/pending` with its figure. The partition, redrawn with its five SRAMs
-in one row (commit 79e9e07), routes clean and its sign-off is OPEN with 26
-checks passed and only setup at SS missed, by 4.7 ps. The top's routing is
-not clean and it does not meet timing; its last routed run (cfead5d) predates
-its floorplan by data flow and the offer stage.
+S2AC is not signed off. The partition `s2ac_bank` is: its whole `signoff`
+run with `--record` ends SIGNOFF PASS with 29 checks passed (flow of commit
+4f37eda, `runs/bank_floorplan.rst`), with setup +17.4 ps at SS, hold +7.3 ps,
+routed utilization 46.4% and a die of 10,216 um2. The top is not: it now
+places at -0.3 ps (run of 95ba7fc, `runs/top_loop.rst`), but setup repair
+after its clock tree stops on the miss-merge table's clock gate enables, and
+its last routed run (cfead5d) predates its floorplan by data flow, the offer
+stage and the parallel match. Every miss is listed in `signoff/pending` with
+its figure.
 
 RTL freeze is declared at commit 1afcbd9, which retimes every reset
 synchronizer's output through two plain flops (review finding R19). Later RTL
 changes need a reason from a report, a review finding or a failing test.
-One has been made since, for the top's placed timing (record Top long paths):
-two offer registers for each miss queue inside the miss-merge table take the
-queues' pops out of the table's one-cycle loop (commits 09001d6 and aa409c2,
-review findings R20 and R21, record Offer stage in front of the miss-merge
-table). The bench changed once after the freeze: the power-up
+Two have been made since, both for the top's placed timing. Two offer
+registers for each miss queue inside the miss-merge table take the queues'
+pops out of the table's one-cycle loop (commits 09001d6 and aa409c2, review
+findings R20 and R21, record Offer stage in front of the miss-merge table).
+The table selects each pair's match vector by an AND-OR instead of a
+multiplexer (commit fac4dab), because synthesis's operator sharing moved the
+multiplexer in front of the 16 compares and put the key select back into the
+loop (record Top placement with parallel match and landed scan inputs). The bench changed once after the freeze: the power-up
 resets now fall 50 ps after time zero (commit 1cf83c0), because a reset low
 from time zero has no falling edge and the two-state simulator then applied
 the synchronizers' asynchronous clears one edge late, which failed
@@ -57,20 +61,20 @@ does not trace (scan chains, the IR split between levels, flat timing).
 |---|---|---|---|
 | Hit latency at most 9 core cycles | 8 cycles (`bench_hit_latency_cycles`) | bench, workload run; sign-off runs of both levels | met on RTL |
 | Four lookups a cycle on hits spread over the banks | 4.0 (`bench_lookups_per_cycle`) | bench, workload run | met on RTL |
-| Gate-level simulation from random start states | partition: 24 of 24 runs pass on both netlists; top: 24 of 24 | sign-off runs of 79e9e07 (partition) and 1cf83c0 (top) | met |
+| Gate-level simulation from random start states | partition: 24 of 24 runs pass on both netlists; top: 24 of 24 | sign-off runs of 4f37eda (partition) and 1cf83c0 (top) | met |
 | Line and branch coverage at 90% | bank 100% and 98.75%, top 99.39% and 99.46% | coverage, both levels | met |
 | Mutants (85% and 70%) | bank 93.3% and 95.0%; top 86.7% and 95.0% on the offer stage | bank with the bench of dd195f4; top on 812543e with the offer-stage tests | met |
 | Port budgets (500, 380, 350/380, 1,100 ps) | constraints pass the early check at both levels | CI early checks | met in constraints |
-| Partition utilization 46% | 44.4% routed (own check, 45% to 47%) | partition of 79e9e07 | open: the outline is about 210 um2 too large |
+| Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
 | Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 2.00 | floorplan of the top by data flow, 8b371f9 | met |
 | SLVT at most 32% of cells | bank 7.60% routed, top 6.18% of the routed top with its partitions | second pass; own SLVT check on the routed top | met |
-| Placed func-mode WNS at SS within -47 ps | bank +31.1 ps (79e9e07); top -85.6 ps before the offer stage (8b371f9), -124.4 ps with it (812543e), both on the miss-merge loop or scan inputs | partition of 79e9e07; top placements with a region a unit | open at the top |
-| Setup and hold after routing, every mode and corner | partition -4.7 ps setup at SS on 7 endpoints, +4.9 ps hold at FF (sign-off of 79e9e07); top -625.7 ps and -292.2 ps (sign-off), -443.8 ps and -87.2 ps at FF in the flow's final report of cfead5d | sign-off runs of both levels; top run of cfead5d | open |
-| Clock slew and port register skew | partition met, 33.0 ps clock slew at TT and 26.2 ps skew (79e9e07); top skew 147.5 ps (limit 47.15) | sign-off runs of both levels | open |
-| Detailed routing without violations | partition none after seven iterations (79e9e07); top 20,919 after one iteration | second pass; top run of cfead5d | open |
-| DRC and LVS | partition clean in sign-off of 79e9e07 (the deck ran on 36 of 121 windows); top 15 of 18 rules failing and 1,331 shorts | sign-off runs of both levels | open |
+| Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top -0.3 ps (95ba7fc) | placements of both levels | met |
+| Setup and hold after routing, every mode and corner | partition +17.4 ps setup at SS, +7.3 ps hold (sign-off of 4f37eda); top -625.7 ps and -292.2 ps (sign-off), -443.8 ps and -87.2 ps at FF in the flow's final report of cfead5d | sign-off runs of both levels; top run of cfead5d | open |
+| Clock slew and port register skew | partition met (sign-off of 4f37eda); top skew 147.5 ps (limit 47.15) | sign-off runs of both levels | open |
+| Detailed routing without violations | partition none after seven iterations and the timing ECO (4f37eda); top 20,919 after one iteration | second pass; top run of cfead5d | open |
+| DRC and LVS | partition clean in sign-off of 4f37eda (the deck ran on 36 of 110 windows); top 15 of 18 rules failing and 1,331 shorts | sign-off runs of both levels | open |
 | Static IR drop at most 1.5% per level, 3% in all | partition passes sign-off's IR check (second pass) and the own check (0.72%); top 9.73% on VSS in sign-off (run of 1cf83c0), 2.09% in the own check of the top of cfead5d, 1.28% (VDD) in the own check of the placed top with the grid of 44c2dd6, 1.88% at its partition pins with the partition's own | sign-off runs; own IR check | open at the top |
-| Sign-off of both levels | partition SIGNOFF OPEN (79e9e07): 26 passed, setup at SS the only miss; top SIGNOFF FAIL, 19 passed | whole runs with `--record` | open |
+| Sign-off of both levels | partition SIGNOFF PASS, 29 passed (4f37eda); top SIGNOFF FAIL, 19 passed (1cf83c0) | whole runs with `--record` | open |
 | Flat timing in both modes at SS and FF | func -443.8 ps setup and -116.9 ps hold at SS, -92.9 ps hold at FF; shift -56.6 ps hold at SS; skew over every level 139.3 ps | flat timing of the top of cfead5d on the second pass's partition | open |
 
 Closed: the specification and its protocol model check, the full-size RTL of
@@ -87,38 +91,30 @@ timing), each shown to fail on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's timing and clock tree. With a placement region for every unit
-  the top places at -85.6 ps (run of 8b371f9, `runs/top_floorplan.rst`),
-  and its own logic at -53.3 ps on the match-and-allocate loop. With the
-  offer stage it places at -124.4 ps (run of 812543e,
-  `runs/offer_stage.rst`): the loop is bound by about 30 logic stages from
-  the candidate register, whose fan-out to the 16 entries' key select takes
-  152 ps before the first compare gate. The clock gates now hang on the register
-  tree (44c2dd6): the registers arrive at 447.8 to 495.4 ps at SS after the
-  tree (47.5 ps of spread, was 612.9 to 726.9 ps), but a balanced tree clocks
-  each gate early by its subtree, and the gate enables of the loop then miss
-  by up to 254.5 ps before repair. Setup repair after the tree runs again,
-  bounded, and does not recover those paths. The sign-off figures in the
-  table above are from the run of 1cf83c0.
-- Routing. The partition's five SRAMs now stand in one row along the north
-  edge over a full-width band (`runs/bank_floorplan.rst`); it routes with
-  no markers in seven iterations, and its sign-off finds routing, DRC, LVS,
-  clocks and slew clean. It misses setup by 4.7 ps at SS and its routed
-  utilization is 44.4%. The top stops after one iteration of detailed routing (20,919
-  markers in the run of cfead5d).
+- The top's clock tree and repair. The top places at -0.3 ps with the
+  parallel match and the partition scan inputs landed in top flops (run of
+  95ba7fc, `runs/top_loop.rst`). Its tree on that placement clocks the
+  registers at 418.9 to 504.7 ps at SS (85.8 ps of spread), and each clock
+  gate early by its subtree (76 to 134 ps). Setup after the tree reads
+  -253.7 ps at the miss-merge table's entry gate enables, which the loop
+  drives, and repair reached -173.5 ps in 90 iterations before it was
+  stopped. Gates that drive their registers directly, or registered
+  enables, are the next step. The sign-off figures in the table above are
+  from the run of 1cf83c0.
+- The top's routing. Its last routed run (cfead5d) stopped after one
+  iteration of detailed routing at 20,919 markers; the top has not been
+  routed since its floorplan by data flow.
 - The top's IR drop (VSS 9.73% in sign-off, run of 1cf83c0). Its cause was
   found: the partition grid's 1.0 um halo left the channels' top-row rail
   without a via stack to the straps. The grid halo is now 0.5 um, and the
   own check at placement fell from 372 to 25 mV on VSS, but it still fails
   (VDD 4.17%) at BUFx24 repeaters on `scan_en`, which it counts as
   switching; no sign-off run has judged the mended grid.
-- The ECO stage (`flow/eco.tcl`) repairs setup and hold on extracted wires
-  and routes only the changed nets. Its first trial failed because it
-  extracted in the session that routed, and extraction rewrites the wires.
-  Mended, it repaired the second pass to +0.2 ps and +8.0 ps before routing
-  and went from 240 to 217 markers in four iterations, about 25 minutes each
-  on 3 threads, but that run was stopped and the stage stays off in the base
-  flow (`runs/eco_stage.rst`).
+- The top does not use the timing ECO stage (`flow/eco.tcl`) yet. On the
+  partition it closed the routed database: extraction in a session of its
+  own, repair by sizing and hold buffers, buffers on tie nets removed, and
+  the 106 changed nets routed to no markers in 30 minutes at 8 threads (run
+  of 4f37eda).
 - ECO A (`eco/s2ac_bank_eco_a.tcl`) adds one gate to the resolve logic. On
   the second pass's final database, with the stage's repair in the same run
   (run of 4b7d0f2, stopped after three iterations), it is proved equivalent
@@ -165,10 +161,6 @@ Open, each listed in `signoff/pending` with its figure:
   block's fill walks again, as the specification requires, and the untimed
   residency check took it for an eviction (`runs/eco_revision.rst`). The
   frozen base bench keeps that check, a listed weakness.
-- The partition's third run (commit 975d7b4: 348 rows for 46% routed
-  utilization, SRAM input branches) reached global route at -19.7 ps of
-  setup after repair and was stopped in its third detailed-routing
-  iteration, at 915 markers after the second (`runs/bank_floorplan.rst`).
 - The `duplicates` tool lists repeated structure (the distributor's fill and
   replay buffers, the two SRAM models, port lists, the offer registers'
   shift beside the miss queue's, the two pad loops of `flow/clock_pad.tcl`,
