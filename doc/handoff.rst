@@ -247,15 +247,15 @@ the partition and 300 at the top.
      - Verdict
      - Run
    * - ``s2ac_bank``
-     - SIGNOFF OPEN, 26 checks passed, setup at SS missed by 4.7 ps
-     - commit 79e9e07, record Bank floorplan with the SRAMs in one row
+     - SIGNOFF PASS, 29 checks passed
+     - flow of 4f37eda, record Bank floorplan with the SRAMs in one row
    * - ``s2ac_top``
      - SIGNOFF FAIL, 19 checks passed
      - configuration of 1cf83c0, record Top on the routed partition, and the
        partition's second pass
    * - ``s2ac_bank_eco``
-     - not yet run as a whole
-     - 
+     - SIGNOFF PASS, 30 checks passed
+     - flow of b582e20, records ECO revision RTL and Equivalence results
    * - ``s2ac_top_eco``
      - not yet run
      - 
@@ -268,13 +268,13 @@ the partition and 300 at the top.
      - Run
    * - ``s2ac_bank``, base
      - passed, 3,771 registers and 75 outputs proved equal
-     - commit 79e9e07, whole sign-off run
+     - flow of 4f37eda, whole sign-off run
    * - ``s2ac_top``, base
      - passed
      - configuration of 1cf83c0, whole sign-off run
    * - ``s2ac_bank``, ECO A
-     - passed, 6 of 6 items, on the second pass's database
-     - commit 4b7d0f2, record ECO stage on the routed partition
+     - passed, 6 of 6 items, 3,771 registers and 75 outputs proved equal
+     - flow of b582e20, whole sign-off run
    * - ``s2ac_top``, ECO B
      - not yet run
      - 
@@ -288,17 +288,15 @@ the partition and 300 at the top.
      - Run
    * - A, partition master
      - 150
-     - 134 (130 added, 4 moved), on the second pass's database
-     - commit 4b7d0f2, record ECO stage on the routed partition
+     - 4 (4 added)
+     - flow of b582e20, whole sign-off run
    * - B, top
      - 300
      - not yet run
      - 
 
-ECO A was applied to the partition's second pass, which the redrawn
-partition with its SRAMs in one row has since replaced. Its equivalence and
-disturbance must therefore be run again on the final base database before
-they describe the delivered revision.
+ECO A was applied once to the closed base partition, and its proofs are
+listed in the record Equivalence results.
 
 Open items
 ----------
@@ -312,10 +310,10 @@ and this table follows it.
    * - Pending row
      - What is open
    * - ``route_s2ac_top``
-     - The top's clock tree clocks its gates early by their subtrees. Setup
-       after the tree is -180.1 ps after 300 iterations of repair, global
-       routing of that tree leaves 758 overflow markers, and detailed
-       routing has not run on it.
+     - On the placement of 95ba7fc (-0.3 ps) the tree clocks each gate early
+       by its subtree, and setup repair after the tree stops at -173.5 ps on
+       the miss-merge table's entry gate enables; detailed routing has not
+       run on it.
    * - ``s2ac_bank:slack``
      - Setup at SS misses by 4.7 ps on 7 endpoints (run of 79e9e07).
    * - ``targets_utilization``
@@ -338,25 +336,13 @@ and this table follows it.
    * - ``s2ac_top:electrical``
      - Slew reaches 4.05 ns on 48 pins under one-iteration routing.
    * - ``s2ac_top:levels``
-     - The partition's own sign-off run does not pass.
+     - The top's sign-off run is on the first pass's partition; no top has
+       been signed off on the passing partition.
    * - ``ir_split_s2ac_top``
      - The project's IR check fails on the routed top of cfead5d (VDD 2.06%,
        VSS 2.09% against 1.5%).
-   * - ``s2ac_bank_eco:routing``
-     - ECO A was stopped with 534 router markers (run of 4b7d0f2).
-   * - ``s2ac_bank_eco:slack``
-     - ECO A misses setup by 4.0 ps at SS and hold by 10.1 ps at FF (run of
-       4b7d0f2).
-   * - ``s2ac_bank_eco:goals:die_area_um2``
-     - The ECO keeps the second pass's outline of 10,532.9 um2 against at
-       most 10,470 um2.
-   * - ``s2ac_top_eco:bench``
-     - On the ECO revision the random ``mixed`` run finds a walk for a
-       cached page, not yet diagnosed, and the B0 bench patch is not in
-       ``eco/``.
-   * - ``s2ac_bank:rebuilt``, ``s2ac_bank_eco:rebuilt``
-     - The committed partition abstracts wait for the closed runs.
 
-Besides these rows, ECO B has no script yet. ``make eco-s2ac_top`` therefore
-fails, and so does ``make handoff`` for both revisions, until the script is
-written. ``make handoff REVISIONS=base`` does not depend on it.
+Besides these rows, the top has no routed database of the current RTL.
+``make handoff`` of either revision builds the top's flow first, which
+stops in the tree stage's repair as ``route_s2ac_top`` describes, so no
+hand-off of the top exists yet.

@@ -333,9 +333,53 @@ The fill rows add 1,883 core cycles to ``+test=contention`` (2,711 to 4,594)
 and about 0.2 s to each of its runs, so bench, coverage and mutants together
 grow by about 15 s of simulation. The residency change costs nothing.
 
+ECO A on the closed partition
+-----------------------------
+
+ECO A ran once on the partition's final database of 4f37eda, in the ECO
+stage at 4 threads (flow of b582e20)::
+
+  eco: decision gate _15493_/C
+  eco: added eco_a_no_snoop_gate at 58590 47385, driving eco_a_no_snoop
+  eco: 4 cells added, 0 removed, 0 resized, 11 nets to route again
+  eco: detailed route violations 0
+  eco: routed setup wns_ps 17.6 tns_ps 0.0
+
+Detailed routing went 183, 150, 153 and 0 markers in four iterations, 35
+minutes in all, most of it in the first two, which cover the whole die.
+Its whole sign-off with ``--record`` ends SIGNOFF PASS with 30 checks
+passed, among them gate-level simulation, equivalence, frozen and the
+disturbance goal (4 of 150 cells); the proofs are in
+``runs/equivalence.rst``. The earlier trial on the second pass (run of
+4b7d0f2) had to repair the base's own misses in the same run and disturbed
+134 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (4f37eda)
+     - ECO A (b582e20)
+   * - setup at SS (ps)
+     - +17.4
+     - +17.6
+   * - hold at FF (ps)
+     - +7.3
+     - +7.9
+   * - synthesized cells
+     - 13,724
+     - 13,717
+   * - disturbed cells
+     - 
+     - 4
+   * - sign-off
+     - PASS, 29 passed
+     - PASS, 30 passed
+
 Not run
 -------
 
-Gate-level simulation of the ECO revision, the equivalence of the ECO
-netlists, and the ECO revision's whole sign-off wait for the ECO scripts on
-the routed databases. The ECO B script does not exist yet.
+The ECO top (B0) has no routed base to start from, so its ECO stage,
+gate-level simulation, equivalence on the routed netlist and whole sign-off
+have not run. The frozen base bench keeps the untimed residency check that
+``eco/b0_bench.patch`` corrects.

@@ -570,3 +570,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 0
      - 13,724 synthesized, 2,669.4 um2 placed
      - :doc:`bank_floorplan`
+   * - ECO A on the closed partition
+     - b582e20
+     - s2ac_bank (ECO revision)
+     - sign-off
+     - +17.6
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 4 added or moved
+     - :doc:`equivalence`

@@ -43,13 +43,16 @@ gate-level simulation from random start states.
 
 The ECO revision (revision A1 in the partition, B0 at the top) is kept as
 patches in `eco/` and built from a copy by `make eco-src`. Its bench patches
-pass all twelve runs with coverage and mutants at both levels; the ECO
-scripts on the routed databases and its sign-off are still open
-(`runs/eco_revision.rst`).
+pass all twelve runs with coverage and mutants at both levels. ECO A, one
+script run on the closed partition, signs off: SIGNOFF PASS with 30 checks
+passed, equivalent to the synthesis of the patched RTL, 4 cells disturbed
+against 150 (flow of b582e20, `runs/eco_revision.rst`,
+`runs/equivalence.rst`). ECO B has its script but no routed top to run on.
 
 The test command, `make ci`, ends with 17 passed and 0 failed on a clean
-clone of commit de15e75 with an empty HOME; the commits after it change
-records, the README, the pending list and the ECO revision's bench patch.
+clone of commit 7f8c2c7 with an empty HOME, in 24 minutes at 4 jobs; the
+commits after it change records, documents, the pending list and the
+committed partition abstracts.
 
 The figures below come from the runs in `runs/index.rst`. RTL, bench,
 coverage and mutant figures are from commit dd195f4 or later; flow and
@@ -62,8 +65,8 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Hit latency at most 9 core cycles | 8 cycles (`bench_hit_latency_cycles`) | bench, workload run; sign-off runs of both levels | met on RTL |
 | Four lookups a cycle on hits spread over the banks | 4.0 (`bench_lookups_per_cycle`) | bench, workload run | met on RTL |
 | Gate-level simulation from random start states | partition: 24 of 24 runs pass on both netlists; top: 24 of 24 | sign-off runs of 4f37eda (partition) and 1cf83c0 (top) | met |
-| Line and branch coverage at 90% | bank 100% and 98.75%, top 99.39% and 99.46% | coverage, both levels | met |
-| Mutants (85% and 70%) | bank 93.3% and 95.0%; top 86.7% and 95.0% on the offer stage | bank with the bench of dd195f4; top on 812543e with the offer-stage tests | met |
+| Line and branch coverage at 90% | bank 100% and 98.75%, top 99.60% and 99.47% | coverage, both levels (CI of 7f8c2c7) | met |
+| Mutants (85% and 70%) | bank 93.3% and 95.0%; top 86.7% and 95.0% | CI of 7f8c2c7 | met |
 | Port budgets (500, 380, 350/380, 1,100 ps) | constraints pass the early check at both levels | CI early checks | met in constraints |
 | Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
 | Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 2.00 | floorplan of the top by data flow, 8b371f9 | met |
@@ -74,7 +77,7 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Detailed routing without violations | partition none after seven iterations and the timing ECO (4f37eda); top 20,919 after one iteration | second pass; top run of cfead5d | open |
 | DRC and LVS | partition clean in sign-off of 4f37eda (the deck ran on 36 of 110 windows); top 15 of 18 rules failing and 1,331 shorts | sign-off runs of both levels | open |
 | Static IR drop at most 1.5% per level, 3% in all | partition passes sign-off's IR check (second pass) and the own check (0.72%); top 9.73% on VSS in sign-off (run of 1cf83c0), 2.09% in the own check of the top of cfead5d, 1.28% (VDD) in the own check of the placed top with the grid of 44c2dd6, 1.88% at its partition pins with the partition's own | sign-off runs; own IR check | open at the top |
-| Sign-off of both levels | partition SIGNOFF PASS, 29 passed (4f37eda); top SIGNOFF FAIL, 19 passed (1cf83c0) | whole runs with `--record` | open |
+| Sign-off of both levels | partition SIGNOFF PASS, 29 passed (4f37eda), its ECO A revision SIGNOFF PASS, 30 passed (b582e20); top SIGNOFF FAIL, 19 passed (1cf83c0) | whole runs with `--record` | open |
 | Flat timing in both modes at SS and FF | func -443.8 ps setup and -116.9 ps hold at SS, -92.9 ps hold at FF; shift -56.6 ps hold at SS; skew over every level 139.3 ps | flat timing of the top of cfead5d on the second pass's partition | open |
 
 Closed: the specification and its protocol model check, the full-size RTL of
@@ -115,13 +118,6 @@ Open, each listed in `signoff/pending` with its figure:
   own, repair by sizing and hold buffers, buffers on tie nets removed, and
   the 106 changed nets routed to no markers in 30 minutes at 8 threads (run
   of 4f37eda).
-- ECO A (`eco/s2ac_bank_eco_a.tcl`) adds one gate to the resolve logic. On
-  the second pass's final database, with the stage's repair in the same run
-  (run of 4b7d0f2, stopped after three iterations), it is proved equivalent
-  to the synthesis of the patched RTL, keeps pins, outline, clock tree, SRAM
-  places and grid, and disturbs 134 cells against 150, but ends at 534
-  markers, -4.0 ps setup and -10.1 ps hold. Its GDS and views are written
-  and its LEF equals the base's; it has no whole sign-off run yet.
 - ECO B (`eco/s2ac_top_eco_b.tcl`) adds the eight count flops and a view of
   each fill buffer's head for the arbitration, and copies the logic that
   then still differs from the ECO revision's synthesis. No routed top of the
