@@ -277,8 +277,11 @@ written.
      - The new flops are the only ``except`` entries of the ECO top's frozen
        table, each with its reason. The project's floorplan check holds the
        SRAMs and the grid of each ECO database against its base database.
-     - ``frozen`` in the ECO top's sign-off run, and the floorplan check on
-       the ECO databases
+     - ECO B's ``frozen`` check passes on the top's tree database with the
+       eight flops as the only exceptions (``runs/eco_b.rst``); the
+       floorplan check holds the ECO A partition's 5 SRAMs and 19,999 supply
+       shapes to its base (``runs/equivalence.rst``); the ECO top has no
+       routed database and no sign-off run yet
 
 Closure findings
 ----------------

@@ -161,7 +161,8 @@ Open, each listed in `signoff/pending` with its figure:
   replay buffers, the two SRAM models, port lists, the offer registers'
   shift beside the miss queue's, the two pad loops of `flow/clock_pad.tcl`,
   and a clock tree walk that `flow/cts.tcl`, `flow/clock_pad.tcl` and
-  `flow/clock_gates.tcl` each write); not refactored.
+  `flow/clock_gates.tcl` each write, and a scan chain walk in both
+  `eco/s2ac_top_eco_b.tcl` and `scripts/check_targets.tcl`); not refactored.
 
 ## Documents
 
