@@ -131,6 +131,11 @@ Open, each listed in `signoff/pending` with its figure:
 - The top's whole sign-off run is still on the first pass's partition
   views; the top of cfead5d is built on the second pass's views but has no
   sign-off run.
+- CI runs the base revision's bench, coverage and mutants only. The ECO
+  revision's (passing on both levels, `runs/eco_revision.rst`) would add
+  about 35 minutes at 4 jobs to CI's 24, so they run in its whole sign-off
+  runs and by hand (`signoff run signoff/s2ac_top_eco.toml --only
+  design,bench,coverage,mutants` after `make eco-src`).
 - `make signoff` has not been run from a clean checkout to its end. In a
   fresh clone it repeated the partition's second pass exactly through three
   iterations of detailed routing and was stopped for lack of time (the
