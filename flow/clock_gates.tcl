@@ -235,3 +235,139 @@ proc hang_gates {gates clock tolerance wire_delay share tap_cell tap_delay} {
   puts [format "cts: %d clock gates, subtrees %.1f to %.1f ps, registers without a gate at %.1f ps, %d gates on taps, largest estimated error %.1f ps" \
     [llength $gates] [tcl::mathfunc::min {*}$subtrees] [tcl::mathfunc::max {*}$subtrees] $free_mean $moved [tcl::mathfunc::max {*}$errors]]
 }
+
+# Split registers into a number of groups by place
+# Each cut halves the group count across the longer side of the registers'
+# bounding box.
+proc split_registers {registers groups} {
+  if {$groups <= 1} {
+    return [list $registers]
+  }
+  set places {}
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    lappend places [list $x $y $iterm]
+  }
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  set axis 0
+  if {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]} {
+    set axis 1
+  }
+  set sorted [lmap place [lsort -integer -index $axis $places] {lindex $place 2}]
+  set first [expr {$groups / 2}]
+  set count [expr {int(round([llength $sorted] * double($first) / $groups))}]
+  return [concat \
+    [split_registers [lrange $sorted 0 [expr {$count - 1}]] $first] \
+    [split_registers [lrange $sorted $count end] [expr {$groups - $first}]]]
+}
+
+# Split each listed gate into one gate for each cluster of registers
+# A gate whose instance matches a pattern takes the given cell and the first
+# cluster of at most fanout registers, and a copy of it, sharing the enable
+# and test inputs, takes each further cluster. Each sits at the centre of its
+# cluster and drives it with no buffer below it. Returns the gate list with
+# the copies added, and the gated nets that the tree builder must leave alone.
+proc split_gates {gates patterns cell fanout} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "cts: no cell $cell for the directly driven gates"
+  }
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set result {}
+  set direct_nets {}
+  set split 0
+  set copies 0
+  foreach gate $gates {
+    lassign $gate iterm root gated
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set listed 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set listed 1
+        break
+      }
+    }
+    if {!$listed} {
+      lappend result $gate
+      continue
+    }
+
+    # Take the registers straight from the gated net
+    set registers {}
+    foreach sink [$gated getITerms] {
+      if {![$sink isInputSignal]} continue
+      set sink_master [[$sink getInst] getMaster]
+      if {[string match BUF* [$sink_master getName]] || [string match INV* [$sink_master getName]]} {
+        error "cts: $name drives a buffer before the tree is built"
+      }
+      lappend registers $sink
+    }
+    set groups [split_registers $registers [expr {int(ceil([llength $registers] / double($fanout)))}]]
+
+    # Give each cluster its gate, the first the original
+    $inst swapMaster $master
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set cluster_gate $inst
+        set cluster_net $gated
+      } else {
+        set cluster_gate [odb::dbInst_create $block $master ${name}_$index]
+        set cluster_net [odb::dbNet_create $block "[$gated getName]_$index"]
+        $cluster_net setSigType [$gated getSigType]
+        foreach pin {ENA SE} {
+          [$cluster_gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        [$cluster_gate findITerm GCLK] connect $cluster_net
+        foreach register $group {
+          $register disconnect
+          $register connect $cluster_net
+        }
+        incr copies
+      }
+      set x 0
+      set y 0
+      foreach register $group {
+        lassign [$register getAvgXY] found register_x register_y
+        incr x $register_x
+        incr y $register_y
+      }
+      set count [llength $group]
+      $cluster_gate setLocation [expr {$x / $count - $width / 2}] [expr {$y / $count - $height / 2}]
+      $cluster_gate setPlacementStatus PLACED
+      lappend result [list [$cluster_gate findITerm CLK] $root $cluster_net]
+      lappend direct_nets $cluster_net
+      incr index
+    }
+    incr split
+  }
+  puts "cts: $split clock gates drive their registers directly, with $copies copies, at most $fanout registers a gate"
+  return [list $result $direct_nets]
+}
+
+# Clock pin delay and output slew of the directly driven gates at SS
+proc direct_gate_summary {nets clock} {
+  set delays {}
+  set slews {}
+  foreach net $nets {
+    set gate [[$net getFirstOutput] getInst]
+    set at_gate [gate_arrival [$gate getName]/CLK $clock]
+    set below {}
+    foreach pin [gate_registers $net] {
+      set arrival [gate_arrival [gate_pin_name $pin] $clock]
+      if {$arrival ne ""} {
+        lappend below $arrival
+      }
+      lappend slews [get_property [get_pins [gate_pin_name $pin]] slew_max]
+    }
+    if {$at_gate ne "" && [llength $below]} {
+      lappend delays [expr {[tcl::mathfunc::max {*}$below] - $at_gate}]
+    }
+  }
+  puts [format "cts: %d directly driven gates, %.1f to %.1f ps from clock pin to the last register, register clock slew up to %.1f ps at SS" \
+    [llength $nets] [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays] [tcl::mathfunc::max {*}$slews]]
+}

@@ -70,6 +70,17 @@ if {[info exists gates_on_register_tree] && $gates_on_register_tree} {
   puts "cts: [llength $gate_clocks] clock gates held off the tree"
 }
 
+# Split the listed gates over their registers
+# Below a gate in the miss-merge table's loop the tree builder put two or
+# three levels of buffers, 76 to 134 ps from the gate's clock pin to its
+# registers. The loop's registers are behind such gates and the loop ends at
+# their enables, so that delay is lost twice in one cycle. A copy of the gate
+# beside each cluster of registers drives it with no buffer below it.
+set direct_nets {}
+if {[llength $gate_clocks] && [info exists direct_gate_patterns]} {
+  lassign [split_gates $gate_clocks $direct_gate_patterns $direct_gate_cell $direct_gate_fanout] gate_clocks direct_nets
+}
+
 # Build the tree
 # The Vt flavor of the clock buffers is the level's choice (R by default)
 if {![info exists clock_buffer_flavor]} {
@@ -83,6 +94,7 @@ if {![info exists cts_extra_args]} {
 if {[llength $gate_clocks]} {
   set clock_nets [list [$clock_root getName]]
   foreach gate $gate_clocks {
+    if {[lindex $gate 2] in $direct_nets} continue
     lappend clock_nets [[lindex $gate 2] getName]
   }
   lappend cts_extra_args -clk_nets [join $clock_nets " "]
@@ -191,6 +203,9 @@ if {[llength $gate_clocks]} {
   lassign [gate_means $gate_clocks core_clk] free_mean gated_mean
   puts [format "cts: gates hung, core_clk ss latency %.1f to %.1f ps, mean %.1f, spread %.1f, registers without a gate at %.1f ps, behind a gate at %.1f ps" \
     $least $most $mean [expr {$most - $least}] $free_mean $gated_mean]
+  if {[llength $direct_nets]} {
+    direct_gate_summary $direct_nets core_clk
+  }
 }
 
 # Hang each partition clock pin where the tree arrives early by the
@@ -326,6 +341,9 @@ foreach clock [get_clocks *] {
     puts $line
     puts $report $line
   }
+}
+if {[llength $direct_nets]} {
+  direct_gate_summary $direct_nets core_clk
 }
 
 # Count the tree's levels, buffers and gates from the root to each register
