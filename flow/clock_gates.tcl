@@ -96,8 +96,9 @@ proc gate_means {gates clock} {
 # early by a share of that subtree and the tap's delay. The wire from the
 # tap to the gate counts at a fixed delay per um. A gate hung straight on a
 # tree net slowed the registers below that net by up to 72 ps, which the
-# tap, with one input pin on the net, avoids.
-proc hang_gates {gates clock tolerance wire_delay share tap_cell tap_delay} {
+# tap, with one input pin on the net, avoids. A gate that drives its
+# registers directly is hung with its clock pin at the registers' time.
+proc hang_gates {gates clock tolerance wire_delay share tap_cell tap_delay {direct_nets {}}} {
   global func_sdc
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -177,12 +178,15 @@ proc hang_gates {gates clock tolerance wire_delay share tap_cell tap_delay} {
       }
     }
     if {$at_gate eq "" || ![llength $below]} continue
-    lappend measured [list $iterm [expr {[gate_mean $below] - $at_gate}]]
+    lappend measured [list $iterm [expr {[gate_mean $below] - $at_gate}] [expr {$gated in $direct_nets}]]
   }
   foreach entry $measured {
-    lassign $entry iterm subtree
+    lassign $entry iterm subtree direct
     lappend subtrees $subtree
     set target [expr {$free_mean - $share * $subtree - $tap_delay}]
+    if {$direct} {
+      set target [expr {$free_mean - $tap_delay}]
+    }
     lassign [$iterm getAvgXY] found gate_x gate_y
     set best ""
     set best_error 1e30
@@ -236,13 +240,10 @@ proc hang_gates {gates clock tolerance wire_delay share tap_cell tap_delay} {
     [llength $gates] [tcl::mathfunc::min {*}$subtrees] [tcl::mathfunc::max {*}$subtrees] $free_mean $moved [tcl::mathfunc::max {*}$errors]]
 }
 
-# Split registers into a number of groups by place
-# Each cut halves the group count across the longer side of the registers'
-# bounding box.
-proc split_registers {registers groups} {
-  if {$groups <= 1} {
-    return [list $registers]
-  }
+# Split registers into clusters by place
+# Each cut halves a cluster across the longer side of its bounding box,
+# until it holds at most fanout registers within span on either side.
+proc split_registers {registers fanout span} {
   set places {}
   foreach iterm $registers {
     lassign [$iterm getAvgXY] found x y
@@ -250,25 +251,27 @@ proc split_registers {registers groups} {
   }
   set xs [lmap place $places {lindex $place 0}]
   set ys [lmap place $places {lindex $place 1}]
-  set axis 0
-  if {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]} {
-    set axis 1
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $registers] <= 1 || ([llength $registers] <= $fanout && max($width, $height) <= $span)} {
+    return [list $registers]
   }
+  set axis [expr {$height > $width}]
   set sorted [lmap place [lsort -integer -index $axis $places] {lindex $place 2}]
-  set first [expr {$groups / 2}]
-  set count [expr {int(round([llength $sorted] * double($first) / $groups))}]
+  set half [expr {[llength $sorted] / 2}]
   return [concat \
-    [split_registers [lrange $sorted 0 [expr {$count - 1}]] $first] \
-    [split_registers [lrange $sorted $count end] [expr {$groups - $first}]]]
+    [split_registers [lrange $sorted 0 [expr {$half - 1}]] $fanout $span] \
+    [split_registers [lrange $sorted $half end] $fanout $span]]
 }
 
 # Split each listed gate into one gate for each cluster of registers
 # A gate whose instance matches a pattern takes the given cell and the first
-# cluster of at most fanout registers, and a copy of it, sharing the enable
-# and test inputs, takes each further cluster. Each sits at the centre of its
-# cluster and drives it with no buffer below it. Returns the gate list with
-# the copies added, and the gated nets that the tree builder must leave alone.
-proc split_gates {gates patterns cell fanout} {
+# cluster of at most fanout registers within span um, and a copy of it,
+# sharing the enable and test inputs, takes each further cluster. Each sits
+# at the centre of its cluster and drives it with no buffer below it.
+# Returns the gate list with the copies added, and the gated nets that the
+# tree builder must leave alone.
+proc split_gates {gates patterns cell fanout span} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $cell]
   if {$master eq "NULL"} {
@@ -306,7 +309,7 @@ proc split_gates {gates patterns cell fanout} {
       }
       lappend registers $sink
     }
-    set groups [split_registers $registers [expr {int(ceil([llength $registers] / double($fanout)))}]]
+    set groups [split_registers $registers $fanout [expr {round($span * [$block getDbUnitsPerMicron])}]]
 
     # Give each cluster its gate, the first the original
     $inst swapMaster $master
@@ -345,7 +348,7 @@ proc split_gates {gates patterns cell fanout} {
     }
     incr split
   }
-  puts "cts: $split clock gates drive their registers directly, with $copies copies, at most $fanout registers a gate"
+  puts "cts: $split clock gates drive their registers directly, with $copies copies, at most $fanout registers within $span um a gate"
   return [list $result $direct_nets]
 }
 

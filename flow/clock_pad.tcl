@@ -12,7 +12,9 @@
 #
 # A sink's latency is its clock arrival at the corner given; a partition
 # clock pin counts with the partition's own insertion delay added, so that
-# its registers are lined up with the top's.
+# its registers are lined up with the top's. The clock pin of a gate that
+# drives its registers directly is a sink of its own, so that the gate's
+# enable is timed against the registers' time.
 
 # Clock arrival at a pin in ps at one corner, or an empty string
 proc clock_pad_arrival {pin_name clock corner} {
@@ -40,7 +42,7 @@ proc clock_pad_pin_name {iterm} {
 
 # Sinks of a clock below its root net, with their latency in ps:
 # a list of {iterm latency}
-proc clock_pad_sinks {root clock corner extra_latency} {
+proc clock_pad_sinks {root clock corner extra_latency {gate_sinks {}}} {
   set sinks {}
   set pending [list $root]
   while {[llength $pending]} {
@@ -50,6 +52,13 @@ proc clock_pad_sinks {root clock corner extra_latency} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
+      if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK" && [$inst getName] in $gate_sinks} {
+        set arrival [clock_pad_arrival [clock_pad_pin_name $iterm] $clock $corner]
+        if {$arrival ne ""} {
+          lappend sinks [list $iterm $arrival]
+        }
+        continue
+      }
       if {[string match BUF* $master] || [string match INV* $master] || [string match ICG* $master]} {
         if {[[$iterm getMTerm] getName] ni {A CLK}} continue
         set output [$inst getFirstOutput]
@@ -76,14 +85,14 @@ proc clock_pad_sinks {root clock corner extra_latency} {
 #   cell       the pad buffer, and its delay in ps
 #   target     the target latency in ps, or an empty string to take it
 #              from the quantile
-proc clock_pad {clock corner quantile target tolerance cell cell_delay extra_latency {share 1.0}} {
+proc clock_pad {clock corner quantile target tolerance cell cell_delay extra_latency {share 1.0} {gate_sinks {}}} {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
   set root [$block findNet [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]
   if {$root eq "NULL"} {
     error "clock_pad: no root net for $clock"
   }
-  set sinks [clock_pad_sinks $root $clock $corner $extra_latency]
+  set sinks [clock_pad_sinks $root $clock $corner $extra_latency $gate_sinks]
   if {![llength $sinks]} {
     error "clock_pad: no sinks of $clock"
   }

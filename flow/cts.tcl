@@ -78,7 +78,7 @@ if {[info exists gates_on_register_tree] && $gates_on_register_tree} {
 # beside each cluster of registers drives it with no buffer below it.
 set direct_nets {}
 if {[llength $gate_clocks] && [info exists direct_gate_patterns]} {
-  lassign [split_gates $gate_clocks $direct_gate_patterns $direct_gate_cell $direct_gate_fanout] gate_clocks direct_nets
+  lassign [split_gates $gate_clocks $direct_gate_patterns $direct_gate_cell $direct_gate_fanout $direct_gate_span] gate_clocks direct_nets
 }
 
 # Build the tree
@@ -196,7 +196,7 @@ foreach entry $sram_clocks {
 
 # Hang each clock gate early by its subtree
 if {[llength $gate_clocks]} {
-  hang_gates $gate_clocks core_clk $gate_hang_tolerance $gate_wire_delay $gate_hang_share $gate_tap_cell $gate_tap_delay
+  hang_gates $gate_clocks core_clk $gate_hang_tolerance $gate_wire_delay $gate_hang_share $gate_tap_cell $gate_tap_delay $direct_nets
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   lassign [clock_latency_summary core_clk ss] least most mean count
@@ -284,10 +284,11 @@ if {[info exists clock_pad_quantile]} {
     set extra_latency [dict create [lindex $partition_masters 0] $partition_latency]
   }
   set pad_target ""
+  set direct_gates [lmap net $direct_nets {[[$net getFirstOutput] getInst] getName}]
   set pass 0
   foreach share $clock_pad_shares {
     lassign [clock_pad core_clk ss $clock_pad_quantile $pad_target $clock_pad_tolerance \
-      $clock_pad_cell $clock_pad_delay $extra_latency $share] added pad_target
+      $clock_pad_cell $clock_pad_delay $extra_latency $share $direct_gates] added pad_target
     estimate_parasitics -placement
     lassign [clock_latency_summary core_clk ss] least most mean count
     puts [format "cts: after padding pass %d, core_clk ss latency %.1f to %.1f ps, mean %.1f" $pass $least $most $mean]
