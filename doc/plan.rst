@@ -252,7 +252,13 @@ Each is bounded by ``set_max_delay -ignore_clock_latency`` of one period of
 the receiving clock and has ``set_false_path -hold``.
 
 Clock gates are instances of ``s2ac_clock_gate`` on register groups with a
-common enable, with ``scan_en`` on their test input.
+common enable, with ``scan_en`` on their test input. At the top, the gates of
+the miss-merge table's entries and offer registers drive their registers with
+no buffer below them. The clock tree stage splits each into one ICGx4 gate
+for each cluster of at most 16 registers within 24 um, and aligns the gates'
+clock pins with the other registers. The table's match-and-allocate loop
+starts at these registers and ends at the gates' enables, so a tree below the
+gates would cost its delay twice in one cycle.
 
 Sizes
 -----

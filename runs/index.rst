@@ -526,3 +526,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 
      - 50,316
      - :doc:`top_loop`
+   * - top clock gates driving their registers directly
+     - 39b8940 on the placement of 95ba7fc (also b0d1e02 and 014a32c)
+     - s2ac_top
+     - clock tree, setup repair stopped at iteration 160
+     - -326.8 before repair, -129.7 at iteration 160
+     - -130,460 before repair, -92,280 at iteration 160
+     - not run
+     - not routed
+     - not routed
+     - 251 directly driven gates, register latency 418.3 to 523.6 ps at SS
+     - :doc:`top_gates`
