@@ -96,8 +96,9 @@ proc gate_means {gates clock} {
 # early by a share of that subtree and the tap's delay. The wire from the
 # tap to the gate counts at a fixed delay per um. A gate hung straight on a
 # tree net slowed the registers below that net by up to 72 ps, which the
-# tap, with one input pin on the net, avoids.
-proc hang_gates {gates clock tolerance wire_delay share tap_cell tap_delay} {
+# tap, with one input pin on the net, avoids. A gate that drives its
+# registers directly is hung with its clock pin at the registers' time.
+proc hang_gates {gates clock tolerance wire_delay share tap_cell tap_delay {direct_nets {}}} {
   global func_sdc
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -177,12 +178,15 @@ proc hang_gates {gates clock tolerance wire_delay share tap_cell tap_delay} {
       }
     }
     if {$at_gate eq "" || ![llength $below]} continue
-    lappend measured [list $iterm [expr {[gate_mean $below] - $at_gate}]]
+    lappend measured [list $iterm [expr {[gate_mean $below] - $at_gate}] [expr {$gated in $direct_nets}]]
   }
   foreach entry $measured {
-    lassign $entry iterm subtree
+    lassign $entry iterm subtree direct
     lappend subtrees $subtree
     set target [expr {$free_mean - $share * $subtree - $tap_delay}]
+    if {$direct} {
+      set target [expr {$free_mean - $tap_delay}]
+    }
     lassign [$iterm getAvgXY] found gate_x gate_y
     set best ""
     set best_error 1e30
@@ -234,4 +238,139 @@ proc hang_gates {gates clock tolerance wire_delay share tap_cell tap_delay} {
   }
   puts [format "cts: %d clock gates, subtrees %.1f to %.1f ps, registers without a gate at %.1f ps, %d gates on taps, largest estimated error %.1f ps" \
     [llength $gates] [tcl::mathfunc::min {*}$subtrees] [tcl::mathfunc::max {*}$subtrees] $free_mean $moved [tcl::mathfunc::max {*}$errors]]
+}
+
+# Split registers into clusters by place
+# Each cut halves a cluster across the longer side of its bounding box,
+# until it holds at most fanout registers within span on either side.
+proc split_registers {registers fanout span} {
+  set places {}
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    lappend places [list $x $y $iterm]
+  }
+  set xs [lmap place $places {lindex $place 0}]
+  set ys [lmap place $places {lindex $place 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $registers] <= 1 || ([llength $registers] <= $fanout && max($width, $height) <= $span)} {
+    return [list $registers]
+  }
+  set axis [expr {$height > $width}]
+  set sorted [lmap place [lsort -integer -index $axis $places] {lindex $place 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat \
+    [split_registers [lrange $sorted 0 [expr {$half - 1}]] $fanout $span] \
+    [split_registers [lrange $sorted $half end] $fanout $span]]
+}
+
+# Split each listed gate into one gate for each cluster of registers
+# A gate whose instance matches a pattern takes the given cell and the first
+# cluster of at most fanout registers within span um, and a copy of it,
+# sharing the enable and test inputs, takes each further cluster. Each sits
+# at the centre of its cluster and drives it with no buffer below it.
+# Returns the gate list with the copies added, and the gated nets that the
+# tree builder must leave alone.
+proc split_gates {gates patterns cell fanout span} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "cts: no cell $cell for the directly driven gates"
+  }
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set result {}
+  set direct_nets {}
+  set split 0
+  set copies 0
+  foreach gate $gates {
+    lassign $gate iterm root gated
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set listed 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set listed 1
+        break
+      }
+    }
+    if {!$listed} {
+      lappend result $gate
+      continue
+    }
+
+    # Take the registers straight from the gated net
+    set registers {}
+    foreach sink [$gated getITerms] {
+      if {![$sink isInputSignal]} continue
+      set sink_master [[$sink getInst] getMaster]
+      if {[string match BUF* [$sink_master getName]] || [string match INV* [$sink_master getName]]} {
+        error "cts: $name drives a buffer before the tree is built"
+      }
+      lappend registers $sink
+    }
+    set groups [split_registers $registers $fanout [expr {round($span * [$block getDbUnitsPerMicron])}]]
+
+    # Give each cluster its gate, the first the original
+    $inst swapMaster $master
+    set index 0
+    foreach group $groups {
+      if {$index == 0} {
+        set cluster_gate $inst
+        set cluster_net $gated
+      } else {
+        set cluster_gate [odb::dbInst_create $block $master ${name}_$index]
+        set cluster_net [odb::dbNet_create $block "[$gated getName]_$index"]
+        $cluster_net setSigType [$gated getSigType]
+        foreach pin {ENA SE} {
+          [$cluster_gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        [$cluster_gate findITerm GCLK] connect $cluster_net
+        foreach register $group {
+          $register disconnect
+          $register connect $cluster_net
+        }
+        incr copies
+      }
+      set x 0
+      set y 0
+      foreach register $group {
+        lassign [$register getAvgXY] found register_x register_y
+        incr x $register_x
+        incr y $register_y
+      }
+      set count [llength $group]
+      $cluster_gate setLocation [expr {$x / $count - $width / 2}] [expr {$y / $count - $height / 2}]
+      $cluster_gate setPlacementStatus PLACED
+      lappend result [list [$cluster_gate findITerm CLK] $root $cluster_net]
+      lappend direct_nets $cluster_net
+      incr index
+    }
+    incr split
+  }
+  puts "cts: $split clock gates drive their registers directly, with $copies copies, at most $fanout registers within $span um a gate"
+  return [list $result $direct_nets]
+}
+
+# Clock pin delay and output slew of the directly driven gates at SS
+proc direct_gate_summary {nets clock} {
+  set delays {}
+  set slews {}
+  foreach net $nets {
+    set gate [[$net getFirstOutput] getInst]
+    set at_gate [gate_arrival [$gate getName]/CLK $clock]
+    set below {}
+    foreach pin [gate_registers $net] {
+      set arrival [gate_arrival [gate_pin_name $pin] $clock]
+      if {$arrival ne ""} {
+        lappend below $arrival
+      }
+      lappend slews [get_property [get_pins [gate_pin_name $pin]] slew_max]
+    }
+    if {$at_gate ne "" && [llength $below]} {
+      lappend delays [expr {[tcl::mathfunc::max {*}$below] - $at_gate}]
+    }
+  }
+  puts [format "cts: %d directly driven gates, %.1f to %.1f ps from clock pin to the last register, register clock slew up to %.1f ps at SS" \
+    [llength $nets] [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays] [tcl::mathfunc::max {*}$slews]]
 }
