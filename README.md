@@ -101,8 +101,12 @@ Open, each listed in `signoff/pending` with its figure:
   gate early by its subtree (76 to 134 ps). Setup after the tree reads
   -253.7 ps at the miss-merge table's entry gate enables, which the loop
   drives, and repair reached -173.5 ps in 90 iterations before it was
-  stopped. Gates that drive their registers directly, or registered
-  enables, are the next step. The sign-off figures in the table above are
+  stopped. With the table's entry and offer gates split into copies that
+  drive their registers directly (commit 39b8940, `runs/top_gates.rst`),
+  the gates are no longer early and repair reaches -129.7 ps after 160
+  iterations, still not ending: each entry's one enable driver now reaches
+  every copy over 40 to 60 um. Buffered enables, or enables taken from a
+  register (an RTL change), are the next step. The sign-off figures in the table above are
   from the run of 1cf83c0.
 - The top's routing. Its last routed run (cfead5d) stopped after one
   iteration of detailed routing at 20,919 markers; the top has not been
