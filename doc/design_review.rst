@@ -344,16 +344,18 @@ run that closes it, or says that it is open.
        (run of 95ba7fc), within -47 ps
    * - C8
      - Top: the clock tree is too deep to balance (R22).
-     - Partition insertion cut to 200.8 to 227.0 ps; top clock gates on the
-       register tree, clock wires estimated on M6 and M7.
-     - open: registers at 447.8 to 495.4 ps at SS after the top's tree of
-       44c2dd6, 47.5 ps of spread only with padding
+     - Partition insertion cut to 174.0 to 206.0 ps (4f37eda); top clock
+       gates on the register tree, clock wires estimated on M6 and M7.
+     - open: registers at 418.9 to 504.7 ps at SS after the top's tree on
+       the placement of 95ba7fc, 85.8 ps of spread
    * - C9
      - Top: setup repair after the tree and hold repair were off.
      - Both are on again, bounded. The cause of the long repair is the
        clock gates' enables, which a balanced tree clocks early by their
        subtree.
-     - open: setup stayed at -180.1 ps after 385 iterations (44c2dd6)
+     - open: with the table's gates split into copies that drive their
+       registers directly, repair reaches -129.7 ps after 160 iterations and
+       does not end, bound by the entries' shared enable wires (39b8940)
    * - C10
      - Top: detailed routing stopped after one iteration.
      - The router runs to its end once global-route setup is within 50 ps.
