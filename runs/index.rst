@@ -592,3 +592,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - not routed
      - 251 directly driven gates, register latency 418.3 to 523.6 ps at SS
      - :doc:`top_gates`
+   * - top placement on the closed partition's views
+     - 4082b0c
+     - s2ac_top
+     - detailed placement
+     - -74.2
+     - -56,813.4
+     - 
+     - 
+     - 
+     - 50,024
+     - :doc:`top_loop`

@@ -105,8 +105,26 @@ slew on its enable). Two remedies are open: entry gates that drive their
 registers directly (no subtree, so the gate is not early), or enables that
 come from a register. The second is an RTL change to the table.
 
+On the closed partition's views
+-------------------------------
+
+The same flow placed the top again on the views of the closed partition
+(flow of 4f37eda, outline 103.95 x 98.28 um, 194.5 ps of insertion), run of
+4082b0c at 8 threads in build folder ``top-final``. The smaller outline
+shrinks the top's core from 233.98 x 467.91 to 229.66 x 459.27 um and every
+region with it, and the loop misses again::
+
+  place: wns_ps -74.2
+  place: tns_ps -56813.4
+
+The worst paths run from the offer registers through the 16 compares and
+the allocation to the entry keys and the parking SRAM's write data, with
+five fan-out buffers more than on 95ba7fc. The placed target is therefore
+met only on the second pass's views, and it is listed open for the top on
+the closed partition. The table's region was not resized for the new
+outline.
+
 Not run
 -------
 
-These placements use the second pass's partition views, not the SRAM-row
-partition. Routing and sign-off of the top did not run on this placement.
+The runs above 95ba7fc's use the second pass's partition views. Routing and sign-off of the top did not run on this placement.

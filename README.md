@@ -18,8 +18,10 @@ with 23 SRAM macros.
 S2AC is not signed off. The partition `s2ac_bank` is: its whole `signoff`
 run with `--record` ends SIGNOFF PASS with 29 checks passed (flow of commit
 4f37eda, `runs/bank_floorplan.rst`), with setup +17.4 ps at SS, hold +7.3 ps,
-routed utilization 46.4% and a die of 10,216 um2. The top is not: it now
-places at -0.3 ps (run of 95ba7fc, `runs/top_loop.rst`), but setup repair
+routed utilization 46.4% and a die of 10,216 um2. The top is not: it
+places at -0.3 ps on the second pass's partition views (run of 95ba7fc,
+`runs/top_loop.rst`) but at -74.2 ps on the closed partition's smaller
+outline (run of 4082b0c), and setup repair
 after its clock tree stops on the miss-merge table's clock gate enables, and
 its last routed run (cfead5d) predates its floorplan by data flow, the offer
 stage and the parallel match. Every miss is listed in `signoff/pending` with
@@ -71,7 +73,7 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
 | Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 2.00 | floorplan of the top by data flow, 8b371f9 | met |
 | SLVT at most 32% of cells | bank 7.60% routed, top 6.18% of the routed top with its partitions | second pass; own SLVT check on the routed top | met |
-| Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top -0.3 ps (95ba7fc) | placements of both levels | met |
+| Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top -0.3 ps on the second pass's partition views (95ba7fc), -74.2 ps on the closed partition's (4082b0c) | placements of both levels | open at the top on the closed partition |
 | Setup and hold after routing, every mode and corner | partition +17.4 ps setup at SS, +7.3 ps hold (sign-off of 4f37eda); top -625.7 ps and -292.2 ps (sign-off), -443.8 ps and -87.2 ps at FF in the flow's final report of cfead5d | sign-off runs of both levels; top run of cfead5d | open |
 | Clock slew and port register skew | partition met (sign-off of 4f37eda); top skew 147.5 ps (limit 47.15) | sign-off runs of both levels | open |
 | Detailed routing without violations | partition none after seven iterations and the timing ECO (4f37eda); top 20,919 after one iteration | second pass; top run of cfead5d | open |
