@@ -341,7 +341,8 @@ run that closes it, or says that it is open.
      - Height over width 2.0 and a placement region for every unit.
      - placed top of 8b371f9, -85.6 ps (was -174.8 ps); with the parallel
        match and the partition scan inputs landed in top flops, -0.3 ps
-       (run of 95ba7fc), within -47 ps
+       (run of 95ba7fc), within -47 ps on the second pass's views; open on
+       the closed partition's views, -74.2 ps (run of 4082b0c)
    * - C8
      - Top: the clock tree is too deep to balance (R22).
      - Partition insertion cut to 174.0 to 206.0 ps (4f37eda); top clock

@@ -309,6 +309,9 @@ and this table follows it.
 
    * - Pending row
      - What is open
+   * - ``place_wns_s2ac_top``
+     - On the closed partition's views the top places at -74.2 ps against
+       -47 ps (run of 4082b0c), on the miss-merge loop.
    * - ``route_s2ac_top``
      - On the placement of 95ba7fc (-0.3 ps) the tree clocks each gate early
        by its subtree, and setup repair after the tree stops at -173.5 ps on
