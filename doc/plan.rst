@@ -182,9 +182,23 @@ The table below follows a miss whose lookup took its bank slot at edge *s*.
      - miss-merge table
      - pull from the queue head, wire to the table
    * - *s* + 7
-     - walk entry, parking SRAM input, offer registers, pull register
+     - allocation staging, walk state, parking SRAM input, offer registers,
+       pull register
      - miss-merge table
      - pair select, 16-entry compare, take, allocation, offer pop
+
+The loop ends at registers, not at clock-gate enables. A gate's clock pin is
+reached ahead of its registers by the tree below it, so an enable decided
+late in the cycle loses that much, and the gate's own setup is three times a
+register's. An allocation therefore writes the entry's number and the key
+into allocation staging registers, one key for each half of the table, and
+the entry's gate opens at the next edge from that staging register. Until
+the entry holds the key, every reader of the entry (the compares, the walk
+request and the read-out) takes it from the staging register, so each cycle
+sees the keys that a direct write would give. Each offer register's gate
+opens whenever its slot may load, from the valid registers and the queue
+head, and the take selects between the new and the held miss at the
+registers' data inputs.
 
 The queue flags its entries in the cycle in which the marker is in the merge
 input register. The offer stage keeps the marker's domain and page for one

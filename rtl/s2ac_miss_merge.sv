@@ -931,30 +931,54 @@ module s2ac_miss_merge
     end
   end
 
+  // Allocation staging registers
+  // The allocation ends the one-cycle loop at these registers, and the entry
+  // takes the staged key one edge later behind a clock gate whose enable
+  // comes from a register. Until then every reader of the entry sees the
+  // staged key, so each cycle sees the same keys as a direct write.
+  logic [ENTRIES-1:0]       staged;
+  logic [1:0][KEY_BITS-1:0] staged_key;
+  logic [1:0][1:0]          staged_access;
+  logic [1:0][1:0]          staged_bank;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      staged <= '0;
+    end else begin
+      staged <= allocate[0] | allocate[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_key <= half_key;
+    staged_access <= half_access;
+    staged_bank <= half_bank;
+  end
+
   // Entry keys, written once at allocation
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic                gated_clk;
-    logic                load;
     logic [KEY_BITS-1:0] stored_key;
     logic [1:0]          stored_access;
     logic [1:0]          stored_bank;
     logic                context_clk;
     logic                known;
     logic [2:0]          bits;
+    logic                pending;
 
-    assign load = allocate[0][entry] | allocate[1][entry];
+    assign pending = staged[entry];
 
     s2ac_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (pending),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      stored_key <= half_key[entry / HALF];
-      stored_access <= half_access[entry / HALF];
-      stored_bank <= half_bank[entry / HALF];
+      stored_key <= staged_key[entry / HALF];
+      stored_access <= staged_access[entry / HALF];
+      stored_bank <= staged_bank[entry / HALF];
     end
 
     s2ac_clock_gate u_context_gate (
@@ -969,11 +993,11 @@ module s2ac_miss_merge
       bits <= {context_snoop, context_type};
     end
 
-    assign key[entry] = stored_key;
-    assign key_domain[entry] = stored_key[OP_DOMAIN_LSB +: 16];
-    assign key_block[entry] = stored_key[OP_PAGE_LSB + 18 +: 22];
-    assign access[entry] = stored_access;
-    assign entry_bank[entry] = stored_bank;
+    assign key[entry] = pending ? staged_key[entry / HALF] : stored_key;
+    assign key_domain[entry] = key[entry][OP_DOMAIN_LSB +: 16];
+    assign key_block[entry] = key[entry][OP_PAGE_LSB + 18 +: 22];
+    assign access[entry] = pending ? staged_access[entry / HALF] : stored_access;
+    assign entry_bank[entry] = pending ? staged_bank[entry / HALF] : stored_bank;
     assign context_known[entry] = known;
     assign context_bits[entry] = bits;
   end
