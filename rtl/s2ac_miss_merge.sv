@@ -86,6 +86,11 @@ module s2ac_miss_merge
   logic [ENTRIES-1:0][3:0]            parked;
   logic [ENTRIES-1:0][3:0]            read_slot;
   logic [ENTRIES-1:0][KEY_BITS-1:0]   key;
+  logic [KEY_BITS-1:0]                stored_key [ENTRIES];
+  logic [ENTRIES-1:0]                 staged;
+  logic [1:0][KEY_BITS-1:0]           staged_key;
+  logic [1:0][1:0]                    staged_access;
+  logic [1:0][1:0]                    staged_bank;
   logic [ENTRIES-1:0][15:0]           key_domain;
   logic [ENTRIES-1:0][21:0]           key_block;
   logic [ENTRIES-1:0][1:0]            access;
@@ -227,9 +232,22 @@ module s2ac_miss_merge
     end
   end
 
+  // An entry allocated in the last cycle still has its key in a staging
+  // register, so each offer is also compared with both staged keys, and the
+  // entry's staging bit selects between the two results by an AND-OR. A key
+  // select ahead of the compares would put the bit's fan-out to every key
+  // bit into the loop.
+  logic [BANKS-1:0][1:0] staged_match;
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_offer_match
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      assign staged_match[bank][half] = staged_key[half] == offer_data[bank][KEY_BITS-1:0];
+    end
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
-      assign offer_match[bank][entry] = waiting[entry] & (key[entry] == offer_data[bank][KEY_BITS-1:0]);
+      logic same;
+      assign same = (staged[entry] & staged_match[bank][entry / HALF]) |
+                    (~staged[entry] & (stored_key[entry] == offer_data[bank][KEY_BITS-1:0]));
+      assign offer_match[bank][entry] = waiting[entry] & same;
     end
   end
 
@@ -936,10 +954,6 @@ module s2ac_miss_merge
   // takes the staged key one edge later behind a clock gate whose enable
   // comes from a register. Until then every reader of the entry sees the
   // staged key, so each cycle sees the same keys as a direct write.
-  logic [ENTRIES-1:0]       staged;
-  logic [1:0][KEY_BITS-1:0] staged_key;
-  logic [1:0][1:0]          staged_access;
-  logic [1:0][1:0]          staged_bank;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -958,7 +972,6 @@ module s2ac_miss_merge
   // Entry keys, written once at allocation
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic                gated_clk;
-    logic [KEY_BITS-1:0] stored_key;
     logic [1:0]          stored_access;
     logic [1:0]          stored_bank;
     logic                context_clk;
@@ -976,7 +989,7 @@ module s2ac_miss_merge
     );
 
     always_ff @(posedge gated_clk) begin
-      stored_key <= staged_key[entry / HALF];
+      stored_key[entry] <= staged_key[entry / HALF];
       stored_access <= staged_access[entry / HALF];
       stored_bank <= staged_bank[entry / HALF];
     end
@@ -993,7 +1006,7 @@ module s2ac_miss_merge
       bits <= {context_snoop, context_type};
     end
 
-    assign key[entry] = pending ? staged_key[entry / HALF] : stored_key;
+    assign key[entry] = pending ? staged_key[entry / HALF] : stored_key[entry];
     assign key_domain[entry] = key[entry][OP_DOMAIN_LSB +: 16];
     assign key_block[entry] = key[entry][OP_PAGE_LSB + 18 +: 22];
     assign access[entry] = pending ? staged_access[entry / HALF] : stored_access;
