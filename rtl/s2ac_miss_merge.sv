@@ -86,7 +86,7 @@ module s2ac_miss_merge
   logic [ENTRIES-1:0][3:0]            parked;
   logic [ENTRIES-1:0][3:0]            read_slot;
   logic [ENTRIES-1:0][KEY_BITS-1:0]   key;
-  logic [KEY_BITS-1:0]                stored_key [ENTRIES];
+  logic [ENTRIES-1:0][BANKS-1:0]      stored_match;
   logic [ENTRIES-1:0]                 staged;
   logic [1:0][KEY_BITS-1:0]           staged_key;
   logic [1:0][1:0]                    staged_access;
@@ -246,7 +246,7 @@ module s2ac_miss_merge
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
       logic same;
       assign same = (staged[entry] & staged_match[bank][entry / HALF]) |
-                    (~staged[entry] & (stored_key[entry] == offer_data[bank][KEY_BITS-1:0]));
+                    (~staged[entry] & stored_match[entry][bank]);
       assign offer_match[bank][entry] = waiting[entry] & same;
     end
   end
@@ -972,6 +972,7 @@ module s2ac_miss_merge
   // Entry keys, written once at allocation
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic                gated_clk;
+    logic [KEY_BITS-1:0] stored_key;
     logic [1:0]          stored_access;
     logic [1:0]          stored_bank;
     logic                context_clk;
@@ -989,7 +990,7 @@ module s2ac_miss_merge
     );
 
     always_ff @(posedge gated_clk) begin
-      stored_key[entry] <= staged_key[entry / HALF];
+      stored_key <= staged_key[entry / HALF];
       stored_access <= staged_access[entry / HALF];
       stored_bank <= staged_bank[entry / HALF];
     end
@@ -1006,7 +1007,12 @@ module s2ac_miss_merge
       bits <= {context_snoop, context_type};
     end
 
-    assign key[entry] = pending ? staged_key[entry / HALF] : stored_key[entry];
+    // The stored key's own compare with each offer, for the match
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      assign stored_match[entry][bank] = stored_key == offer_data[bank][KEY_BITS-1:0];
+    end
+
+    assign key[entry] = pending ? staged_key[entry / HALF] : stored_key;
     assign key_domain[entry] = key[entry][OP_DOMAIN_LSB +: 16];
     assign key_block[entry] = key[entry][OP_PAGE_LSB + 18 +: 22];
     assign access[entry] = pending ? staged_access[entry / HALF] : stored_access;
