@@ -195,10 +195,11 @@ into allocation staging registers, one key for each half of the table, and
 the entry's gate opens at the next edge from that staging register. Until
 the entry holds the key, every reader of the entry (the compares, the walk
 request and the read-out) takes it from the staging register, so each cycle
-sees the keys that a direct write would give. Each offer register's gate
-opens whenever its slot may load, from the valid registers and the queue
-head, and the take selects between the new and the held miss at the
-registers' data inputs.
+sees the keys that a direct write would give. The offer registers' gates
+open on the take itself, since a take that selected at the registers' data
+inputs would drive each offer's 110 register inputs; each offer gate is
+split into copies beside its registers that drive them with no buffer
+below, so that the gate is not early by a subtree.
 
 The queue flags its entries in the cycle in which the marker is in the merge
 input register. The offer stage keeps the marker's domain and page for one

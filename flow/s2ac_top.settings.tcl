@@ -116,11 +116,21 @@ set gate_hang_tolerance 10.0
 set gate_wire_delay 0.2
 set gate_tap_cell BUFx4_ASAP7_75t_L
 set gate_tap_delay 20.0
-# The table's entry gates open from the allocation staging registers and its
-# offer gates from the valid registers, so the loop ends at register inputs
-# and the gates take the register tree like the others. Gate copies that
-# drove the loop's registers directly (record Top clock gates that drive
-# their registers directly) are no longer listed.
+# The table's entry gates open from the allocation staging registers, so
+# the loop ends at register inputs there and those gates take the register
+# tree like the others. The offer registers' gates still open on the take,
+# since a take that selected at the registers' data inputs drove 110 register
+# inputs of each offer and placed at -134.1 ps (record Allocation staging in
+# the miss-merge table). Each offer gate is split into copies that drive
+# their registers directly, one for each cluster of at most 16 registers
+# within 24 um (record Top clock gates that drive their registers directly),
+# and the copies' clock pins are aligned with the other registers, so that
+# their registers come late by the gate's own delay. The resizer never
+# changes a gate, since ICG cells are barred above.
+set direct_gate_patterns {u_miss_merge.g_offer*.u_offer.g_entry*.u_gate.u_cell}
+set direct_gate_cell ICGx4_ASAP7_75t_L
+set direct_gate_fanout 16
+set direct_gate_span 24.0
 # Registers behind a gate still arrive later than the others by half the
 # gate's subtree, 146.4 ps of spread in all, so early branches are padded up
 # to the arrival that 97% of the sinks reach, in two passes. BUFx2 (RVT)

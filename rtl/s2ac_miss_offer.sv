@@ -137,36 +137,27 @@ module s2ac_miss_offer
   end
 
   // Offer registers
-  // The head takes the second offer whenever that one is valid. Each gate
-  // opens on any cycle in which its slot may load, from registered state and
-  // the queue head, and the late take selects between the new and the held
-  // value, so that the table's loop ends at the registers' data inputs and
-  // not at a gate's enable.
-  logic [DEPTH-1:0] may_load;
-
-  assign may_load[0] = valid[1] | arrive;
-  assign may_load[1] = arrive;
-
+  // The head takes the second offer whenever that one is valid, so the late
+  // take drives only the clock-gate enables.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     logic               gated_clk;
     logic [OP_BITS-1:0] stored;
-    logic [OP_BITS-1:0] loaded;
 
     s2ac_clock_gate u_gate (
       .clk         (clk),
-      .enable      (may_load[slot]),
+      .enable      (load[slot]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     if (slot == 0) begin : g_head
-      assign loaded = valid[1] ? entry[1] : queue_data;
+      always_ff @(posedge gated_clk) begin
+        stored <= valid[1] ? entry[1] : queue_data;
+      end
     end else begin : g_tail
-      assign loaded = queue_data;
-    end
-
-    always_ff @(posedge gated_clk) begin
-      stored <= load[slot] ? loaded : stored;
+      always_ff @(posedge gated_clk) begin
+        stored <= queue_data;
+      end
     end
 
     assign entry[slot] = stored;
