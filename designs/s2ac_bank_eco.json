@@ -29,6 +29,7 @@
       "build/eco/src/rtl/s2ac_reset_sync.sv",
       "build/eco/src/rtl/s2ac_distributor.sv",
       "build/eco/src/rtl/s2ac_miss_queue.sv",
+      "build/eco/src/rtl/s2ac_key_match.sv",
       "build/eco/src/rtl/s2ac_miss_offer.sv",
       "build/eco/src/rtl/s2ac_miss_merge.sv",
       "build/eco/src/rtl/s2ac_domain_cache.sv",

@@ -12,6 +12,7 @@
     "rtl/s2ac_reset_sync.sv",
     "rtl/s2ac_distributor.sv",
     "rtl/s2ac_miss_queue.sv",
+    "rtl/s2ac_key_match.sv",
     "rtl/s2ac_miss_offer.sv",
     "rtl/s2ac_miss_merge.sv",
     "rtl/s2ac_domain_cache.sv",

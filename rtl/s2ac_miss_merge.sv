@@ -237,15 +237,27 @@ module s2ac_miss_merge
   // entry's staging bit selects between the two results by an AND-OR. A key
   // select ahead of the compares would put the bit's fan-out to every key
   // bit into the loop.
-  logic [BANKS-1:0][1:0] staged_match;
+  logic [1:0][BANKS-1:0]          staged_match;
+  logic [BANKS-1:0][KEY_BITS-1:0] offer_key;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_offer_key
+    assign offer_key[bank] = offer_data[bank][KEY_BITS-1:0];
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_staged_match
+    s2ac_key_match #(
+      .KEY_BITS (KEY_BITS)
+    ) u_match (
+      .key       (staged_key[half]),
+      .offer_key (offer_key),
+      .same      (staged_match[half])
+    );
+  end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_offer_match
-    for (genvar half = 0; half < 2; half++) begin : g_half
-      assign staged_match[bank][half] = staged_key[half] == offer_data[bank][KEY_BITS-1:0];
-    end
     for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
       logic same;
-      assign same = (staged[entry] & staged_match[bank][entry / HALF]) |
+      assign same = (staged[entry] & staged_match[entry / HALF][bank]) |
                     (~staged[entry] & stored_match[entry][bank]);
       assign offer_match[bank][entry] = waiting[entry] & same;
     end
@@ -1008,9 +1020,13 @@ module s2ac_miss_merge
     end
 
     // The stored key's own compare with each offer, for the match
-    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      assign stored_match[entry][bank] = stored_key == offer_data[bank][KEY_BITS-1:0];
-    end
+    s2ac_key_match #(
+      .KEY_BITS (KEY_BITS)
+    ) u_match (
+      .key       (stored_key),
+      .offer_key (offer_key),
+      .same      (stored_match[entry])
+    );
 
     assign key[entry] = pending ? staged_key[entry / HALF] : stored_key;
     assign key_domain[entry] = key[entry][OP_DOMAIN_LSB +: 16];

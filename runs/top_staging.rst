@@ -1,0 +1,94 @@
+Allocation staging in the miss-merge table
+==========================================
+
+Setup repair after the top's tree stopped twice on the enables of the
+miss-merge table's entry gates (records Top placement with parallel match
+and landed scan inputs, and Top clock gates that drive their registers
+directly). The allocation decided the enable late in the cycle, and a
+gate's clock pin is reached ahead of its registers by the tree below it, so
+the enable lost that delay and the gate's setup (87 ps at a 130 ps slew,
+against about 35 ps for a register). On the closed partition's views the
+top also placed at -74.2 ps, with the 56-bit key of each half broadcast to
+its 8 entries at the loop's end (run of 4082b0c).
+
+Every run below places the top at 8 threads (``S2AC_THREADS=8``) on the
+closed partition's views (flow of 4f37eda), in build folder ``top-stage``.
+Figures are at SS with ideal clocks on placement parasitics.
+
+Change
+------
+
+An allocation now writes allocation staging registers: one bit for each
+entry and one key for each half of the table, with no enable. The entry's
+gate opens at the next edge from its staging bit and takes the staged key.
+Until then the entry's readers take the key from the staging register, so
+each cycle sees the keys that a direct write would give, and the bench sees
+no change at the ports. The loop now ends at the staging registers' data
+inputs instead of at 16 gate enables and 8 x 56 key inputs.
+
+Four forms were placed.
+
+1. The staging bit selected each entry's key ahead of the compares
+   (cb6b8b5). The bit then drove 56 key selects for each entry, and its
+   fan-out buffers stood in the loop: 12 and 11 loads, 448 ps from the
+   staging register to the first compare gate. The offer registers in this
+   form opened their gates whenever a slot could load and let the take
+   select the new or the held miss at the registers' data inputs.
+2. Each offer is compared with both staged keys on its own, and the
+   staging bit picks between the two results by an AND-OR, like the pair
+   select (2b89fad; 21b63be, with the stored keys in one array, failed the
+   netlist check, since synthesis read the array as a memory). The worst
+   paths then ran from an offer register through the match to the select
+   of the 110 register inputs of the same offer: the take fans out to every
+   bit of both offer registers of a bank.
+3. The offer registers take their gated form again, in which the take
+   drives only the gate enables, and the top's tree stage splits each offer
+   gate into copies beside its registers (c800ac2). The worst path ran from
+   a staging bit through four fan-out buffers (11, 22 and 38 loads) into the
+   compares again: synthesis's logic mapping had folded the separate compare
+   of the stored key into the key select that the entry's other readers use,
+   and so compared the selected key.
+4. Each compare of a key with the four offer heads is a module of its own,
+   ``s2ac_key_match``, one for each entry and one for each staged key.
+   Synthesis keeps every module apart until the end, so the compare of the
+   stored key can no longer take the select's output (pending).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement (SS, ideal clocks)
+     - 4082b0c
+     - cb6b8b5
+     - 2b89fad
+     - c800ac2
+   * - WNS (ps)
+     - -74.2
+     - -228.7
+     - -134.1
+     - -115.7
+   * - TNS (ps)
+     - -56,813.4
+     - -187,720.7
+     - -72,656.5
+     - -32,429.1
+   * - worst path
+     - offer register to an entry key
+     - staging bit to an entry's state
+     - offer register to the same offer's data input
+     - staging bit to an entry's state
+   * - placed cells
+     - 50,024
+     - 57,695
+     - 55,843
+     - 54,096
+
+The bench passes all 16 items on each form. Coverage and mutants of the
+top pass on cb6b8b5 (line 99.61%, branch 99.49%, mutants 86.7% of the
+whole draw and 90% of the control draw), 2b89fad and c800ac2 (line 99.61%,
+branch 99.49% and 99.48%, mutants 90% and 90% on both). No survivor lies in the changed logic:
+they are the offer stage's marker gate clock, the AHB reset synchronizer's
+first stage, the distributor's fill landing and the partition's least
+recently used table.
