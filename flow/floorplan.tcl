@@ -293,7 +293,13 @@ if {$design eq "s2ac_top"} {
   # its minimum width, the box grows in height instead.
   set stack [expr {$context_height + 2 * ($sram_gap + $parking_height) + 2 * $macro_halo}]
   set table_left [expr {$column_east + $region_gap}]
-  set table_logic [expr {[unit_area $table_patterns $walker_patterns] / $region_utilization}]
+  # A level may pack the table denser than the other units, so that the
+  # loop's fan-out from the offer registers to the compares spans less
+  set table_utilization $region_utilization
+  if {[info exists table_region_utilization]} {
+    set table_utilization $table_region_utilization
+  }
+  set table_logic [expr {[unit_area $table_patterns $walker_patterns] / $table_utilization}]
   set logic_left [expr {$sram_x + $context_width + $macro_halo}]
   set logic_room [expr {$x1 - 2 * $region_gap - $merge_min_width - $logic_left}]
   set table_height [expr {max($stack, $table_logic / $logic_room)}]
