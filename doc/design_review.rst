@@ -342,7 +342,9 @@ run that closes it, or says that it is open.
      - placed top of 8b371f9, -85.6 ps (was -174.8 ps); with the parallel
        match and the partition scan inputs landed in top flops, -0.3 ps
        (run of 95ba7fc), within -47 ps on the second pass's views; open on
-       the closed partition's views, -74.2 ps (run of 4082b0c)
+       the closed partition's views, -74.2 ps (run of 4082b0c), -66.0 ps
+       with the allocation staging registers and the key compares kept
+       apart (run of 3524fdd, ``runs/top_staging.rst``)
    * - C8
      - Top: the clock tree is too deep to balance (R22).
      - Partition insertion cut to 174.0 to 206.0 ps (4f37eda); top clock
@@ -356,7 +358,13 @@ run that closes it, or says that it is open.
        subtree.
      - open: with the table's gates split into copies that drive their
        registers directly, repair reaches -129.7 ps after 160 iterations and
-       does not end, bound by the entries' shared enable wires (39b8940)
+       does not end, bound by the entries' shared enable wires (39b8940).
+       With the entry gates opened from allocation staging registers
+       (c800ac2) the entry enables leave the loop, and repair stops at
+       -203.2 ps after 100 iterations on the offer gates' copies: the loop
+       from an offer register to its own gate loses the copy's delay
+       (71.7 ps) and a setup of 81.9 ps at a 157 ps tap slew
+       (``runs/top_staging.rst``)
    * - C10
      - Top: detailed routing stopped after one iteration.
      - The router runs to its end once global-route setup is within 50 ps.

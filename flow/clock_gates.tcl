@@ -180,10 +180,27 @@ proc hang_gates {gates clock tolerance wire_delay share tap_cell tap_delay {dire
     if {$at_gate eq "" || ![llength $below]} continue
     lappend measured [list $iterm [expr {[gate_mean $below] - $at_gate}] [expr {$gated in $direct_nets}]]
   }
+  # A level may list gates whose enable comes from a register. Such a gate
+  # has nearly the whole cycle for its enable, so it is hung early by all of
+  # its subtree and its registers line up with the others.
+  set full_hang_patterns {}
+  if {[info exists ::gate_full_hang_patterns]} {
+    set full_hang_patterns $::gate_full_hang_patterns
+  }
+  set full_hung 0
   foreach entry $measured {
     lassign $entry iterm subtree direct
     lappend subtrees $subtree
-    set target [expr {$free_mean - $share * $subtree - $tap_delay}]
+    set gate_share $share
+    set gate_name [string map [list "\\" ""] [[$iterm getInst] getName]]
+    foreach pattern $full_hang_patterns {
+      if {[string match $pattern $gate_name]} {
+        set gate_share 1.0
+        incr full_hung
+        break
+      }
+    }
+    set target [expr {$free_mean - $gate_share * $subtree - $tap_delay}]
     if {$direct} {
       set target [expr {$free_mean - $tap_delay}]
     }
@@ -235,6 +252,12 @@ proc hang_gates {gates clock tolerance wire_delay share tap_cell tap_delay {dire
   }
   if {![llength $subtrees]} {
     error "cts: no clock gate has a measured subtree"
+  }
+  if {[llength $full_hang_patterns]} {
+    if {$full_hung == 0} {
+      error "cts: no clock gate matches the gates listed to hang early by their whole subtree"
+    }
+    puts "cts: $full_hung clock gates hung early by their whole subtree"
   }
   puts [format "cts: %d clock gates, subtrees %.1f to %.1f ps, registers without a gate at %.1f ps, %d gates on taps, largest estimated error %.1f ps" \
     [llength $gates] [tcl::mathfunc::min {*}$subtrees] [tcl::mathfunc::max {*}$subtrees] $free_mean $moved [tcl::mathfunc::max {*}$errors]]

@@ -116,6 +116,10 @@ set clock_trunk_rule {M4:M7 *2}
 # gates of the miss-merge table before repair).
 set gates_on_register_tree 1
 set gate_hang_share 0.5
+# The table's entry gates open from the allocation staging registers, so
+# they are hung early by their whole subtree, and the entry keys, which the
+# loop starts from, line up with the registers that it ends at.
+set gate_full_hang_patterns {u_miss_merge.g_entry*.u_gate.u_cell}
 set gate_hang_tolerance 10.0
 set gate_wire_delay 0.2
 set gate_tap_cell BUFx4_ASAP7_75t_L

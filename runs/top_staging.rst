@@ -92,3 +92,54 @@ branch 99.49% and 99.48%, mutants 90% and 90% on both). No survivor lies in the 
 they are the offer stage's marker gate clock, the AHB reset synchronizer's
 first stage, the distributor's fill landing and the partition's least
 recently used table.
+
+Clock tree on the placement of c800ac2
+--------------------------------------
+
+The tree stage ran once on the placement of c800ac2 (-115.7 ps), at 6
+threads in build folder ``top-hang``, with the entry gates listed to hang
+early by their whole subtree (``gate_full_hang_patterns``, since their
+enables now come from the staging registers) and the offer gates split into
+58 copies that drive their registers directly::
+
+  cts: 16 clock gates hung early by their whole subtree
+  cts: 178 clock gates, subtrees 23.7 to 128.5 ps, registers without a gate at 387.1 ps, 178 gates on taps
+  cts: core_clk ss latency 449.7 to 538.9 ps, mean 490.6, spread 89.2, 9824 registers
+  cts: core_clk ff latency 270.7 to 320.2 ps, mean 294.7, spread 49.5, 9824 registers
+  cts: core_clk tree 11 to 15 levels to the registers
+
+Setup before repair read -268.5 ps at SS, and repair reached -203.2 ps in
+100 iterations (17 minutes), always on the enables of the offer gates'
+copies, and was stopped. The worst path on the tree's database, before
+repair (placement parasitics)::
+
+  633.6 ^ clkgate_tap_5622819/Y (BUFx4_ASAP7_75t_L)
+  705.3 ^ u_miss_merge.g_offer[1].u_offer.g_entry[0].u_gate.u_cell_3/GCLK (ICGx4_ASAP7_75t_L)
+  706.2 ^ u_miss_merge.g_offer[1].u_offer.offer_data[54]_reg/CLK (SDFHx1_ASAP7_75t_R)
+  ...     compare, match, take, offer pop
+  1726.2 ^ u_miss_merge.g_offer[3].u_offer.cell_576/Y (NAND2x1_ASAP7_75t_SL)  10 loads, slew 168.1
+  1737.0 ^ u_miss_merge.g_offer[3].u_offer.g_entry[0].u_gate.u_cell_3/ENA (ICGx4_ASAP7_75t_L)
+  1527.6 ^ u_miss_merge.g_offer[3].u_offer.g_entry[0].u_gate.u_cell_3/CLK (capture edge, slew 157.1)
+   -81.9   library setup time
+  -275.3   slack (VIOLATED)
+
+The loop now starts and ends at the offer registers' gates. A gate copy's
+registers are clocked by the copy's own delay (71.7 ps for an ICGx4 with
+9 loads) after its clock pin, and the same loop ends at a copy's clock pin:
+launch at 706.2 ps and capture at 584.6 ps, 121.6 ps apart. The copies of
+one gate share one tap buffer, whose wire to the copy gives a clock slew of
+157.1 ps at the gate and 81.9 ps of setup, and each offer's enable drives
+up to 10 copies from an INVx1-sized gate. Placement, with ideal clocks,
+sees the setup of the gate but neither its delay nor the tap's slew.
+
+What is left
+------------
+
+Gating the offer registers costs the loop the gate's delay and setup
+(about 150 ps) after the tree, and selecting at their data inputs costs it
+the take's fan-out to 110 register inputs (placement -134.1 ps). A form of
+the offer pop that needs neither (the take registered and the next cycle's
+candidate taken from the second offer register, or a take that reaches the
+offer registers only in the next cycle) changes when a bank's misses can be
+taken and so the interface specification's miss timing; it was not tried.
+The top's setup after the tree stays open.

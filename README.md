@@ -20,9 +20,11 @@ run with `--record` ends SIGNOFF PASS with 29 checks passed (flow of commit
 4f37eda, `runs/bank_floorplan.rst`), with setup +17.4 ps at SS, hold +7.3 ps,
 routed utilization 46.4% and a die of 10,216 um2. The top is not: it
 places at -0.3 ps on the second pass's partition views (run of 95ba7fc,
-`runs/top_loop.rst`) but at -74.2 ps on the closed partition's smaller
-outline (run of 4082b0c), and setup repair
-after its clock tree stops on the miss-merge table's clock gate enables, and
+`runs/top_loop.rst`) but at -66.0 ps on the closed partition's smaller
+outline (run of 3524fdd, `runs/top_staging.rst`; -74.2 ps before the
+allocation staging registers), and setup repair
+after its clock tree stops on the miss-merge table's offer gate enables
+(-203.2 ps after 100 iterations on the placement of c800ac2), and
 its last routed run (cfead5d) predates its floorplan by data flow, the offer
 stage and the parallel match. Every miss is listed in `signoff/pending` with
 its figure.
@@ -30,14 +32,19 @@ its figure.
 RTL freeze is declared at commit 1afcbd9, which retimes every reset
 synchronizer's output through two plain flops (review finding R19). Later RTL
 changes need a reason from a report, a review finding or a failing test.
-Two have been made since, both for the top's placed timing. Two offer
+Three have been made since, all for the top's timing. Two offer
 registers for each miss queue inside the miss-merge table take the queues'
 pops out of the table's one-cycle loop (commits 09001d6 and aa409c2, review
 findings R20 and R21, record Offer stage in front of the miss-merge table).
 The table selects each pair's match vector by an AND-OR instead of a
 multiplexer (commit fac4dab), because synthesis's operator sharing moved the
 multiplexer in front of the 16 compares and put the key select back into the
-loop (record Top placement with parallel match and landed scan inputs). The bench changed once after the freeze: the power-up
+loop (record Top placement with parallel match and landed scan inputs).
+An allocation writes allocation staging registers, from which the entry's
+clock gate opens one edge later, and each key compare is a module of its
+own (commits cb6b8b5 to 3524fdd, record Allocation staging in the
+miss-merge table), because setup repair after the top's tree stopped on the
+entry gates' enables, which the loop decided late. The bench changed once after the freeze: the power-up
 resets now fall 50 ps after time zero (commit 1cf83c0), because a reset low
 from time zero has no falling edge and the two-state simulator then applied
 the synchronizers' asynchronous clears one edge late, which failed
@@ -72,7 +79,7 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
 | Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 2.00 | floorplan of the top by data flow, 8b371f9 | met |
 | SLVT at most 32% of cells | bank 7.60% routed, top 6.18% of the routed top with its partitions | second pass; own SLVT check on the routed top | met |
-| Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top -0.3 ps on the second pass's partition views (95ba7fc), -74.2 ps on the closed partition's (4082b0c) | placements of both levels | open at the top on the closed partition |
+| Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top -0.3 ps on the second pass's partition views (95ba7fc), -66.0 ps on the closed partition's (3524fdd) | placements of both levels | open at the top on the closed partition |
 | Setup and hold after routing, every mode and corner | partition +17.4 ps setup at SS, +7.3 ps hold (sign-off of 4f37eda); top -625.7 ps and -292.2 ps (sign-off), -443.8 ps and -87.2 ps at FF in the flow's final report of cfead5d | sign-off runs of both levels; top run of cfead5d | open |
 | Clock slew and port register skew | partition met (sign-off of 4f37eda); top skew 147.5 ps (limit 47.15) | sign-off runs of both levels | open |
 | Detailed routing without violations | partition none after seven iterations and the timing ECO (4f37eda); top 20,919 after one iteration | second pass; top run of cfead5d | open |
