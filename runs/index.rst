@@ -603,3 +603,25 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 
      - 50,024
      - :doc:`top_loop`
+   * - top placement with allocation staging registers
+     - cb6b8b5, 2b89fad, c800ac2, 3524fdd
+     - s2ac_top
+     - detailed placement
+     - -228.7, -134.1, -115.7, -66.0
+     - -187,720.7, -72,656.5, -32,429.1, -14,715.6
+     - 
+     - 
+     - 
+     - 57,695, 55,843, 54,096, 55,252
+     - :doc:`top_staging`
+   * - top tree with staged entry gates
+     - c800ac2 with the entry-gate hanging of 17763ce, on its own placement
+     - s2ac_top
+     - clock tree, setup repair stopped at iteration 100
+     - -268.5 before repair, -203.2 at iteration 100
+     - -321,931.6 before repair, -255,708.1 at iteration 100
+     - not run
+     - not routed
+     - not routed
+     - register latency 449.7 to 538.9 ps at SS
+     - :doc:`top_staging`
