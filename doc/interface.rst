@@ -222,7 +222,9 @@ the offer registers when they held at most one miss at the last edge, one miss
 a cycle, and it can be taken from them in the cycle after it moved. A miss
 whose lookup took the bank slot at edge *s* (``op_valid`` sampled at *s*) is
 in the queue from edge *s* + 5, in the offer registers from edge *s* + 6, and
-taken at edge *s* + 7 at the earliest. The queue and its offer registers hold
+taken at edge *s* + 7 at the earliest. A miss taken at edge *t* leaves the
+offer registers at edge *t* + 1, so the bank's next miss is taken at edge
+*t* + 2 at the earliest. The queue and its offer registers hold
 at most 8 misses between them, because each miss holds one of its bank's
 credits. The queue grows only in a cycle that begins with both offer
 registers full, so its 6 entries never overflow.

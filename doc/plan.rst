@@ -156,8 +156,10 @@ it.
 
 Each bank's miss queue is a shift register of 6 entries on the east strip.
 Its two offer registers sit in the table as ``s2ac_miss_offer``, one instance
-a bank. The take pops the offer head, moves the second offer register forward
-and sets a pull register, which pops the queue in the next cycle. The queue's
+a bank. The take sets a take register beside the offers, which keeps the
+taken head from being offered again and, at the next edge, pops the offer
+head, moves the second offer register forward and sets a pull register,
+which pops the queue in the cycle after. The queue's
 shift, head select and clock-gate enables are driven from that register, and
 the queue head reaches the offer registers with a whole cycle for the wire.
 The table below follows a miss whose lookup took its bank slot at edge *s*.
@@ -182,10 +184,13 @@ The table below follows a miss whose lookup took its bank slot at edge *s*.
      - miss-merge table
      - pull from the queue head, wire to the table
    * - *s* + 7
-     - allocation staging, walk state, parking SRAM input, offer registers,
-       pull register
+     - allocation staging, walk state, parking SRAM input, take register
      - miss-merge table
-     - pair select, 16-entry compare, take, allocation, offer pop
+     - pair select, 16-entry compare, take, allocation
+   * - *s* + 8
+     - offer registers, pull register
+     - miss-merge table
+     - offer pop from the take register
 
 The loop ends at registers, not at clock-gate enables. A gate's clock pin is
 reached ahead of its registers by the tree below it, so an enable decided
@@ -196,10 +201,12 @@ the entry's gate opens at the next edge from that staging register. Until
 the entry holds the key, every reader of the entry (the compares, the walk
 request and the read-out) takes it from the staging register, so each cycle
 sees the keys that a direct write would give. The offer registers' gates
-open on the take itself, since a take that selected at the registers' data
-inputs would drive each offer's 110 register inputs; each offer gate is
-split into copies beside its registers that drive them with no buffer
-below, so that the gate is not early by a subtree.
+open from the take register, one edge after the take: a take that opened
+them in its own cycle lost the gate's delay and setup after the tree, and
+one that selected at their data inputs drove each offer's 110 register
+inputs. A bank's misses are therefore taken at most every other cycle; the
+pair select alternates between the two banks of a pair, so a pair still
+takes one miss a cycle while both of its banks have one.
 
 The queue flags its entries in the cycle in which the marker is in the merge
 input register. The offer stage keeps the marker's domain and page for one

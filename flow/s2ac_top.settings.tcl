@@ -116,29 +116,21 @@ set clock_trunk_rule {M4:M7 *2}
 # gates of the miss-merge table before repair).
 set gates_on_register_tree 1
 set gate_hang_share 0.5
-# The table's entry gates open from the allocation staging registers, so
-# they are hung early by their whole subtree, and the entry keys, which the
-# loop starts from, line up with the registers that it ends at.
-set gate_full_hang_patterns {u_miss_merge.g_entry*.u_gate.u_cell}
+# The table's entry and offer gates open from registers, so they are hung
+# early by their whole subtree, and the entry keys and offers, which the loop
+# starts from, line up with the registers that it ends at.
+set gate_full_hang_patterns {u_miss_merge.g_entry*.u_gate.u_cell u_miss_merge.g_offer*.u_offer.g_entry*.u_gate.u_cell}
 set gate_hang_tolerance 10.0
 set gate_wire_delay 0.2
 set gate_tap_cell BUFx4_ASAP7_75t_L
 set gate_tap_delay 20.0
-# The table's entry gates open from the allocation staging registers, so
-# the loop ends at register inputs there and those gates take the register
-# tree like the others. The offer registers' gates still open on the take,
-# since a take that selected at the registers' data inputs drove 110 register
-# inputs of each offer and placed at -134.1 ps (record Allocation staging in
-# the miss-merge table). Each offer gate is split into copies that drive
-# their registers directly, one for each cluster of at most 16 registers
-# within 24 um (record Top clock gates that drive their registers directly),
-# and the copies' clock pins are aligned with the other registers, so that
-# their registers come late by the gate's own delay. The resizer never
-# changes a gate, since ICG cells are barred above.
-set direct_gate_patterns {u_miss_merge.g_offer*.u_offer.g_entry*.u_gate.u_cell}
-set direct_gate_cell ICGx4_ASAP7_75t_L
-set direct_gate_fanout 16
-set direct_gate_span 24.0
+# The table's entry gates open from the allocation staging registers and its
+# offer gates from the take registers, so the loop ends at register inputs
+# and these gates take the register tree like the others. Offer gates split
+# into copies that drove their registers directly still lost the copy's
+# delay and setup in the loop when the take opened them in its own cycle
+# (record Allocation staging in the miss-merge table), and no gate is split
+# now.
 # Registers behind a gate still arrive later than the others by half the
 # gate's subtree, 146.4 ps of spread in all, so early branches are padded up
 # to the arrival that 97% of the sinks reach, in two passes. BUFx2 (RVT)

@@ -48,6 +48,7 @@ module s2ac_miss_offer
   logic                          shift;
   logic                          pop;
   logic                          replay_head;
+  logic                          taken;
   logic                          marker;
   logic                          marker_held;
   logic [KEY_BITS-1:0]           marker_key;
@@ -90,10 +91,24 @@ module s2ac_miss_offer
   // Replay a flagged head unless a read-out owns the channel
   assign replay_head = valid[0] & flagged[0] & ~readout_valid & (credits != 3'd0);
 
-  // Offer an unflagged head, but not in the marker's hold cycle
-  assign offer_valid = valid[0] & ~flagged[0] & ~marker_held;
+  // Take register
+  // A take pops the head at the next edge, from this register, so that the
+  // table's loop ends at one register a bank and not at the offer
+  // registers' clock-gate enables. The taken head stays in place for that
+  // cycle and is not offered again.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= offer_taken;
+    end
+  end
+
+  // Offer an unflagged head, but not in the marker's hold cycle nor in the
+  // cycle after its take
+  assign offer_valid = valid[0] & ~flagged[0] & ~marker_held & ~taken;
   assign offer_data = entry[0];
-  assign pop = offer_taken | replay_head;
+  assign pop = taken | replay_head;
 
   // Move the second offer forward on a pop, land the pulled miss behind
   // The pull is set only while at most one offer is held, so a landing miss
@@ -137,8 +152,8 @@ module s2ac_miss_offer
   end
 
   // Offer registers
-  // The head takes the second offer whenever that one is valid, so the late
-  // take drives only the clock-gate enables.
+  // The head takes the second offer whenever that one is valid, and every
+  // enable comes from registers.
   for (genvar slot = 0; slot < DEPTH; slot++) begin : g_entry
     logic               gated_clk;
     logic [OP_BITS-1:0] stored;
