@@ -364,7 +364,8 @@ run that closes it, or says that it is open.
        -203.2 ps after 100 iterations on the offer gates' copies: the loop
        from an offer register to its own gate loses the copy's delay
        (71.7 ps) and a setup of 81.9 ps at a 157 ps tap slew
-       (``runs/top_staging.rst``)
+       (``runs/top_staging.rst``). A take register now pops the offer head
+       at the next edge (5a11da1), so that no gate enable is in the loop
    * - C10
      - Top: detailed routing stopped after one iteration.
      - The router runs to its end once global-route setup is within 50 ps.

@@ -132,14 +132,20 @@ one gate share one tap buffer, whose wire to the copy gives a clock slew of
 up to 10 copies from an INVx1-sized gate. Placement, with ideal clocks,
 sees the setup of the gate but neither its delay nor the tap's slew.
 
-What is left
-------------
+Take register
+-------------
 
 Gating the offer registers costs the loop the gate's delay and setup
-(about 150 ps) after the tree, and selecting at their data inputs costs it
-the take's fan-out to 110 register inputs (placement -134.1 ps). A form of
-the offer pop that needs neither (the take registered and the next cycle's
-candidate taken from the second offer register, or a take that reaches the
-offer registers only in the next cycle) changes when a bank's misses can be
-taken and so the interface specification's miss timing; it was not tried.
-The top's setup after the tree stays open.
+(about 150 ps) after the tree when the take opens the gates in its own
+cycle, and selecting at their data inputs costs it the take's fan-out to
+110 register inputs (placement -134.1 ps). The take now sets a take
+register in each offer stage (5a11da1). In the cycle after a take the
+taken head stays in place but is not offered, and the take register pops it
+at the next edge, so every offer gate opens from registers and the loop
+ends at the take register, the staging registers and the entries' state.
+A bank's misses are then taken at most every other cycle. The pair select
+already alternates between the two banks of a pair while both have a head,
+so a pair still takes a miss a cycle while both its banks have one. The
+interface specification states the new spacing; the bench passes all 16
+items on it. The protocol model takes and pops a head in one step, and was
+not changed or run again for the extra cycle.

@@ -32,7 +32,7 @@ its figure.
 RTL freeze is declared at commit 1afcbd9, which retimes every reset
 synchronizer's output through two plain flops (review finding R19). Later RTL
 changes need a reason from a report, a review finding or a failing test.
-Three have been made since, all for the top's timing. Two offer
+Four have been made since, all for the top's timing. Two offer
 registers for each miss queue inside the miss-merge table take the queues'
 pops out of the table's one-cycle loop (commits 09001d6 and aa409c2, review
 findings R20 and R21, record Offer stage in front of the miss-merge table).
@@ -44,7 +44,10 @@ An allocation writes allocation staging registers, from which the entry's
 clock gate opens one edge later, and each key compare is a module of its
 own (commits cb6b8b5 to 3524fdd, record Allocation staging in the
 miss-merge table), because setup repair after the top's tree stopped on the
-entry gates' enables, which the loop decided late. The bench changed once after the freeze: the power-up
+entry gates' enables, which the loop decided late. A take register in each
+offer stage pops the taken head at the next edge (commit 5a11da1), because
+the offer gates' enables then stood at the loop's end; a bank's misses are
+taken at most every other cycle since. The bench changed once after the freeze: the power-up
 resets now fall 50 ps after time zero (commit 1cf83c0), because a reset low
 from time zero has no falling edge and the two-state simulator then applied
 the synchronizers' asynchronous clears one edge late, which failed
