@@ -625,3 +625,25 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - not routed
      - register latency 449.7 to 538.9 ps at SS
      - :doc:`top_staging`
+   * - top placement, table packed to 70%
+     - 0921738
+     - s2ac_top
+     - detailed placement
+     - -55.9
+     - -8,648.0
+     - 
+     - 
+     - 
+     - 54,994
+     - :doc:`top_staging`
+   * - top placement with the take register
+     - 5a11da1
+     - s2ac_top
+     - detailed placement
+     - -36.9
+     - -4,854.5
+     - 
+     - 
+     - 
+     - 54,889
+     - :doc:`top_staging`

@@ -11,8 +11,10 @@ against about 35 ps for a register). On the closed partition's views the
 top also placed at -74.2 ps, with the 56-bit key of each half broadcast to
 its 8 entries at the loop's end (run of 4082b0c).
 
-Every run below places the top at 8 threads (``S2AC_THREADS=8``) on the
-closed partition's views (flow of 4f37eda), in build folder ``top-stage``.
+Every run below places the top on the closed partition's views (flow of
+4f37eda): at 8 threads (``S2AC_THREADS=8``) in build folder ``top-stage``
+up to 3524fdd, at 8 threads in ``top-dense`` for 0921738 and at 7 threads
+in ``top-take`` for 5a11da1.
 Figures are at SS with ideal clocks on placement parasitics.
 
 Change
@@ -26,7 +28,7 @@ each cycle sees the keys that a direct write would give, and the bench sees
 no change at the ports. The loop now ends at the staging registers' data
 inputs instead of at 16 gate enables and 8 x 56 key inputs.
 
-Four forms were placed.
+Six forms were placed, the last three on top of each other.
 
 1. The staging bit selected each entry's key ahead of the compares
    (cb6b8b5). The bit then drove 56 key selects for each entry, and its
@@ -51,7 +53,16 @@ Four forms were placed.
 4. Each compare of a key with the four offer heads is a module of its own,
    ``s2ac_key_match``, one for each entry and one for each staged key.
    Synthesis keeps every module apart until the end, so the compare of the
-   stored key can no longer take the select's output (pending).
+   stored key can no longer take the select's output (3524fdd). The worst
+   path then starts with each offer bit's fan-out to the 18 compares, four
+   buffer levels and 190 ps across the table's box, which placement had
+   filled to 30%.
+5. The table's region is packed to 70% instead of the other units' 50%
+   (0921738).
+6. A take register pops the offer head at the next edge (5a11da1, below).
+   The placed WNS, -36.9 ps, is within the specification's -47 ps; the
+   worst paths run from an offer register through the compares and the
+   take to the entries' state and parking counts.
 
 Results
 -------
@@ -64,26 +75,41 @@ Results
      - cb6b8b5
      - 2b89fad
      - c800ac2
+     - 3524fdd
+     - 0921738
+     - 5a11da1
    * - WNS (ps)
      - -74.2
      - -228.7
      - -134.1
      - -115.7
+     - -66.0
+     - -55.9
+     - -36.9
    * - TNS (ps)
      - -56,813.4
      - -187,720.7
      - -72,656.5
      - -32,429.1
+     - -14,715.6
+     - -8,648.0
+     - -4,854.5
    * - worst path
      - offer register to an entry key
      - staging bit to an entry's state
      - offer register to the same offer's data input
      - staging bit to an entry's state
+     - offer register to its own flag
+     - staged key to an offer's flag and gate enable
+     - offer register to an entry's state
    * - placed cells
      - 50,024
      - 57,695
      - 55,843
      - 54,096
+     - 55,252
+     - 54,994
+     - 54,889
 
 The bench passes all 16 items on each form. Coverage and mutants of the
 top pass on cb6b8b5 (line 99.61%, branch 99.49%, mutants 86.7% of the

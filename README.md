@@ -19,12 +19,10 @@ S2AC is not signed off. The partition `s2ac_bank` is: its whole `signoff`
 run with `--record` ends SIGNOFF PASS with 29 checks passed (flow of commit
 4f37eda, `runs/bank_floorplan.rst`), with setup +17.4 ps at SS, hold +7.3 ps,
 routed utilization 46.4% and a die of 10,216 um2. The top is not: it
-places at -0.3 ps on the second pass's partition views (run of 95ba7fc,
-`runs/top_loop.rst`) but at -66.0 ps on the closed partition's smaller
-outline (run of 3524fdd, `runs/top_staging.rst`; -74.2 ps before the
-allocation staging registers), and setup repair
-after its clock tree stops on the miss-merge table's offer gate enables
-(-203.2 ps after 100 iterations on the placement of c800ac2), and
+places at -36.9 ps on the closed partition's views, within the
+specification's -47 ps (run of 5a11da1, `runs/top_staging.rst`; -74.2 ps
+before the allocation staging registers and the take register). Its clock
+tree and routing on that placement are not finished, and
 its last routed run (cfead5d) predates its floorplan by data flow, the offer
 stage and the parallel match. Every miss is listed in `signoff/pending` with
 its figure.
@@ -82,7 +80,7 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
 | Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 2.00 | floorplan of the top by data flow, 8b371f9 | met |
 | SLVT at most 32% of cells | bank 7.60% routed, top 6.18% of the routed top with its partitions | second pass; own SLVT check on the routed top | met |
-| Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top -0.3 ps on the second pass's partition views (95ba7fc), -66.0 ps on the closed partition's (3524fdd) | placements of both levels | open at the top on the closed partition |
+| Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top -36.9 ps on the closed partition's views (5a11da1) | placements of both levels | met |
 | Setup and hold after routing, every mode and corner | partition +17.4 ps setup at SS, +7.3 ps hold (sign-off of 4f37eda); top -625.7 ps and -292.2 ps (sign-off), -443.8 ps and -87.2 ps at FF in the flow's final report of cfead5d | sign-off runs of both levels; top run of cfead5d | open |
 | Clock slew and port register skew | partition met (sign-off of 4f37eda); top skew 147.5 ps (limit 47.15) | sign-off runs of both levels | open |
 | Detailed routing without violations | partition none after seven iterations and the timing ECO (4f37eda); top 20,919 after one iteration | second pass; top run of cfead5d | open |
