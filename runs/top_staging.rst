@@ -175,3 +175,14 @@ so a pair still takes a miss a cycle while both its banks have one. The
 interface specification states the new spacing; the bench passes all 16
 items on it. The protocol model takes and pops a head in one step, and was
 not changed or run again for the extra cycle.
+
+CI on the changed table
+-----------------------
+
+The test command on a clean clone of c58f856 with an empty HOME ended with
+17 passed and 0 failed in 22 minutes at 4 jobs. The top's line coverage
+fell from 99.61% to 99.42% (1,022 of 1,028 lines): with a bank's misses
+taken at most every other cycle, the bench no longer loads the last slot
+of the distributor's replay buffers (``s2ac_distributor.sv``, the replay
+tail register), which is listed as a weakness of the bench. Mutants of
+the top: 90% of the whole draw and 90% of the control draw.

@@ -60,11 +60,13 @@ against 150 (flow of b582e20, `runs/eco_revision.rst`,
 `runs/equivalence.rst`). ECO B has its script but no routed top to run on.
 
 The test command, `make ci`, ends with 17 passed and 0 failed on a clean
-clone of commit 4a6ec74 with an empty HOME, in 23 minutes at 4 jobs; the
-commits after it change records, documents and the pending list.
+clone of commit c58f856 with an empty HOME, in 22 minutes at 4 jobs, with
+the top's allocation staging and take registers; the commits after it change
+records, documents and the pending list.
 
-The figures below come from the runs in `runs/index.rst`. RTL, bench,
-coverage and mutant figures are from commit dd195f4 or later; flow and
+The figures below come from the runs in `runs/index.rst`. Bench, coverage
+and mutant figures are from the CI of c58f856, the bank's from the same
+run; flow and
 sign-off figures name their run. The SRAMs have typical views only, derated
 by 10%. `signoff` judges both levels; the project's own checks cover what it
 does not trace (scan chains, the IR split between levels, flat timing).
@@ -74,8 +76,8 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Hit latency at most 9 core cycles | 8 cycles (`bench_hit_latency_cycles`) | bench, workload run; sign-off runs of both levels | met on RTL |
 | Four lookups a cycle on hits spread over the banks | 4.0 (`bench_lookups_per_cycle`) | bench, workload run | met on RTL |
 | Gate-level simulation from random start states | partition: 24 of 24 runs pass on both netlists; top: 24 of 24 | sign-off runs of 4f37eda (partition) and 1cf83c0 (top) | met |
-| Line and branch coverage at 90% | bank 100% and 98.75%, top 99.60% and 99.47% | coverage, both levels (CI of 7f8c2c7 and 4a6ec74) | met |
-| Mutants (85% and 70%) | bank 93.3% and 95.0%; top 86.7% and 95.0% | CI of 7f8c2c7 | met |
+| Line and branch coverage at 90% | bank 100% and 98.75%, top 99.42% and 99.49% | coverage, both levels (CI of c58f856) | met |
+| Mutants (85% and 70%) | bank 93.3% and 95.0%; top 90.0% and 90.0% | CI of c58f856 | met |
 | Port budgets (500, 380, 350/380, 1,100 ps) | constraints pass the early check at both levels | CI early checks | met in constraints |
 | Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
 | Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 2.00 | floorplan of the top by data flow, 8b371f9 | met |
