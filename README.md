@@ -166,7 +166,11 @@ Open, each listed in `signoff/pending` with its figure:
   registered read-out start's credit count to wrap but do not lose the
   replay, so only the random `mixed` run catches that variant; under B0 the
   fill buffer sits out the slot after three fill operations even when no
-  lookup waits for it, which costs one slot in seven of a fill stream.
+  lookup waits for it, which costs one slot in seven of a fill stream;
+  since the take register (5a11da1) the bench no longer loads the last
+  slot of the distributor's replay buffers, and the protocol model still
+  takes and pops an offer head in one step, one cycle ahead of the RTL,
+  and was not run on the change.
 - The ECO revision's bench: the A1 patch (`eco/a1_bench.patch`, the
   reference model's A1 rule and a directed phase over all 32 combinations of
   No Snoop hint, snoop override, allow bit and type through replays, hits
