@@ -186,3 +186,37 @@ taken at most every other cycle, the bench no longer loads the last slot
 of the distributor's replay buffers (``s2ac_distributor.sv``, the replay
 tail register), which is listed as a weakness of the bench. Mutants of
 the top: 90% of the whole draw and 90% of the control draw.
+
+Clock tree on the placement of 5a11da1
+--------------------------------------
+
+The tree stage of 5a11da1 ran on its placement (-36.9 ps) at 8 threads in
+build folder ``top-take``. No gate is split, and the table's 16 entry gates
+and 8 offer gates are hung early by their whole subtree::
+
+  cts: 24 clock gates hung early by their whole subtree
+  cts: 120 clock gates, subtrees 76.0 to 125.0 ps, registers without a gate at 409.6 ps, 120 gates on taps
+  cts: core_clk ss latency 434.0 to 532.8 ps, mean 515.2, spread 98.8, 9828 registers
+  cts: core_clk ff latency 263.7 to 316.9 ps, mean 307.0, spread 53.2, 9828 registers
+  cts: core_clk tree 11 to 15 levels to the registers
+
+Setup before repair reads -153.0 ps at SS (was -268.5 ps on c800ac2). The
+offer gates' enables have left the worst paths. What remains, on the tree's
+database before repair (placement parasitics):
+
+- A distributor port entry gate, -179.3 ps: its enable comes from the
+  fill arbitration (``fill_second_slot`` through the slot decision), and the
+  gate, hung early by half its subtree, is clocked 199 ps before the
+  launching register, which padding had put at the late end of the spread.
+- The loop, -131.7 ps to an entry's state: an entry key clocked at
+  725.8 ps through its gate and 135 ps of subtree, captured by the state
+  register at 585.4 ps. Of the 140 ps between them, the 5% on-chip
+  variation of an insertion near 600 ps takes about 60 ps, less 31.0 ps of
+  common-path credit.
+- The response tail gate, -126.7 ps, from a staging register at 691.3 ps to
+  a gate clocked at 534.8 ps, with 89.9 ps of setup at a clock slew of
+  84.5 ps.
+
+Repair went from -153.0 to -78.3 ps in 110 iterations (about 4 an
+iteration minute) and was still running when this record was written; its
+end is given below if it came in time.
