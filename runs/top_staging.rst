@@ -217,6 +217,6 @@ database before repair (placement parasitics):
   a gate clocked at 534.8 ps, with 89.9 ps of setup at a clock slew of
   84.5 ps.
 
-Repair went from -153.0 to -78.3 ps in 110 iterations (about 4 an
-iteration minute) and was still running when this record was written; its
+Repair went from -153.0 to -78.3 ps in 110 iterations (about 5 a
+minute) and was still running when this record was written; its
 end is given below if it came in time.
