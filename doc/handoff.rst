@@ -309,19 +309,12 @@ and this table follows it.
 
    * - Pending row
      - What is open
-   * - ``place_wns_s2ac_top``
-     - On the closed partition's views the top places at -74.2 ps against
-       -47 ps (run of 4082b0c), on the miss-merge loop.
    * - ``route_s2ac_top``
-     - On the placement of 95ba7fc (-0.3 ps) the tree clocks each gate early
-       by its subtree, and setup repair after the tree stops at -173.5 ps on
-       the miss-merge table's entry gate enables; detailed routing has not
-       run on it.
-   * - ``s2ac_bank:slack``
-     - Setup at SS misses by 4.7 ps on 7 endpoints (run of 79e9e07).
-   * - ``targets_utilization``
-     - The routed partition is at 44.4% utilization against 45% to 47%
-       (run of 79e9e07).
+     - On the placement of 5a11da1 (-36.9 ps) setup after the tree reads
+       -153.0 ps before repair, at a distributor port entry gate, the
+       table's loop into the entries' state and the response tail gate, and
+       repair does not reach the 50 ps within which detailed routing starts
+       (``runs/top_staging.rst``).
    * - ``flat_timing``
      - Flat timing of the top of cfead5d fails in both modes, with
        -443.8 ps of setup at SS in the functional mode.

@@ -105,20 +105,19 @@ timing), each shown to fail on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's clock tree and repair. The top places at -0.3 ps with the
-  parallel match and the partition scan inputs landed in top flops (run of
-  95ba7fc, `runs/top_loop.rst`). Its tree on that placement clocks the
-  registers at 418.9 to 504.7 ps at SS (85.8 ps of spread), and each clock
-  gate early by its subtree (76 to 134 ps). Setup after the tree reads
-  -253.7 ps at the miss-merge table's entry gate enables, which the loop
-  drives, and repair reached -173.5 ps in 90 iterations before it was
-  stopped. With the table's entry and offer gates split into copies that
-  drive their registers directly (commit 39b8940, `runs/top_gates.rst`),
-  the gates are no longer early and repair reaches -129.7 ps after 160
-  iterations, still not ending: each entry's one enable driver now reaches
-  every copy over 40 to 60 um. Buffered enables, or enables taken from a
-  register (an RTL change), are the next step. The sign-off figures in the table above are
-  from the run of 1cf83c0.
+- The top's clock tree and repair. The top places at -36.9 ps on the
+  closed partition's views with the allocation staging and take registers
+  (run of 5a11da1, `runs/top_staging.rst`), so that no clock-gate enable
+  stands in the miss-merge table's loop. Its tree on that placement clocks
+  the registers at 434.0 to 532.8 ps at SS (98.8 ps of spread), 11 to 15
+  levels deep, and setup before repair reads -153.0 ps: at a distributor
+  port entry gate whose enable comes from the fill arbitration, in the loop
+  from an entry key (late by its gate's 135 ps subtree and the 5% on-chip
+  variation of a 600 ps insertion) to an entry's state, and at the response
+  tail gate. Repair reached -76.2 ps in 170 iterations. The earlier trees
+  (runs of 95ba7fc and 39b8940, `runs/top_loop.rst`, `runs/top_gates.rst`)
+  stopped on the table's gate enables at -173.5 and -129.7 ps. The
+  sign-off figures in the table above are from the run of 1cf83c0.
 - The top's routing. Its last routed run (cfead5d) stopped after one
   iteration of detailed routing at 20,919 markers; the top has not been
   routed since its floorplan by data flow.
