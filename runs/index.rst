@@ -647,3 +647,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 
      - 54,889
      - :doc:`top_staging`
+   * - top tree on the take register's placement
+     - 5a11da1
+     - s2ac_top
+     - clock tree, setup repair stopped at iteration 314
+     - -153.0 before repair, -71.6 at iteration 260
+     - -177,536.1 before repair, -160,920.8 at iteration 260
+     - not run
+     - not routed
+     - not routed
+     - register latency 434.0 to 532.8 ps at SS
+     - :doc:`top_staging`

@@ -218,5 +218,16 @@ database before repair (placement parasitics):
   84.5 ps.
 
 Repair went from -153.0 to -78.3 ps in 110 iterations (about 5 a
-minute) and was still running when this record was written; its
-end is given below if it came in time.
+minute) and to -71.6 ps in 260, always on the same kinds of endpoint. It
+passed its limit of 300 iterations without stopping, as on the earlier
+trees, and stood at -73.7 ps at iteration 314 on the distributor's port
+entry gate when it was stopped, 89 minutes into the stage, to free the
+cores before the end of the session. The stage saved no database after
+repair; its tree before repair is kept (``5_1_cts_tree.odb``).
+
+The three kinds of path need different mends. The loop's entry keys are
+late by their gate and its subtree; the distributor and response gates'
+enables are decided mid-cycle and lose half their subtree; and every path
+loses about 30 ps to on-chip variation of an insertion near 600 ps, which
+a shallower top tree (item 8 of the closure plan) would cut. None was
+tried in this session.

@@ -114,7 +114,8 @@ Open, each listed in `signoff/pending` with its figure:
   port entry gate whose enable comes from the fill arbitration, in the loop
   from an entry key (late by its gate's 135 ps subtree and the 5% on-chip
   variation of a 600 ps insertion) to an entry's state, and at the response
-  tail gate. Repair reached -76.2 ps in 170 iterations. The earlier trees
+  tail gate. Repair reached -71.6 ps in 260 iterations, passed its limit of
+  300 without stopping and was stopped at -73.7 ps. The earlier trees
   (runs of 95ba7fc and 39b8940, `runs/top_loop.rst`, `runs/top_gates.rst`)
   stopped on the table's gate enables at -173.5 and -129.7 ps. The
   sign-off figures in the table above are from the run of 1cf83c0.
