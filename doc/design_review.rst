@@ -344,7 +344,8 @@ run that closes it, or says that it is open.
        (run of 95ba7fc), within -47 ps on the second pass's views; open on
        the closed partition's views, -74.2 ps (run of 4082b0c), -66.0 ps
        with the allocation staging registers and the key compares kept
-       apart (run of 3524fdd, ``runs/top_staging.rst``)
+       apart (run of 3524fdd, ``runs/top_staging.rst``); met with the take
+       register, -36.9 ps (run of 5a11da1)
    * - C8
      - Top: the clock tree is too deep to balance (R22).
      - Partition insertion cut to 174.0 to 206.0 ps (4f37eda); top clock
@@ -365,7 +366,11 @@ run that closes it, or says that it is open.
        from an offer register to its own gate loses the copy's delay
        (71.7 ps) and a setup of 81.9 ps at a 157 ps tap slew
        (``runs/top_staging.rst``). A take register now pops the offer head
-       at the next edge (5a11da1), so that no gate enable is in the loop
+       at the next edge (5a11da1), so that no gate enable is in the loop;
+       on its placement (-36.9 ps) setup after the tree reads -153.0 ps
+       before repair and repair reaches -71.6 ps in 260 iterations, at a
+       distributor gate, the loop's entry keys and the response tail gate,
+       and does not stop at its iteration limit
    * - C10
      - Top: detailed routing stopped after one iteration.
      - The router runs to its end once global-route setup is within 50 ps.
