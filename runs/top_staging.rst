@@ -231,3 +231,15 @@ enables are decided mid-cycle and lose half their subtree; and every path
 loses about 30 ps to on-chip variation of an insertion near 600 ps, which
 a shallower top tree (item 8 of the closure plan) would cut. None was
 tried in this session.
+
+Global route of the tree before repair
+--------------------------------------
+
+To judge the data-flow floorplan's routing with a tree, the tree's
+database before repair (``5_1_cts_tree.odb`` of 5a11da1) was routed
+globally at 12 threads with the flow's layer adjustment, in a scratch
+session. The first pass left overflow, and the router's extra iterations
+to remove it took about a minute each; the session was stopped at the 23rd
+of 50, about 35 minutes in, at the end of the working session, with no
+overflow figure or congestion picture written. Whether the top routes
+without overflow on this floorplan is therefore not known.
