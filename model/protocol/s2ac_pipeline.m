@@ -111,6 +111,7 @@ var
   queue_count: queue_count_t;
   offer: array [offer_index_t] of queue_entry_t;
   offer_count: offer_count_t;
+  offer_taken: boolean;
   walk: array [walk_t] of walk_entry_t;
 
   -- Walker and invalidations
@@ -140,8 +141,9 @@ begin
       if miss_queue[i].request.port = p then n := n + 1; end;
     end;
   end;
+  -- A taken head is held by its walk entry
   for i: offer_index_t do
-    if i < offer_count then
+    if i < offer_count & !(i = 0 & offer_taken) then
       if offer[i].request.port = p then n := n + 1; end;
     end;
   end;
@@ -168,6 +170,7 @@ begin
   end;
   n := n + queue_count + offer_count;
   if PLAN_CREDITS = 0 then
+    if offer_taken then n := n - 1; end;
     for w: walk_t do
       n := n + walk[w].count;
     end;
@@ -219,6 +222,8 @@ begin
 end;
 
 -- Remove the offer head, which leaves the queue
+-- Under the earlier credit rule a taken head returns its credit here, in the
+-- cycle after its take, when it leaves the offer registers.
 procedure pop_miss();
 begin
   for i: offer_index_t do
@@ -256,7 +261,14 @@ rule "cycle"
     new_op: op_t;
     pulling: boolean;
     pulled: queue_entry_t;
+    popping: boolean;
   begin
+    -- Read the take register
+    -- The head taken in the last cycle is neither offered nor replayed in
+    -- this one, and it leaves the offer registers at this cycle's end.
+    popping := offer_taken;
+    offer_taken := false;
+
     -- Pop the queue head when the offer had room at the last edge
     -- The pull is a register, so the popped miss lands in the offer registers
     -- only at the end of this cycle and cannot be taken in it.
@@ -413,7 +425,7 @@ rule "cycle"
 
     -- Move a flagged offer head to the replay buffer
     queue_moved := false;
-    if offer_count > 0 & !marker_bank then
+    if offer_count > 0 & !marker_bank & !popping then
       if offer[0].flagged & !replay_full then
         replay_buffer := offer[0].request;
         replay_full := true;
@@ -439,7 +451,7 @@ rule "cycle"
     end;
 
     -- Merge or allocate the offer head
-    if offer_count > 0 & !marker_bank & !queue_moved then
+    if offer_count > 0 & !marker_bank & !queue_moved & !popping then
       if !offer[0].flagged then
         head := offer[0].request;
         matched := false;
@@ -457,7 +469,7 @@ rule "cycle"
           if walk[target].count < PARK_SLOTS & !(reading & reading_sram = sram_of(target)) then
             walk[target].parked[walk[target].count] := head;
             walk[target].count := walk[target].count + 1;
-            pop_miss();
+            offer_taken := true;
           end;
         else
           for w: walk_t do
@@ -475,11 +487,16 @@ rule "cycle"
               walk[w].result_back := false;
               walk[w].parked[0] := head;
               walk[w].count := 1;
-              pop_miss();
+              offer_taken := true;
             end;
           end;
         end;
       end;
+    end;
+
+    -- Pop the head taken in the last cycle
+    if popping then
+      pop_miss();
     end;
 
     -- Land the pulled miss
@@ -604,6 +621,7 @@ begin
   cache_valid := false;
   queue_count := 0;
   offer_count := 0;
+  offer_taken := false;
   for w: walk_t do
     release_walk(w);
   end;
