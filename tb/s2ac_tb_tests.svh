@@ -1741,6 +1741,77 @@
     end
   endtask
 
+  // Four replays of one bank wait in its replay buffer together. Page A parks
+  // three misses, and a fourth waits behind a head that a full table blocks,
+  // so A's marker flags it. A's read-out and the flagged head then give the
+  // bank four replays at once, while the fills of three more pages of the
+  // bank and three invalidations hold its slots. The fills follow A's by a
+  // delay that grows by one cycle a trial.
+  task automatic replays_against_fills();
+    logic [39:0] page_a;
+    logic [39:0] blocked;
+    logic [15:0] domain_a;
+    logic [15:0] blocked_domain;
+    logic [39:0] later_pages [3];
+    logic [15:0] later_domains [3];
+    int bank;
+    int delay;
+    for (int trial = 0; trial < 12; trial++) begin
+      bank = trial % 4;
+      delay = 6 + trial;
+      $display("offer_stage: four replays of bank %0d, fills of three pages released %0d cycles after page A's",
+               bank, delay);
+      page_a = fresh_page(2'(bank));
+      blocked = fresh_page(2'(bank));
+      domain_a = random_domain();
+      blocked_domain = random_domain();
+
+      // Park three misses with A, hold the walks of three more pages and fill the table
+      hold_results = 1;
+      for (int port = 0; port < 3; port++) begin
+        send(port, domain_a, page_a);
+      end
+      for (int index = 0; index < 3; index++) begin
+        later_pages[index] = fresh_page(2'(bank));
+        later_domains[index] = random_domain();
+        send(3, later_domains[index], later_pages[index]);
+      end
+      wait_until_walks(4);
+      hold_walks(WALK_ENTRIES, bank);
+      cycles(10);
+
+      // Block the head with a new page, a fourth miss of A behind it
+      hold_results = 0;
+      send(0, blocked_domain, blocked);
+      cycles(3);
+      send(1, domain_a, page_a);
+      cycles(30);
+      expect_table_full(blocked_domain, blocked, "replays against fills");
+
+      // Release A, then the three pages, then take three more slots
+      release_page(domain_a, page_a, 0);
+      for (int index = 0; index < 3; index++) begin
+        release_page(later_domains[index], later_pages[index], delay);
+      end
+      cycles(delay + 4);
+      take_bank_slots(3);
+      wait_walks_of(blocked_domain, blocked, 1, "replays against fills");
+      cycles(30);
+      release_results(4);
+      wait_drained("replays against fills", 40000);
+      expect_walks(domain_a, page_a, 1, "replays against fills");
+      foreach (later_pages[index]) begin
+        expect_walks(later_domains[index], later_pages[index], 1, "replays against fills");
+      end
+      expect_walks(blocked_domain, blocked, 1, "replays against fills");
+      expect_held_walks("replays against fills");
+
+      // Clear every bank, so that the bench knows their contents again
+      invalidate(KIND_INV_ALL, '0, '0);
+      wait_drained("banks cleared");
+    end
+  endtask
+
   // A full walk table stalls every bank's offers, and a page that has every
   // credit of its bank parks as many misses as its segment can receive
   task automatic offers_against_full_table();
@@ -1890,6 +1961,7 @@
     offer_back_to_back();
     offer_across_marker();
     flagged_heads_at_readout();
+    replays_against_fills();
     offers_against_full_table();
   endtask
 
