@@ -21,18 +21,22 @@ changes a page and sends its invalidation. A message that its receiver does
 not expect in its current state is an error.
 
 ``s2ac_pipeline.m`` is the pipeline model. One rule advances the whole block
-by one ``core_clk`` cycle: the bank pipeline of 4 stages, the fill write
-that takes the slot after a fill, the bank-slot priority (fill or
-invalidation, replay, ports in round-robin order), the replay that takes its
-port's cycle, credits, the miss queue with its flags, the walk entries with
-their parking segments, the parking SRAM rule (a read-out takes its SRAM
-first), the marker cycle in which the table takes no miss from that bank,
-and the one pending invalidation. The miss queue has two offer registers in
-front of it, which the table takes from. A pull decided at one edge moves the
-queue head into them at the next, when they held at most one miss, so a miss
-that leaves the queue in a cycle cannot be taken in that cycle. Ports and the
-walker act between cycles. The constant ``PLAN_CREDITS`` selects the credit
-rule, and ``MARKER_SCOPE`` selects which misses a marker flags.
+by one ``core_clk`` cycle: the bank pipeline of 4 stages, the fill write that
+takes the slot after a fill, the bank-slot priority (fill or invalidation,
+replay, ports in round-robin order), the replay that takes its port's cycle,
+credits, the miss queue with its flags, the walk entries with their parking
+segments, the parking SRAM rule (a read-out takes its SRAM first), the marker
+cycle in which the table takes no miss from that bank, and the one pending
+invalidation. The miss queue has two offer registers in front of it, which the
+table takes from. A pull decided at one edge moves the queue head into them at
+the next, when they held at most one miss, so a miss that leaves the queue in
+a cycle cannot be taken in that cycle. A take sets the take register and
+leaves the head in place. In the next cycle the taken head is neither offered
+nor replayed, a marker still compares with it and the pull counts it as held,
+and it leaves the offer registers at the end of that cycle. The ownership
+check counts the taken head in the walk entry that the take parked it in.
+Ports and the walker act between cycles. The constant ``PLAN_CREDITS`` selects
+the credit rule, and ``MARKER_SCOPE`` selects which misses a marker flags.
 
 Sizes
 -----
@@ -65,18 +69,19 @@ Left out
 ~~~~~~~~
 
 Both models leave out the second bank, so the rule that two misses from two
-queues may not use one parking SRAM in one cycle, and the rule that the
-lower-numbered bank's replay goes first, are not checked. They also leave out
-region entries, domain and full invalidations (a single domain is modelled),
-the domain context cache, and the attribute bits themselves. A page's
-attributes are represented by a version number. The message model has no
-slot priority and no timing, and it treats a miss queue and its offer
+queues may not use one parking SRAM in one cycle, the rule that the
+lower-numbered bank's replay goes first, and the pair select, which alternates
+between the two banks of a pair while both have a head, are not checked. They
+also leave out region entries, domain and full invalidations (a single domain
+is modelled), the domain context cache, and the attribute bits themselves. A
+page's attributes are represented by a version number. The message model has
+no slot priority and no timing, and it treats a miss queue and its offer
 registers as one queue, because the offer stage changes when a miss moves but
 no message. The pipeline model puts the replay buffer directly behind the
 queue and the read-out, with one slot and no credits, so the replay credit
-count and its read-out room rule are not checked. The model's marker flags
-and holds back the queue in the cycle in which it leaves the bank, where the
-block does both over two cycles through its registers.
+count and its read-out room rule are not checked. The model's marker flags and
+holds back the queue in the cycle in which it leaves the bank, where the block
+does both over two cycles through its registers.
 
 Properties
 ----------
@@ -113,18 +118,24 @@ Results
 Run                          Rule     States           Time   Result
 ===========================  =======  ===============  =====  ===================
 messages                     spec     15,470           0 s    pass
-pipeline                     spec     1,244,124        16 s   pass
-pipeline_three_credits       spec     6,529,502        79 s   pass
-pipeline_plan_credits        earlier  327,842          3 s    deadlock (expected)
-messages_early_free          earlier  214              0 s    unexpected result
-pipeline_marker_queue_only   earlier  69,140           1 s    second walk
-pipeline_marker_no_pull      earlier  68,452           1 s    second walk
+pipeline                     spec     1,490,664        20 s   pass
+pipeline_three_credits       spec     8,530,704        108 s  pass
+pipeline_plan_credits        earlier  559,889          6 s    deadlock (expected)
+messages_early_free          earlier  2,602            0 s    unexpected result
+pipeline_marker_queue_only   earlier  22,968           0 s    second walk
+pipeline_marker_no_pull      earlier  44,197           0 s    second walk
 ===========================  =======  ===============  =====  ===================
 
 The run ``pipeline_three_credits`` is the pipeline model with 3 credits for
 the bank, so that its miss queue of one entry is shorter than the credits
 less one. Run once by hand with one offer register and the same queue, the
 model reports a queue overflow, which shows that the overflow check is live.
+
+The take register adds a cycle to every take, and with it the pipeline model
+grows from 1,244,124 to 1,490,664 states and the run with three credits from
+6,529,502 to 8,530,704 (108 s of its 5 minutes). Run once by hand with the
+taken head offered again in the cycle after its take, the model breaks the
+ownership check after 1,166 states, because the head is then parked twice.
 
 The four runs with earlier rules pass in the script when they reproduce their
 counterexample. The state counts of runs with errors vary slightly from run to
@@ -135,13 +146,14 @@ Counterexamples
 
 Credit return at the miss-queue exit. With a credit returned when a miss
 leaves the queue and a fresh credit needed for each replay, the pipeline model
-deadlocks in a trace of about 20 steps (21 in the recorded run, 12 of them cycles) with one walk entry in use. Two flagged misses
-hold both credits at the head of the queue, the replay buffer holds a replay
-that waits for a credit, the flagged head waits for the replay buffer, and the
-walk entry's read-out waits for the replay buffer. The specification
-therefore lets a request keep its credit until the lookup that answers it
-hits, and a replay needs no new credit. With that rule the model passes. The
-scenario is ``tests/cases/protocol/plan_credit_deadlock.txt``.
+deadlocks. Two flagged misses hold both credits at the head of the queue, the
+replay buffer holds a replay that waits for a credit, and the flagged head
+waits for the replay buffer. A search on one thread finds the shortest trace,
+22 steps with 14 cycles. The script's run on two threads recorded 27 steps, in
+which a walk entry's read-out also waits for the replay buffer. The
+specification therefore lets a request keep its credit until the lookup that
+answers it hits, and a replay needs no new credit. With that rule the model
+passes. The scenario is ``tests/cases/protocol/plan_credit_deadlock.txt``.
 
 Stale entry freed early. When a stale walk entry is freed as soon as its last
 parked miss has been read out, its walk may still be at the walker. The
@@ -154,15 +166,16 @@ Miss moving into the offer registers at its marker. When a marker flags only
 the miss queue (``MARKER_SCOPE`` 0), or the queue and the offer registers but
 not the miss that the pull moves between them in the marker's cycle
 (``MARKER_SCOPE`` 1), the pipeline model finds a second walk for a page that
-the page cache holds. The shortest recorded trace has 19 steps, and the
-length varies from run to run with the two threads. A lookup of page A takes
-the bank slot just before the first slot of page A's fill and misses. Its
-miss reaches the queue one cycle before the marker, and the pull moves it
-toward the offer registers in the cycle in which the marker arrives. It
-lands unflagged, the walk entry is read out and freed, and in the next cycle
-the miss allocates a new walk for page A. With the marker flagging the queue, the offer registers and the
-miss in flight (``MARKER_SCOPE`` 2) the model passes. The scenario is
-``tests/cases/protocol/offer_marker_second_walk.txt``.
+the page cache holds. A search on one thread finds the shortest trace for both
+rules, 17 steps with 14 cycles. On two threads the length varies from run to
+run, and the recorded runs took 39 and 31 steps. A lookup of page A takes the
+bank slot just before the first slot of page A's fill and misses. Its miss
+reaches the queue one cycle before the marker, and the pull moves it toward
+the offer registers in the cycle in which the marker arrives. It lands
+unflagged, the walk entry is read out and freed, and in the next cycle the
+miss allocates a new walk for page A. With the marker flagging the queue, the
+offer registers and the miss in flight (``MARKER_SCOPE`` 2) the model passes.
+The scenario is ``tests/cases/protocol/offer_marker_second_walk.txt``.
 
 Decisions
 ---------
