@@ -45,11 +45,20 @@ miss-merge table), because setup repair after the top's tree stopped on the
 entry gates' enables, which the loop decided late. A take register in each
 offer stage pops the taken head at the next edge (commit 5a11da1), because
 the offer gates' enables then stood at the loop's end; a bank's misses are
-taken at most every other cycle since. The bench changed once after the freeze: the power-up
-resets now fall 50 ps after time zero (commit 1cf83c0), because a reset low
-from time zero has no falling edge and the two-state simulator then applied
-the synchronizers' asynchronous clears one edge late, which failed
-gate-level simulation from random start states.
+taken at most every other cycle since. The pipeline model of the protocol
+takes a head in one cycle and pops it in the next since commit 8eda9aa, and
+all seven model runs pass with it (1,490,664 states for the pipeline model,
+8,530,704 with three credits in 108 s, `doc/protocol.rst`). The bench's
+power-up resets now fall 50 ps after time zero (commit 1cf83c0), because a
+reset low from time zero has no falling edge and the two-state simulator then
+applied the synchronizers' asynchronous clears one edge late, which failed
+gate-level simulation from random start states. Its directed offer-stage
+tests came after the freeze with the offer registers (from commit 5023f6d),
+and one more phase (commit a2146ba) puts four replays of one bank into its
+replay buffer against fills, so the last slot of the distributor's replay
+buffers is loaded again under the take register's spacing. The top's line
+coverage is back at 99.61% (1,024 of 1,028 lines, branches 99.49%) in a
+design, bench and coverage run of a2146ba, against 99.42% before it.
 
 The ECO revision (revision A1 in the partition, B0 at the top) is kept as
 patches in `eco/` and built from a copy by `make eco-src`. Its bench patches
@@ -62,11 +71,12 @@ against 150 (flow of b582e20, `runs/eco_revision.rst`,
 The test command, `make ci`, ends with 17 passed and 0 failed on a clean
 clone of commit c58f856 with an empty HOME, in 22 minutes at 4 jobs, with
 the top's allocation staging and take registers; the commits after it change
-records, documents and the pending list.
+records, documents and the pending list, and from 8eda9aa on the protocol
+model and one bench phase, which have not been through `make ci` yet.
 
 The figures below come from the runs in `runs/index.rst`. Bench, coverage
 and mutant figures are from the CI of c58f856, the bank's from the same
-run; flow and
+run, except the top's coverage, which is from the run of a2146ba; flow and
 sign-off figures name their run. The SRAMs have typical views only, derated
 by 10%. `signoff` judges both levels; the project's own checks cover what it
 does not trace (scan chains, the IR split between levels, flat timing).
@@ -76,7 +86,7 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Hit latency at most 9 core cycles | 8 cycles (`bench_hit_latency_cycles`) | bench, workload run; sign-off runs of both levels | met on RTL |
 | Four lookups a cycle on hits spread over the banks | 4.0 (`bench_lookups_per_cycle`) | bench, workload run | met on RTL |
 | Gate-level simulation from random start states | partition: 24 of 24 runs pass on both netlists; top: 24 of 24 | sign-off runs of 4f37eda (partition) and 1cf83c0 (top) | met |
-| Line and branch coverage at 90% | bank 100% and 98.75%, top 99.42% and 99.49% | coverage, both levels (CI of c58f856) | met |
+| Line and branch coverage at 90% | bank 100% and 98.75%, top 99.61% and 99.49% | coverage, both levels (CI of c58f856; top on a2146ba) | met |
 | Mutants (85% and 70%) | bank 93.3% and 95.0%; top 90.0% and 90.0% | CI of c58f856 | met |
 | Port budgets (500, 380, 350/380, 1,100 ps) | constraints pass the early check at both levels | CI early checks | met in constraints |
 | Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
@@ -166,11 +176,10 @@ Open, each listed in `signoff/pending` with its figure:
   registered read-out start's credit count to wrap but do not lose the
   replay, so only the random `mixed` run catches that variant; under B0 the
   fill buffer sits out the slot after three fill operations even when no
-  lookup waits for it, which costs one slot in seven of a fill stream;
-  since the take register (5a11da1) the bench no longer loads the last
-  slot of the distributor's replay buffers, and the protocol model still
-  takes and pops an offer head in one step, one cycle ahead of the RTL,
-  and was not run on the change.
+  lookup waits for it, which costs one slot in seven of a fill stream; no
+  run loads the last slot of the distributor's fill buffers (lines 219 and
+  220 of `rtl/s2ac_distributor.sv`, uncovered before the take register
+  too).
 - The ECO revision's bench: the A1 patch (`eco/a1_bench.patch`, the
   reference model's A1 rule and a directed phase over all 32 combinations of
   No Snoop hint, snoop override, allow bit and type through replays, hits
