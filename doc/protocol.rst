@@ -223,12 +223,16 @@ at 1, where a lookup can come between any two fills or invalidations. With one
 fill buffer entry and two walk entries a row of three is rare in the model, so
 the run at 1 carries most of the check.
 
-====================  ============  =======  =====  ======
-Run                   ``FILL_RUN``  States   Time   Result
-====================  ============  =======  =====  ======
-pipeline              3             926,016  12 s   pass
-pipeline_fill_run_1   1             884,450  10 s   pass
-====================  ============  =======  =====  ======
+====================  ============  =========  =====  ======
+Run                   ``FILL_RUN``  States     Time   Result
+====================  ============  =========  =====  ======
+pipeline              3             1,491,644  18 s   pass
+pipeline_fill_run_1   1             1,438,528  19 s   pass
+====================  ============  =========  =====  ======
+
+The counts are those of the model with the take register, in which the run
+with three credits reaches 8,536,472 states in 114 s and every earlier rule
+still reproduces its counterexample.
 
 The message model has no slot priority and is unchanged. No property failed,
 and the revision needed no rule beyond those in the interface specification's
