@@ -397,3 +397,79 @@ proc direct_gate_summary {nets clock} {
   puts [format "cts: %d directly driven gates, %.1f to %.1f ps from clock pin to the last register, register clock slew up to %.1f ps at SS" \
     [llength $nets] [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays] [tcl::mathfunc::max {*}$slews]]
 }
+
+# Clock listed registers early by a fixed time
+# Each register takes a tap buffer of its own beside the driver of the tree
+# net that arrives nearest its wanted time, after padding, so that no pad
+# lifts it again.
+proc hang_registers_early {patterns early clock wire_delay tap_cell tap_delay} {
+  global func_sdc
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [$block findNet [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]]
+  set ::clock_tree_built 1
+  read_sdc_scan_free $func_sdc
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+
+  # Registers and their wanted arrival
+  set registers {}
+  foreach inst [$block getInsts] {
+    set name [string map [list "\\" ""] [$inst getName]]
+    foreach pattern $patterns {
+      if {![string match $pattern $name]} continue
+      set iterm [$inst findITerm CLK]
+      if {$iterm eq "NULL"} continue
+      set arrival [gate_arrival [gate_pin_name $iterm] $clock]
+      if {$arrival eq ""} continue
+      lappend registers [list $iterm [expr {$arrival - $early - $tap_delay}]]
+    }
+  }
+  if {![llength $registers]} {
+    error "cts: no register matches the early register patterns"
+  }
+
+  # Tree nets with their drivers' arrivals and places
+  set arrivals {}
+  foreach net [concat [list $root] [tree_nets $root]] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set arrival [gate_arrival [gate_pin_name $driver] $clock]
+    if {$arrival eq ""} continue
+    lassign [$driver getAvgXY] found x y
+    lappend arrivals [list $net $arrival $x $y]
+  }
+
+  # Move each register to the nearest net near its wanted time
+  set hung 0
+  set errors {}
+  foreach register $registers {
+    lassign $register iterm target
+    lassign [$iterm getAvgXY] found register_x register_y
+    set best ""
+    set best_error 1e30
+    set best_distance 1e30
+    foreach candidate $arrivals {
+      lassign $candidate net arrival x y
+      set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+      set error [expr {abs($arrival + $wire_delay * $distance / $dbu - $target)}]
+      set close [expr {$error <= 10.0}]
+      set best_close [expr {$best_error <= 10.0}]
+      if {($close && (!$best_close || $distance < $best_distance)) || (!$close && !$best_close && $error < $best_error)} {
+        set best [list $net $x $y]
+        set best_error $error
+        set best_distance $distance
+      }
+    }
+    lassign $best net x y
+    $iterm disconnect
+    $iterm connect $net
+    insert_buffer -buffer_cell $tap_cell -load_pins [list [gate_pin_name $iterm]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name early_tap_$hung -net_name early_tap_net_$hung
+    lappend errors $best_error
+    incr hung
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %d registers hung %.1f ps early, largest estimated error %.1f ps" $hung $early [tcl::mathfunc::max {*}$errors]]
+}

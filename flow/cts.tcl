@@ -57,6 +57,25 @@ if {[info exists partition_masters]} {
   puts "cts: [llength $partition_clocks] partition clock pins held off the tree"
 }
 
+# Give the clock gates the tree's Vt flavor
+# Synthesis maps every gate to the RVT cell. A level may name the flavor of
+# its tree buffers here, since the LVT gate needs about 15 ps less enable
+# setup at SS and its own delay is part of every gated register's insertion.
+if {[info exists gate_flavor]} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(ICGx[0-9p]+_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem flavor]} continue
+    if {$flavor eq $gate_flavor} continue
+    set master [[ord::get_db] findMaster $stem$gate_flavor]
+    if {$master eq "NULL"} {
+      error "cts: no clock gate cell $stem$gate_flavor"
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+  puts "cts: $swapped clock gates moved to flavor $gate_flavor"
+}
+
 # Take the clock gates off the root net
 # The tree builder puts the gates on a tree of their own and balances it
 # against the registers only at the root, which leaves every gated register
@@ -294,6 +313,14 @@ if {[info exists clock_pad_quantile]} {
     puts [format "cts: after padding pass %d, core_clk ss latency %.1f to %.1f ps, mean %.1f" $pass $least $most $mean]
     incr pass
   }
+  detailed_placement
+}
+
+# Clock the listed registers early
+# A register that launches into a late enable and captures with time to
+# spare is clocked ahead of the others after padding.
+if {[info exists early_register_patterns]} {
+  hang_registers_early $early_register_patterns $register_hang_early core_clk $gate_wire_delay $gate_tap_cell $gate_tap_delay
   detailed_placement
 }
 

@@ -101,6 +101,7 @@ set sram_clock_pin clk
 # The first passes built the tree of RVT buffers 17 levels deep, with 528.6
 # to 827.6 ps of insertion at SS; the top's tree takes LVT buffers.
 set clock_buffer_flavor L
+set gate_flavor L
 set partition_masters {s2ac_bank}
 set partition_clock_pin core_clk
 set partition_latency_report $partition_dir/reports/final.txt
@@ -142,15 +143,22 @@ set clock_pad_cell BUFx2_ASAP7_75t_R
 set clock_pad_delay 25.0
 set clock_pad_shares {0.8 1.0}
 set partition_hang_early 40.0
+# The fill arbitration's second-slot registers launch into the port entry
+# gates' enables, which miss setup by 87 to 153 ps once the gates are hung
+# early by their subtree, while their own inputs have 184 to 278 ps to
+# spare (tree of 5a11da1 before repair). They are clocked 100 ps early.
+set early_register_patterns {u_distributor.fill_second_slot*}
+set register_hang_early 100.0
 # Setup repair after the tree and at global route
-# With every violating endpoint in its scope, repair had not ended its first
-# report interval after 17 minutes on 2,285 endpoints, most of them gate
-# enables behind the match-and-allocate loop that no sizing recovers. It
-# takes the worst fifth of the negative slack and reports every iteration
-# (about 10 a minute at 4 threads); the iteration limit did not stop it at
-# 300, and it was stopped at 385 with the worst path unchanged.
-set setup_repair_tns 20
-set setup_repair_args {-max_iterations 300 -verbose}
+# This OpenROAD's iteration limit ends only the passes on one endpoint, and
+# repair then goes on to the next endpoint in its scope: with the worst
+# fifth of 992 endpoints in scope it passed its limit of 300 and was
+# stopped at 314 (record Allocation staging in the miss-merge table).
+# Repair therefore follows only the worst path, moving on as the worst
+# endpoint changes, and the limit ends it. It made about 5 iterations a
+# minute there and gained little after 110.
+set setup_repair_tns 0
+set setup_repair_args {-max_iterations 150 -verbose}
 # Hold repair may add delay on paths that miss setup, since a hold miss
 # fails at every clock period and the loop's paths miss setup until the
 # offer stage comes.
