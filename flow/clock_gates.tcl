@@ -440,8 +440,8 @@ proc hang_registers_early {patterns early clock wire_delay tap_cell tap_delay} {
     lappend arrivals [list $net $arrival $x $y]
   }
 
-  # Move each register to the nearest net near its wanted time
-  set hung 0
+  # Pick the nearest net near each register's wanted time
+  set choices {}
   set errors {}
   foreach register $registers {
     lassign $register iterm target
@@ -461,13 +461,23 @@ proc hang_registers_early {patterns early clock wire_delay tap_cell tap_delay} {
         set best_distance $distance
       }
     }
-    lassign $best net x y
+    lappend choices [concat [list $iterm] $best]
+    lappend errors $best_error
+  }
+
+  # Move the registers, then give each its tap beside the new net's driver
+  foreach choice $choices {
+    lassign $choice iterm net
     $iterm disconnect
     $iterm connect $net
+  }
+  estimate_parasitics -placement
+  set hung 0
+  foreach choice $choices {
+    lassign $choice iterm net x y
     insert_buffer -buffer_cell $tap_cell -load_pins [list [gate_pin_name $iterm]] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name early_tap_$hung -net_name early_tap_net_$hung
-    lappend errors $best_error
     incr hung
   }
   estimate_parasitics -placement

@@ -326,11 +326,16 @@ if {[info exists early_register_patterns]} {
 
 # Put the trunk on a wide rule
 # Nets that drive only tree cells are the trunk, and a rule of double width
-# and spacing halves their resistance and coupling.
+# and spacing halves their resistance and coupling. A level may keep short
+# nets on the default rule.
 if {[info exists clock_trunk_rule]} {
   create_ndr -name clock_trunk -width $clock_trunk_rule -spacing $clock_trunk_rule
   set clock_root [$block findNet [get_full_name [lindex [get_property [get_clocks core_clk] sources] 0]]]
   set trunk 0
+  set short 0
+  if {![info exists clock_trunk_min_span]} {
+    set clock_trunk_min_span 0.0
+  }
   foreach net [concat [list $clock_root] [tree_nets $clock_root]] {
     set sinks 0
     foreach iterm [$net getITerms] {
@@ -340,12 +345,23 @@ if {[info exists clock_trunk_rule]} {
         incr sinks
       }
     }
-    if {$sinks == 0} {
-      assign_ndr -ndr clock_trunk -net [$net getName]
-      incr trunk
+    if {$sinks > 0} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
     }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+    if {$span < $clock_trunk_min_span} {
+      incr short
+      continue
+    }
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk
   }
-  puts "cts: $trunk trunk nets on the wide rule"
+  puts "cts: $trunk trunk nets on the wide rule, $short shorter than $clock_trunk_min_span um left on the default rule"
 }
 
 # Read the constraints again on the built tree

@@ -109,6 +109,11 @@ set partition_latency_report $partition_dir/reports/final.txt
 # double width and spacing.
 set clock_wire_layers {M6 M7}
 set clock_trunk_rule {M4:M7 *2}
+# The rule also fell on the short top nets of gated subtrees in the table's
+# dense region, and global routing then spent its extra iterations lifting
+# it one net at a time (30 nets in 20 minutes on the tree of 5a11da1).
+# Only nets that span more than this many um take it.
+set clock_trunk_min_span 60.0
 # The tree builder put the 116 clock gates on a tree of their own and
 # balanced it against the registers only at the root, so every gated
 # register came late by its gate and subtree. Each gate is hung on the
