@@ -480,6 +480,12 @@ if {![info exists repair_hold]} {
   set repair_hold 1
 }
 if {$repair_hold} {
+  if {[info exists hold_bulk_cell]} {
+    save_stage 5_1_cts_setup.odb
+    source flow/hold.tcl
+    repair_hold_in_bulk $hold_margin $hold_bulk_rounds $hold_bulk_cell $hold_bulk_fast_delay $hold_bulk_slow_delay
+    detailed_placement
+  }
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}$hold_repair_args
 }
 detailed_placement

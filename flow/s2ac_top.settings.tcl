@@ -167,7 +167,15 @@ set setup_repair_args {-max_iterations 150 -verbose}
 # Hold repair may add delay on paths that miss setup, since a hold miss
 # fails at every clock period and the loop's paths miss setup until the
 # offer stage comes.
-set hold_repair_args {-allow_setup_violations}
+set hold_repair_args {-allow_setup_violations -verbose}
+# Most hold misses after the tree are single paths into port and scan
+# inputs, which chains of buffers at the endpoint mend in bulk before the
+# tool's repair takes the rest. BUFx2 gives about 14 ps at FF and 30 ps at
+# SS on one register input.
+set hold_bulk_cell BUFx2_ASAP7_75t_R
+set hold_bulk_rounds 3
+set hold_bulk_fast_delay 14.0
+set hold_bulk_slow_delay 30.0
 # Flat timing reads hold inside the partition a few ps worse than the
 # partition alone, so hold is repaired with this margin in ps.
 set hold_margin 8
