@@ -15,16 +15,20 @@ proc repair_hold_in_bulk {margin rounds cell fast_delay slow_delay {parasitics -
     estimate_parasitics $parasitics
     set paths [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin]
     if {![llength $paths]} break
-    set inserted 0
+    # Read every path before the first buffer changes the timing graph
+    set ends {}
     foreach path $paths {
       set pin [get_property $path endpoint]
       if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
         incr skipped
         continue
       }
-      set need [expr {$margin - [get_property $path slack]}]
-      set count [expr {int(ceil($need / $fast_delay))}]
-      set setup [get_property $pin slack_max]
+      lappend ends [list $iterm "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [get_property $path slack] [get_property $pin slack_max]]
+    }
+    set inserted 0
+    foreach end $ends {
+      lassign $end iterm name slack setup
+      set count [expr {int(ceil(($margin - $slack) / $fast_delay))}]
       if {$setup ne "INF" && $setup ne ""} {
         set room [expr {int(floor($setup / $slow_delay))}]
         if {$room < $count} {
@@ -32,9 +36,7 @@ proc repair_hold_in_bulk {margin rounds cell fast_delay slow_delay {parasitics -
           incr limited
         }
       }
-      set name [get_full_name $pin]
-      set inst [$iterm getInst]
-      lassign [$inst getLocation] x y
+      lassign [[$iterm getInst] getLocation] x y
       set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       for {set i 0} {$i < $count} {incr i} {
         insert_buffer -buffer_cell $cell -load_pins [list $name] -location $location \
