@@ -16,14 +16,18 @@ proc repair_hold_in_bulk {margin rounds cell fast_delay slow_delay {parasitics -
     set paths [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $margin]
     if {![llength $paths]} break
     # Read every path before the first buffer changes the timing graph
-    set ends {}
+    set found {}
     foreach path $paths {
-      set pin [get_property $path endpoint]
+      lappend found [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    set ends {}
+    foreach entry $found {
+      lassign $entry pin slack
       if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} {
         incr skipped
         continue
       }
-      lappend ends [list $iterm "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [get_property $path slack] [get_property $pin slack_max]]
+      lappend ends [list $iterm "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $slack [get_property $pin slack_max]]
     }
     set inserted 0
     foreach end $ends {
