@@ -1,0 +1,198 @@
+Top tree: gate enables, repair limits and hold in bulk
+=======================================================
+
+The top's tree on the placement of 5a11da1 read -153.0 ps of setup before
+repair, and repair ran past its iteration limit (record Allocation staging
+in the miss-merge table). This record reads that tree gate by gate, mends
+what the reading pointed at, and takes the tree stage through setup and hold
+repair to its end for the first time on the data-flow floorplan. Every run
+starts from the placement of 5a11da1 (placed WNS -36.9 ps), at 8 threads in
+build folder ``top-cts2``, with the closed partition's views (flow of
+4f37eda). Figures are at SS on placement parasitics unless a corner is
+named.
+
+Reading the tree of 5a11da1
+---------------------------
+
+For each of the 120 clock gates a scratch session took the worst setup
+slack at the gate's enable and the worst slacks of the paths that start and
+end at its registers. The worst enables and the registers that launch into
+them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable (ps)
+     - From its registers (ps)
+     - Into its registers (ps)
+   * - distributor port 0, entry 1
+     - -153.0
+     - +692.5
+     - +53.7
+   * - response tail gate
+     - -145.1
+     - +484.0
+     - +3.6
+   * - distributor port 0, entry 0
+     - -94.7
+     - +37.9
+     - -56.5
+   * - table entry 14, context gate
+     - -83.9
+     - +325.8
+     - +291.0
+   * - request head gate
+     - -51.4
+     - +48.8
+     - -43.9
+
+The port entry gates' worst enables start at the fill arbitration's
+second-slot registers (``fill_second_slot``). Those were clocked at about
+548 ps, at the late end that padding lifts every branch to, while the gate,
+hung early by its subtree, was clocked at 388 ps. The registers' own inputs
+had 184 to 278 ps to spare. Every gate was an RVT ICGx1 with 70 to 85 ps of
+enable setup at SS, where the LVT cell needs about 15 ps less.
+
+Global routing of the same database spent its extra iterations lifting the
+wide clock rule from one net at a time (GRT-0273, 30 nets in 20 minutes).
+The rule had fallen on every net that drives only tree cells, 374 of them,
+most of them the short top nets of gated subtrees in the table's region,
+which is packed to 70%.
+
+Changes
+-------
+
+- The clock gates take the tree's LVT flavor before the tree is built
+  (``gate_flavor``). Subtrees measured 68.6 to 115.7 ps, against 76.0 to
+  125.0 ps with RVT gates.
+- The four second-slot registers are clocked 100 ps early, each on a tap of
+  its own hung after padding (``early_register_patterns``). A scratch run of
+  the step on the tree of 5a11da1 moved them from about 548 ps to 457 to
+  469 ps, and the worst port entry enable from -153.0 to -69.3 ps.
+- Only clock nets that span more than 60 um keep the wide rule: 13 trunk
+  nets, with 320 short ones on the default rule.
+- Setup repair follows only the worst path (``-repair_tns 0``), because in
+  this OpenROAD the iteration limit ends only the passes on one endpoint
+  and repair then goes on to the next endpoint in its scope. The limit is
+  150 iterations.
+
+Tree and setup repair
+---------------------
+
+::
+
+  cts: 120 clock gates moved to flavor L
+  cts: 4 registers hung 100.0 ps early, largest estimated error 7.0 ps
+  cts: 13 trunk nets on the wide rule, 320 shorter than 60.0 um left on the default rule
+  cts: core_clk ss latency 406.3 to 515.7 ps, mean 500.9, spread 109.4, 9828 registers
+  cts: core_clk ff latency 249.3 to 313.2 ps, mean 301.6, spread 63.9, 9828 registers
+  cts: core_clk tree 10 to 14 levels to the registers
+
+Setup before repair read -101.8 ps on 540 endpoints (was -153.0 ps on
+992), the worst at the response tail gate. Repair ended at its limit for
+the first time at the top, in about 33 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - WNS (ps)
+     - TNS (ps)
+     - Failing endpoints
+   * - before repair
+     - -101.8
+     - -154,394.6
+     - 540
+   * - iteration 60
+     - -70.6
+     - -150,566.9
+     - 540
+   * - iteration 150 and the closing Vt swaps
+     - -63.2
+     - -142,519.3
+     - 435
+
+The paths left are the table's loop (``state`` and ``parked`` registers,
+the parking SRAMs' address) and the response tail gate.
+
+Hold repair
+-----------
+
+After setup repair 1,682 endpoints missed hold, by up to 62.4 ps at FF. The
+tool's hold repair had not finished its first pass over them after 50
+minutes, when the run was stopped. Stack samples showed it in a full
+arrival update for the design's worst setup slack, which it takes before
+and after every buffer that it inserts. The largest groups of hold misses on
+the tree before repair were the request ports' data into the distributor's
+port entries (562 endpoints, up to -44.5 ps), the walker responses into the
+response tail (84) and scan inputs between neighbouring registers.
+
+The tree stage now saves its database after setup repair and first puts a
+chain of BUFx2 cells at each failing endpoint, every chain of a round
+inserted before timing is updated, and each as long as the endpoint's
+setup slack allows (``flow/hold.tcl``). The tool's repair then takes the
+rest. On the tree of this run before setup repair, a scratch run of the
+step inserted 2,803 buffers in 131 s and left 284 endpoints (hold -33.9 ps),
+all of them request port entries whose setup slack bounds the chain, and
+setup stayed at -101.8 ps.
+
+The tree stage then ended on its own for the first time at the top, with
+3,263 bulk buffers and 167 from the tool's repair (198 endpoints left by the
+bulk step, about 5 minutes):
+
+::
+
+  cts: setup wns_ps -61.4 tns_ps -13564.7
+  cts: hold wns_ps 6.0 tns_ps 0.0
+  cts: 71162 instances
+
+The worst path runs from a staged key to an entry's state register, inside
+the table's loop. The staged key is clocked at 539.8 ps behind three pad
+buffers and the state register at 465.8 ps, so 74 ps of the loop's cycle
+goes to skew between two ungated registers of one loop that padding lifted
+by different amounts. The next paths start at the offer registers and end
+at a parking SRAM's address registers (-57.4 ps).
+
+Global routing
+--------------
+
+A first pass of global routing on the tree stage's database, with no
+extra iterations, in a scratch session at 3 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Usage
+     - Overflow
+   * - M2
+     - 13.3%
+     - 611
+   * - M3
+     - 23.7%
+     - 17,335
+   * - M4
+     - 9.5%
+     - 870
+   * - M5
+     - 14.1%
+     - 7,906
+   * - M6
+     - 8.9%
+     - 230
+   * - M7
+     - 5.6%
+     - 2,932
+   * - total
+     - 13.2%
+     - 29,884
+
+The congestion map puts nearly all of it in the table's region (the three
+SRAMs' region east of ``u_bank1`` and ``u_bank2``, packed to 70%) and the
+middle of the distributor's region on the west edge, while the east strip
+above and below the table stays nearly empty. Setup on these global routes
+read -146.4 ps, at the parking SRAM's address and the entry states, with
+the detours of an overflowing route in it. The region's density, raised
+from 50% to 70% to shorten the table's loop (record Allocation staging in
+the miss-merge table), is more than its vertical tracks on M3 and M5 carry.
