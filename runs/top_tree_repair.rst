@@ -80,6 +80,14 @@ Changes
 Tree and setup repair
 ---------------------
 
+Three runs of the tree stage went into this. The first (9c475cf) stopped
+with EST-0104 in the new early-register step, which moved a clock pin and
+inserted its tap before parasitics were estimated again; the step now
+moves every register first. The second (fddfb8a) was stopped in hold
+repair, as described below. The third started on 1cf9f13 and took the hold
+step as committed in 0746309, which it sources only after setup repair, so
+its database is the flow of 0746309. All three built the same tree:
+
 ::
 
   cts: 120 clock gates moved to flavor L
