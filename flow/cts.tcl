@@ -57,6 +57,25 @@ if {[info exists partition_masters]} {
   puts "cts: [llength $partition_clocks] partition clock pins held off the tree"
 }
 
+# Give the clock gates the tree's Vt flavor
+# Synthesis maps every gate to the RVT cell. A level may name the flavor of
+# its tree buffers here, since the LVT gate needs about 15 ps less enable
+# setup at SS and its own delay is part of every gated register's insertion.
+if {[info exists gate_flavor]} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(ICGx[0-9p]+_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem flavor]} continue
+    if {$flavor eq $gate_flavor} continue
+    set master [[ord::get_db] findMaster $stem$gate_flavor]
+    if {$master eq "NULL"} {
+      error "cts: no clock gate cell $stem$gate_flavor"
+    }
+    $inst swapMaster $master
+    incr swapped
+  }
+  puts "cts: $swapped clock gates moved to flavor $gate_flavor"
+}
+
 # Take the clock gates off the root net
 # The tree builder puts the gates on a tree of their own and balances it
 # against the registers only at the root, which leaves every gated register
@@ -297,13 +316,26 @@ if {[info exists clock_pad_quantile]} {
   detailed_placement
 }
 
+# Clock the listed registers early
+# A register that launches into a late enable and captures with time to
+# spare is clocked ahead of the others after padding.
+if {[info exists early_register_patterns]} {
+  hang_registers_early $early_register_patterns $register_hang_early core_clk $gate_wire_delay $gate_tap_cell $gate_tap_delay
+  detailed_placement
+}
+
 # Put the trunk on a wide rule
 # Nets that drive only tree cells are the trunk, and a rule of double width
-# and spacing halves their resistance and coupling.
+# and spacing halves their resistance and coupling. A level may keep short
+# nets on the default rule.
 if {[info exists clock_trunk_rule]} {
   create_ndr -name clock_trunk -width $clock_trunk_rule -spacing $clock_trunk_rule
   set clock_root [$block findNet [get_full_name [lindex [get_property [get_clocks core_clk] sources] 0]]]
   set trunk 0
+  set short 0
+  if {![info exists clock_trunk_min_span]} {
+    set clock_trunk_min_span 0.0
+  }
   foreach net [concat [list $clock_root] [tree_nets $clock_root]] {
     set sinks 0
     foreach iterm [$net getITerms] {
@@ -313,12 +345,23 @@ if {[info exists clock_trunk_rule]} {
         incr sinks
       }
     }
-    if {$sinks == 0} {
-      assign_ndr -ndr clock_trunk -net [$net getName]
-      incr trunk
+    if {$sinks > 0} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
     }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+    if {$span < $clock_trunk_min_span} {
+      incr short
+      continue
+    }
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk
   }
-  puts "cts: $trunk trunk nets on the wide rule"
+  puts "cts: $trunk trunk nets on the wide rule, $short shorter than $clock_trunk_min_span um left on the default rule"
 }
 
 # Read the constraints again on the built tree
@@ -437,6 +480,12 @@ if {![info exists repair_hold]} {
   set repair_hold 1
 }
 if {$repair_hold} {
+  if {[info exists hold_bulk_cell]} {
+    save_stage 5_1_cts_setup.odb
+    source flow/hold.tcl
+    repair_hold_in_bulk $hold_margin $hold_bulk_rounds $hold_bulk_cell $hold_bulk_fast_delay $hold_bulk_slow_delay
+    detailed_placement
+  }
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}$hold_repair_args
 }
 detailed_placement

@@ -101,6 +101,7 @@ set sram_clock_pin clk
 # The first passes built the tree of RVT buffers 17 levels deep, with 528.6
 # to 827.6 ps of insertion at SS; the top's tree takes LVT buffers.
 set clock_buffer_flavor L
+set gate_flavor L
 set partition_masters {s2ac_bank}
 set partition_clock_pin core_clk
 set partition_latency_report $partition_dir/reports/final.txt
@@ -108,6 +109,11 @@ set partition_latency_report $partition_dir/reports/final.txt
 # double width and spacing.
 set clock_wire_layers {M6 M7}
 set clock_trunk_rule {M4:M7 *2}
+# The rule also fell on the short top nets of gated subtrees in the table's
+# dense region, and global routing then spent its extra iterations lifting
+# it one net at a time (30 nets in 20 minutes on the tree of 5a11da1).
+# Only nets that span more than this many um take it.
+set clock_trunk_min_span 60.0
 # The tree builder put the 116 clock gates on a tree of their own and
 # balanced it against the registers only at the root, so every gated
 # register came late by its gate and subtree. Each gate is hung on the
@@ -142,19 +148,34 @@ set clock_pad_cell BUFx2_ASAP7_75t_R
 set clock_pad_delay 25.0
 set clock_pad_shares {0.8 1.0}
 set partition_hang_early 40.0
+# The fill arbitration's second-slot registers launch into the port entry
+# gates' enables, which miss setup by 87 to 153 ps once the gates are hung
+# early by their subtree, while their own inputs have 184 to 278 ps to
+# spare (tree of 5a11da1 before repair). They are clocked 100 ps early.
+set early_register_patterns {u_distributor.fill_second_slot*}
+set register_hang_early 100.0
 # Setup repair after the tree and at global route
-# With every violating endpoint in its scope, repair had not ended its first
-# report interval after 17 minutes on 2,285 endpoints, most of them gate
-# enables behind the match-and-allocate loop that no sizing recovers. It
-# takes the worst fifth of the negative slack and reports every iteration
-# (about 10 a minute at 4 threads); the iteration limit did not stop it at
-# 300, and it was stopped at 385 with the worst path unchanged.
-set setup_repair_tns 20
-set setup_repair_args {-max_iterations 300 -verbose}
+# This OpenROAD's iteration limit ends only the passes on one endpoint, and
+# repair then goes on to the next endpoint in its scope: with the worst
+# fifth of 992 endpoints in scope it passed its limit of 300 and was
+# stopped at 314 (record Allocation staging in the miss-merge table).
+# Repair therefore follows only the worst path, moving on as the worst
+# endpoint changes, and the limit ends it. It made about 5 iterations a
+# minute there and gained little after 110.
+set setup_repair_tns 0
+set setup_repair_args {-max_iterations 150 -verbose}
 # Hold repair may add delay on paths that miss setup, since a hold miss
 # fails at every clock period and the loop's paths miss setup until the
 # offer stage comes.
-set hold_repair_args {-allow_setup_violations}
+set hold_repair_args {-allow_setup_violations -verbose}
+# Most hold misses after the tree are single paths into port and scan
+# inputs, which chains of buffers at the endpoint mend in bulk before the
+# tool's repair takes the rest. BUFx2 gives about 14 ps at FF and 30 ps at
+# SS on one register input.
+set hold_bulk_cell BUFx2_ASAP7_75t_R
+set hold_bulk_rounds 3
+set hold_bulk_fast_delay 14.0
+set hold_bulk_slow_delay 30.0
 # Flat timing reads hold inside the partition a few ps worse than the
 # partition alone, so hold is repaired with this margin in ps.
 set hold_margin 8
