@@ -351,7 +351,9 @@ run that closes it, or says that it is open.
      - Partition insertion cut to 174.0 to 206.0 ps (4f37eda); top clock
        gates on the register tree, clock wires estimated on M6 and M7.
      - open: registers at 418.9 to 504.7 ps at SS after the top's tree on
-       the placement of 95ba7fc, 85.8 ps of spread
+       the placement of 95ba7fc, 85.8 ps of spread; 406.3 to 515.7 ps,
+       10 to 14 levels, with LVT gates on the placement of 5a11da1 (flow of
+       0746309)
    * - C9
      - Top: setup repair after the tree and hold repair were off.
      - Both are on again, bounded. The cause of the long repair is the
@@ -370,11 +372,25 @@ run that closes it, or says that it is open.
        on its placement (-36.9 ps) setup after the tree reads -153.0 ps
        before repair and repair reaches -71.6 ps in 260 iterations, at a
        distributor gate, the loop's entry keys and the response tail gate,
-       and does not stop at its iteration limit
+       and does not stop at its iteration limit. The limit ends only one
+       endpoint's passes in this OpenROAD, so repair now follows the worst
+       path alone; with LVT gates and the fill arbitration's second-slot
+       registers clocked 100 ps early, setup before repair reads -101.8 ps
+       and repair ends at -63.2 ps. The tool's hold repair times the whole
+       design after each buffer and had not ended a pass over 1,682
+       endpoints in 50 minutes; chains inserted in bulk ahead of it leave
+       198, and the tree stage ends on its own for the first time at
+       -61.4 ps setup and +6.0 ps hold (flow of 0746309,
+       ``runs/top_tree_repair.rst``). Padding clocks the loop's staged key
+       74 ps after the entry state that it reaches, which is the worst
+       path left
    * - C10
      - Top: detailed routing stopped after one iteration.
      - The router runs to its end once global-route setup is within 50 ps.
-     - open: no top has reached detailed routing since
+     - open: no top has reached detailed routing since. A first global
+       route pass after the tree of 0746309 overflows 29,884 edges, mostly
+       on M3 and M5 in the table's region packed to 70%, and reads
+       -146.4 ps
    * - C11
      - Top IR drop 9.73% on VSS in sign-off, 2.09% in the own check.
      - M6 and M7 pairs at half pitch.

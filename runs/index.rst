@@ -658,3 +658,25 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - not routed
      - register latency 434.0 to 532.8 ps at SS
      - :doc:`top_staging`
+   * - top tree with LVT gates, early second-slot registers and hold in bulk
+     - 0746309
+     - s2ac_top
+     - clock tree, setup and hold repair ended
+     - -101.8 before repair, -61.4 after
+     - -154,394.6 before repair, -13,564.7 after
+     - +6.0 at FF
+     - 
+     - not routed
+     - 71,162 instances; registers 406.3 to 515.7 ps at SS
+     - :doc:`top_tree_repair`
+   * - first global-route pass of that tree (scratch session)
+     - 0746309
+     - s2ac_top
+     - global route, first pass, no extra iterations
+     - -146.4
+     - -44,004.2
+     - -9.2
+     - 29,884 (M3 17,335, M5 7,906)
+     - not routed
+     - 
+     - :doc:`top_tree_repair`

@@ -204,3 +204,9 @@ read -146.4 ps, at the parking SRAM's address and the entry states, with
 the detours of an overflowing route in it. The region's density, raised
 from 50% to 70% to shorten the table's loop (record Allocation staging in
 the miss-merge table), is more than its vertical tracks on M3 and M5 carry.
+
+The route stage of the same flow ran its global route with 50 extra
+iterations to remove overflow, at 8 threads. It was stopped at the 15th,
+about 40 minutes in, once the first pass had shown where the overflow lies,
+to free the cores for a placement with the table's region at 50%. No
+overflow figure after the extra iterations was written.
