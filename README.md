@@ -21,9 +21,12 @@ run with `--record` ends SIGNOFF PASS with 29 checks passed (flow of commit
 routed utilization 46.4% and a die of 10,216 um2. The top is not: it
 places at -36.9 ps on the closed partition's views, within the
 specification's -47 ps (run of 5a11da1, `runs/top_staging.rst`; -74.2 ps
-before the allocation staging registers and the take register). Its clock
-tree and routing on that placement are not finished, and
-its last routed run (cfead5d) predates its floorplan by data flow, the offer
+before the allocation staging registers and the take register). On that
+placement the tree stage ends on its own for the first time, with setup
+-61.4 ps and hold +6.0 ps on placement parasitics (flow of 0746309,
+`runs/top_tree_repair.rst`), but a first global-route pass overflows in the
+table's region, which is packed to 70%, and routing has not started. Its
+last routed run (cfead5d) predates its floorplan by data flow, the offer
 stage and the parallel match. Every miss is listed in `signoff/pending` with
 its figure.
 
@@ -117,21 +120,23 @@ Open, each listed in `signoff/pending` with its figure:
 
 - The top's clock tree and repair. The top places at -36.9 ps on the
   closed partition's views with the allocation staging and take registers
-  (run of 5a11da1, `runs/top_staging.rst`), so that no clock-gate enable
-  stands in the miss-merge table's loop. Its tree on that placement clocks
-  the registers at 434.0 to 532.8 ps at SS (98.8 ps of spread), 11 to 15
-  levels deep, and setup before repair reads -153.0 ps: at a distributor
-  port entry gate whose enable comes from the fill arbitration, in the loop
-  from an entry key (late by its gate's 135 ps subtree and the 5% on-chip
-  variation of a 600 ps insertion) to an entry's state, and at the response
-  tail gate. Repair reached -71.6 ps in 260 iterations, passed its limit of
-  300 without stopping and was stopped at -73.7 ps. The earlier trees
-  (runs of 95ba7fc and 39b8940, `runs/top_loop.rst`, `runs/top_gates.rst`)
-  stopped on the table's gate enables at -173.5 and -129.7 ps. The
-  sign-off figures in the table above are from the run of 1cf83c0.
+  (run of 5a11da1, `runs/top_staging.rst`). With LVT clock gates, the fill
+  arbitration's second-slot registers clocked 100 ps early, setup repair on
+  the worst path (this OpenROAD's iteration limit ends only one endpoint's
+  passes) and hold chains inserted in bulk ahead of the tool's repair,
+  whose timing update after every buffer had not ended a pass in 50
+  minutes, the tree stage ends on its own: registers at 406.3 to 515.7 ps
+  at SS in 10 to 14 levels, setup -101.8 ps before repair and -61.4 ps
+  after it, hold +6.0 ps against an 8 ps margin (flow of 0746309,
+  `runs/top_tree_repair.rst`). The worst paths are in the table's loop,
+  where padding clocks a staged key 74 ps after the entry state that it
+  reaches. The sign-off figures in the table above are from the run of
+  1cf83c0.
 - The top's routing. Its last routed run (cfead5d) stopped after one
   iteration of detailed routing at 20,919 markers; the top has not been
-  routed since its floorplan by data flow.
+  routed since its floorplan by data flow. A first global-route pass after
+  the tree of 0746309 overflows 29,884 edges, on M3 and M5, most of them in
+  the table's region, which is packed to 70%, and reads -146.4 ps of setup.
 - The top's IR drop (VSS 9.73% in sign-off, run of 1cf83c0). Its cause was
   found: the partition grid's 1.0 um halo left the channels' top-row rail
   without a via stack to the straps. The grid halo is now 0.5 um, and the
