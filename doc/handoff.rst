@@ -310,11 +310,12 @@ and this table follows it.
    * - Pending row
      - What is open
    * - ``route_s2ac_top``
-     - On the placement of 5a11da1 (-36.9 ps) setup after the tree reads
-       -153.0 ps before repair, at a distributor port entry gate, the
-       table's loop into the entries' state and the response tail gate, and
-       repair does not reach the 50 ps within which detailed routing starts
-       (``runs/top_staging.rst``).
+     - On the placement of 5a11da1 (-36.9 ps) the tree stage ends with
+       setup -61.4 ps and hold +6.0 ps (flow of 0746309), short of the
+       50 ps within which detailed routing starts, with the worst paths in
+       the table's loop. A first global-route pass overflows 29,884 edges,
+       most of them in the table's region packed to 70%
+       (``runs/top_tree_repair.rst``).
    * - ``flat_timing``
      - Flat timing of the top of cfead5d fails in both modes, with
        -443.8 ps of setup at SS in the functional mode.
