@@ -210,3 +210,14 @@ iterations to remove overflow, at 8 threads. It was stopped at the 15th,
 about 40 minutes in, once the first pass had shown where the overflow lies,
 to free the cores for a placement with the table's region at 50%. No
 overflow figure after the extra iterations was written.
+
+Lining up the loop's registers
+------------------------------
+
+A scratch trial on the tree before repair moved the loop's 101 ungated
+registers that stood more than 10 ps ahead of the latest of them (entry
+states, parking vectors, staging registers, parking SRAM address) to taps
+at that latest arrival. Setup before repair fell from -101.8 to -119.0 ps:
+those registers also launch into the response tail gate, the entries'
+context gates and the read slots, which lost what the loop gained. The
+trial was not taken into the flow.
