@@ -401,6 +401,15 @@ check-flat-fault: $(BUILD)/s2ac_bank/6_final.spef $(BUILD)/s2ac_top/6_final.spef
 	@grep -q 'FAIL [0-9]* nets without parasitics' $(BUILD)/checks/flat_fault_spef.log
 	@echo "the flat check rejects a partition copy without parasitics"
 
+# First global-route pass of a level's tree stage, with its congestion map
+report-global-route: $(BUILD)/$(LEVEL)/5_1_cts.odb
+	@mkdir -p $(BUILD)/reports_global_route/$(LEVEL)
+	@S2AC_LEVEL=$(LEVEL) S2AC_BUILD=$(BUILD)/$(LEVEL) S2AC_ODB=$(BUILD)/$(LEVEL)/5_1_cts.odb S2AC_REPORT_OUT=$(BUILD)/reports_global_route/$(LEVEL) \
+		$(OPENROAD) -no_init -exit scripts/global_route_report.tcl > $(BUILD)/reports_global_route/$(LEVEL)/report.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/reports_global_route/$(LEVEL)/report.log; exit 1; }
+	@grep -A12 'Final congestion report' $(BUILD)/reports_global_route/$(LEVEL)/report.log
+	@grep '^global route report' $(BUILD)/reports_global_route/$(LEVEL)/report.log
+
 # Static IR drop of each level against its share, and of both levels together
 # The partition runs first, because the top adds the partition's worst drop to
 # its own drop at the partition pins.
@@ -560,4 +569,4 @@ ci test:
 .PHONY: signoff check-flat check-flat-fault check-floorplan-bank check-floorplan-top check-eco-floorplan-bank check-eco-floorplan-top check-scan-eco check-scan-final check-slvt-final
 .PHONY: check-reset-retime check-reset-retime-fault check-reset-retime-final
 .PHONY: check-floorplan check-floorplan-fault check-utilization-fault check-reset check-reset-fault check-scan check-scan-fault check-slvt check-slvt-fault ci test
-.PHONY: check-ir check-ir-fault
+.PHONY: check-ir check-ir-fault report-global-route

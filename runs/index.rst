@@ -669,10 +669,10 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - not routed
      - 71,162 instances; registers 406.3 to 515.7 ps at SS
      - :doc:`top_tree_repair`
-   * - first global-route pass of that tree (scratch session)
+   * - first global-route pass of that tree
      - 0746309
      - s2ac_top
-     - global route, first pass, no extra iterations
+     - global route, first pass, no extra iterations (`make report-global-route`)
      - -146.4
      - -44,004.2
      - -9.2

@@ -166,7 +166,8 @@ Global routing
 --------------
 
 A first pass of global routing on the tree stage's database, with no
-extra iterations, in a scratch session at 3 threads:
+extra iterations, at 3 threads, first in a scratch session and again with
+``make report-global-route LEVEL=s2ac_top``, which gave the same figures:
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +197,10 @@ extra iterations, in a scratch session at 3 threads:
      - 13.2%
      - 29,884
 
-The congestion map puts nearly all of it in the table's region (the three
+.. image:: s2ac_top_congestion_table70.png
+
+The map above (drawn by that report, scaled to 360 pixels wide) puts
+nearly all of it in the table's region (the three
 SRAMs' region east of ``u_bank1`` and ``u_bank2``, packed to 70%) and the
 middle of the distributor's region on the west edge, while the east strip
 above and below the table stays nearly empty. Setup on these global routes

@@ -242,6 +242,7 @@ every OpenROAD session (8 unless set).
 | `make eco-s2ac_bank` | ECO A on the partition's final database, finished to GDS and views in `build/eco/s2ac_bank` |
 | `make eco-flow` | both ECO layouts |
 | `make check-eco-floorplan LEVEL=s2ac_bank` | SRAM places and supply shapes of an ECO database against its base |
+| `make report-global-route LEVEL=s2ac_top` | one global-route pass without extra iterations on a level's tree stage, with its overflow by layer, setup on the global routes and the congestion map in `build/reports_global_route` |
 | `make check-floorplan LEVEL=s2ac_bank` | floorplan and scan targets of a placed level; with `STAGE=6_final` also the routed utilization |
 | `make handoff` | both revisions' GDS, final netlists, SPEF, SDC by mode and partition abstracts in `build/handoff`, with a manifest of sizes, SHA-256 and the run that built them; `REVISIONS=base` for the base revision alone (the ECO revision waits for the ECO B script) |
 | `make handoff-abstracts` | the partition abstracts of both revisions copied into `handoff/`, where sign-off compares them with the rebuilt ones |
