@@ -672,7 +672,7 @@ parasitics and ideal clocks. Cells exclude taps and fill.
    * - first global-route pass of that tree
      - 0746309
      - s2ac_top
-     - global route, first pass, no extra iterations (`make report-global-route`)
+     - global route, first pass, no extra iterations (``make report-global-route``)
      - -146.4
      - -44,004.2
      - -9.2
