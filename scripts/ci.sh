@@ -46,32 +46,53 @@ mkdir -p build/ci
 # Check the locked limits
 step lock verdict build/ci/lock.log lock
 
-# Check the top's description and bench in the background
-# The top's mutants take most of CI, so they run beside the partition's flow
-# steps, each on about half of the cores.
-echo "=== top_function: started in the background, log build/ci/top_function.log"
-top_start=$SECONDS
-( verdict build/ci/top_function.log run signoff/s2ac_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/s2ac_top > /dev/null 2>&1 ) &
-top_pid=$!
+# Build the ECO revision's sources
+step eco_src make eco-src
+
+# Start a function check in the background
+declare -A background_pid background_start
+background() {
+    local name=$1
+    shift
+    echo "=== $name: started in the background, log build/ci/$name.log"
+    background_start[$name]=$SECONDS
+    ( verdict "build/ci/$name.log" "$@" > /dev/null 2>&1 ) &
+    background_pid[$name]=$!
+}
+
+# Wait for a background check and print its log
+background_wait() {
+    local name=$1
+    wait "${background_pid[$name]}"
+    local status=$?
+    cat "build/ci/$name.log"
+    echo "=== $name: ran $((SECONDS - background_start[$name])) s in the background"
+    return $status
+}
+
+# A copy that did not build leaves its checks failed, not skipped
+eco_missing() {
+    echo "the ECO revision's sources were not built, so its checks did not run"
+    return 1
+}
+
+# Check the descriptions and benches of both revisions in the background
+# Bench, coverage and mutants need only the sources and take most of CI, so
+# all four run beside the partition's flow and the constraint checks.
+background top_function run signoff/s2ac_top.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/s2ac_top
+background bank_function run signoff/s2ac_bank.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/s2ac_bank
+
+# The copy's manifest is written only once every patch has applied
+if [ -f build/eco/src.manifest ]; then
+    background top_eco_function run signoff/s2ac_top_eco.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/s2ac_top_eco
+    background bank_eco_function run signoff/s2ac_bank_eco.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/s2ac_bank_eco
+fi
 
 # Place the partition and hold it to the floorplan and scan targets
 step bank_global make ci-flow
 step bank_place make build/s2ac_bank/4_place.odb
 step bank_targets make check-floorplan LEVEL=s2ac_bank
 step bank_targets_reject make check-floorplan-fault
-
-# Check the partition's description and bench
-step bank_function verdict build/ci/bank_function.log run signoff/s2ac_bank.toml -j "$jobs" --only lock,design,bench,coverage,mutants --out build/ci/s2ac_bank
-
-# Collect the top's result
-top_wait() {
-    wait "$top_pid"
-    local status=$?
-    cat build/ci/top_function.log
-    return $status
-}
-echo "=== top_function: waiting, $((SECONDS - top_start)) s since its start"
-step top_function top_wait
 
 # Hold every level's constraints to the specification
 step top_synth make build/s2ac_top/1_synth.v
@@ -86,6 +107,16 @@ step reset_retime_reject make check-reset-retime-fault
 step scan_shift make check-scan
 step scan_shift_reject make check-scan-fault
 step slvt_reject make check-slvt-fault
+
+# Collect the function checks
+for name in bank_function top_function bank_eco_function top_eco_function; do
+    if [ -n "${background_pid[$name]:-}" ]; then
+        echo "=== $name: waiting, $((SECONDS - background_start[$name])) s since its start"
+        step "$name" background_wait "$name"
+    else
+        step "$name" eco_missing
+    fi
+done
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "failed steps: ${failures[*]}"
