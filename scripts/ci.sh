@@ -56,7 +56,13 @@ background() {
     shift
     echo "=== $name: started in the background, log build/ci/$name.log"
     background_start[$name]=$SECONDS
-    ( verdict "build/ci/$name.log" "$@" > /dev/null 2>&1 ) &
+    (
+        local start=$SECONDS
+        verdict "build/ci/$name.log" "$@" > /dev/null 2>&1
+        local status=$?
+        echo "$name: ended $((SECONDS - start)) s after its start" >> "build/ci/$name.log"
+        exit $status
+    ) &
     background_pid[$name]=$!
 }
 
@@ -66,7 +72,6 @@ background_wait() {
     wait "${background_pid[$name]}"
     local status=$?
     cat "build/ci/$name.log"
-    echo "=== $name: ran $((SECONDS - background_start[$name])) s in the background"
     return $status
 }
 
