@@ -58,7 +58,7 @@
      if (found && contents[bank_of(page)].known(key, page) && contents[bank_of(page)].holds(domain, page, key) &&
 --- /dev/null
 +++ b/tb/s2ac_tb_fill_rows.svh
-@@ -0,0 +1,276 @@
+@@ -0,0 +1,356 @@
 +// S2AC testbench fill rows
 +
 +  // Revision B0 is judged from the ports alone. A word of the watched bank at
@@ -78,6 +78,7 @@
 +  request_t row_request [logic [11:0]];
 +  int row_accept [logic [11:0]];
 +  int row_lookups [int];
++  bit row_replay [int];
 +  int row_port_accept [$];
 +  int row_port_slot [$];
 +  int row_port_last_word = 0;
@@ -129,6 +130,7 @@
 +        credit_start.push_back(slot);
 +      end else begin
 +        row_miss_last_word = transfer_edge;
++        row_replay[slot] = 1;
 +        credit_start.push_back(row_accept[key] + 1);
 +      end
 +
@@ -151,6 +153,7 @@
 +    row_request.delete();
 +    row_accept.delete();
 +    row_lookups.delete();
++    row_replay.delete();
 +    row_port_accept.delete();
 +    row_port_slot.delete();
 +    credit_start.delete();
@@ -225,6 +228,42 @@
 +    $display("  %s: %0d slots of bank %0d, longest row %0d slots", what, last - first + 1, row_bank, longest);
 +  endtask
 +
++  // The row port's oldest request waits with a credit for the bank
++  function automatic bit row_port_waiting(int slot);
++    foreach (row_port_slot[index]) begin
++      if (row_port_slot[index] >= slot) begin
++        return row_port_accept[index] + 1 <= slot && credit_free(slot);
++      end
++    end
++    return 0;
++  endfunction
++
++  // Count the replays that took the slot after three fills in a row while
++  // the fill buffer held its next operation, which the row port then waits for
++  function automatic int replays_between_fills();
++    int count;
++    int run;
++    bit whole;
++    count = 0;
++    run = 0;
++    whole = 1;
++    for (int slot = row_port_slot[0]; slot <= row_port_slot[row_port_slot.size() - 1]; slot++) begin
++      if (row_lookups.exists(slot)) begin
++        if (whole && run == 2 * 3 && row_replay.exists(slot) && !row_lookups.exists(slot + 1) &&
++            row_port_waiting(slot + 1)) begin
++          count++;
++        end
++        run = 0;
++        whole = 1;
++      end else if (row_port_waiting(slot)) begin
++        run++;
++      end else begin
++        whole = 0;
++      end
++    end
++    return count;
++  endfunction
++
 +  // Fresh page of a bank in a set that no page of the hot set uses
 +  function automatic logic [39:0] page_beside_hot(int bank);
 +    logic [7:0] set;
@@ -288,6 +327,44 @@
 +    end
 +  endtask
 +
++  // Six page fills with invalidations behind them, against the row port's
++  // hits. After three fills in a row the replay of an earlier fill's miss
++  // waits, so it takes the next slot ahead of the hits, and the fill buffer
++  // goes on with its next operation.
++  task automatic replay_rows(int bank);
++    int longest;
++    int between;
++    $display("replay rows: %0d fills and %0d invalidations to bank %0d against waiting hits", ROW_FILLS,
++             ROW_INVALIDATIONS, bank);
++    hold_results = 1;
++    for (int index = 0; index < ROW_FILLS; index++) begin
++      send(MISS_PORT, random_domain(), page_beside_hot(bank));
++    end
++    wait_until_walks(ROW_FILLS);
++    cycles(30);
++
++    row_watch_begin(bank);
++    row_stream(bank, 60, ROW_GAP);
++    cycles(40);
++    release_results(0);
++
++    // Queue the invalidations once the results are on the walker link, so
++    // that they follow the fills
++    cycles(2);
++    for (int index = 0; index < ROW_INVALIDATIONS; index++) begin
++      invalidate(KIND_INV_PAGE, UNUSED_DOMAIN, fresh_page(2'(bank)));
++    end
++    wait_drained("replay rows");
++    row_watch = 0;
++
++    check_rows("replay rows", 2 * 3, 0, longest);
++    between = replays_between_fills();
++    $display("  replay rows: %0d replays of bank %0d took the slot after three fills", between, bank);
++    if (between == 0) begin
++      fail($sformatf("replay rows: no replay of bank %0d took the slot after three fills ahead of the next fill", bank));
++    end
++  endtask
++
 +  // Six page invalidations in a domain that no request uses, against hits in
 +  // every cycle, since no miss holds a credit of the bank
 +  task automatic invalidation_rows(int bank);
@@ -317,6 +394,9 @@
 +      fill_rows(bank);
 +    end
 +    invalidation_rows(2);
++    for (int bank = 0; bank < 4; bank++) begin
++      replay_rows(bank);
++    end
 +
 +    $display("fill rows: hits without contention");
 +    quiet_begin();
