@@ -658,3 +658,25 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - not routed
      - register latency 434.0 to 532.8 ps at SS
      - :doc:`top_staging`
+   * - base CI on four cores
+     - fc1db8c
+     - both
+     - CI, the partition through placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 17 passed, 0 failed in 32.4 min
+     - :doc:`ci_eco`
+   * - CI with the ECO revision
+     - 7deba0b
+     - both
+     - CI, the partition through placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20 passed, 0 failed in 46.7 min on four cores; ECO revision: bank 100%, 98.75%, 93.3% and 95.0%; top 99.42%, 99.49%, 90.0% and 90.0%
+     - :doc:`ci_eco`

@@ -59,14 +59,16 @@ passed, equivalent to the synthesis of the patched RTL, 4 cells disturbed
 against 150 (flow of b582e20, `runs/eco_revision.rst`,
 `runs/equivalence.rst`). ECO B has its script but no routed top to run on.
 
-The test command, `make ci`, ends with 17 passed and 0 failed on a clean
-clone of commit c58f856 with an empty HOME, in 22 minutes at 4 jobs, with
-the top's allocation staging and take registers; the commits after it change
-records, documents and the pending list.
+The test command, `make ci`, runs the bench, coverage and mutants of both
+revisions at both levels. It ends with 20 passed and 0 failed on a clean
+clone of commit 7deba0b with an empty HOME, in 47 minutes at 4 jobs held to
+four cores, where the base revision's CI alone takes 32 minutes
+(`runs/ci_eco.rst`). The 22 minutes of the CI of c58f856 were measured
+without a core limit.
 
 The figures below come from the runs in `runs/index.rst`. Bench, coverage
-and mutant figures are from the CI of c58f856, the bank's from the same
-run; flow and
+and mutant figures are from the CI of 7deba0b, which gives the same figures
+for the ECO revision; flow and
 sign-off figures name their run. The SRAMs have typical views only, derated
 by 10%. `signoff` judges both levels; the project's own checks cover what it
 does not trace (scan chains, the IR split between levels, flat timing).
@@ -76,8 +78,8 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Hit latency at most 9 core cycles | 8 cycles (`bench_hit_latency_cycles`) | bench, workload run; sign-off runs of both levels | met on RTL |
 | Four lookups a cycle on hits spread over the banks | 4.0 (`bench_lookups_per_cycle`) | bench, workload run | met on RTL |
 | Gate-level simulation from random start states | partition: 24 of 24 runs pass on both netlists; top: 24 of 24 | sign-off runs of 4f37eda (partition) and 1cf83c0 (top) | met |
-| Line and branch coverage at 90% | bank 100% and 98.75%, top 99.42% and 99.49% | coverage, both levels (CI of c58f856) | met |
-| Mutants (85% and 70%) | bank 93.3% and 95.0%; top 90.0% and 90.0% | CI of c58f856 | met |
+| Line and branch coverage at 90% | bank 100% and 98.75%, top 99.42% and 99.49%, in both revisions | coverage, both levels and revisions (CI of 7deba0b) | met |
+| Mutants (85% and 70%) | bank 93.3% and 95.0%; top 90.0% and 90.0%, in both revisions | CI of 7deba0b | met |
 | Port budgets (500, 380, 350/380, 1,100 ps) | constraints pass the early check at both levels | CI early checks | met in constraints |
 | Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
 | Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 2.00 | floorplan of the top by data flow, 8b371f9 | met |
@@ -146,11 +148,12 @@ Open, each listed in `signoff/pending` with its figure:
 - The top's whole sign-off run is still on the first pass's partition
   views; the top of cfead5d is built on the second pass's views but has no
   sign-off run.
-- CI runs the base revision's bench, coverage and mutants only. The ECO
-  revision's (passing on both levels, `runs/eco_revision.rst`) would add
-  about 35 minutes at 4 jobs to CI's 24, so they run in its whole sign-off
-  runs and by hand (`signoff run signoff/s2ac_top_eco.toml --only
-  design,bench,coverage,mutants` after `make eco-src`).
+- CI misses its 20-minute aim. With the ECO revision's bench, coverage and
+  mutants at both levels beside the base revision's, it takes 47 minutes on
+  four cores, where the base revision's CI alone takes 32. The four function
+  checks run in the background and keep the four cores 97% busy, so only
+  more cores shorten it. About eight would bring it near 22 minutes, an
+  estimate that was not measured (`runs/ci_eco.rst`).
 - `make signoff` has not been run from a clean checkout to its end. In a
   fresh clone it repeated the partition's second pass exactly through three
   iterations of detailed routing and was stopped for lack of time (the
@@ -174,9 +177,12 @@ Open, each listed in `signoff/pending` with its figure:
 - The ECO revision's bench: the A1 patch (`eco/a1_bench.patch`, the
   reference model's A1 rule and a directed phase over all 32 combinations of
   No Snoop hint, snoop override, allow bit and type through replays, hits
-  and region hits) and the B0 patch (`eco/b0_bench.patch`, fill and
-  invalidation rows judged at the ports) apply, and all twelve runs pass on
-  the ECO revision. The `mixed` run's walk for a cached page was a bench
+  and region hits) and the B0 patch (`eco/b0_bench.patch`, fill,
+  invalidation and replay rows judged at the ports) apply, and all twelve
+  runs pass on the ECO revision. The replay rows (commit 7deba0b) catch a
+  hand-made form of B0 whose replays wait for the whole fill buffer, which
+  the fill rows passed. No mutant that the sign-off command draws lies in
+  the new logic, so its hand-made forms are listed in `runs/ci_eco.rst`. The `mixed` run's walk for a cached page was a bench
   fault: a page of a 1 GB block whose lookup took its slot before the
   block's fill walks again, as the specification requires, and the untimed
   residency check took it for an eviction (`runs/eco_revision.rst`). The
@@ -219,7 +225,7 @@ every OpenROAD session (8 unless set).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels, the bank through placement with its checks, early constraint checks at both levels, and the own checks with their bad inputs; ends with `N passed, N failed` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of both revisions at both levels, the bank through placement with its checks, early constraint checks at both levels, and the own checks with their bad inputs; ends with `N passed, N failed` |
 | `make flow` | both levels to GDS, the bank first, then the top on the bank's views |
 | `make model` | the protocol models (outside CI) |
 | `make eco-src` | the ECO revision's sources: a copy of `rtl/`, `tb/`, `model/` and `tests/` in `build/eco/src` with the patches of `eco/` applied in name order |
