@@ -187,3 +187,41 @@ The phase adds 1,497 core cycles to ``contention`` (4,587 to 6,084). Both
 ECO function checks pass with it, with the figures in the table above, in
 the CI of 7deba0b and in a run of their own (1,458 s for the top and 980 s
 for the partition, side by side on four cores).
+
+CI after the merge
+------------------
+
+The test command ran again on a clean clone of 13666ce, which adds the
+replay buffer phase of the base bench and the take register in the
+protocol model, with an empty HOME at 4 jobs and no core limit, beside an
+8-thread run of the top's tree stage. It ended with 20 passed and 0 failed
+in 21 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and revision
+     - Lines
+     - Branches
+     - Mutants
+     - Control mutants
+   * - bank, base
+     - 100%
+     - 98.75%
+     - 93.3%
+     - 95.0%
+   * - bank, ECO
+     - 100%
+     - 98.75%
+     - 93.3%
+     - 95.0%
+   * - top, base
+     - 99.61%
+     - 99.48%
+     - 90.0%
+     - 90.0%
+   * - top, ECO
+     - 99.61%
+     - 99.49%
+     - 90.0%
+     - 90.0%

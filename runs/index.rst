@@ -658,6 +658,17 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - not routed
      - register latency 434.0 to 532.8 ps at SS
      - :doc:`top_staging`
+   * - CI after the merge, no core limit
+     - 13666ce
+     - both
+     - CI, the partition through placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 20 passed, 0 failed in 21 min; top 99.61% and 99.48% (base), 99.61% and 99.49% (ECO); mutants unchanged
+     - :doc:`ci_eco`
    * - top tree with LVT gates, early second-slot registers and hold in bulk
      - 0746309
      - s2ac_top

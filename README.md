@@ -73,16 +73,14 @@ against 150 (flow of b582e20, `runs/eco_revision.rst`,
 
 The test command, `make ci`, runs the bench, coverage and mutants of both
 revisions at both levels. It ends with 20 passed and 0 failed on a clean
-clone of commit 7deba0b with an empty HOME, in 47 minutes at 4 jobs held to
-four cores, where the base revision's CI alone takes 32 minutes
-(`runs/ci_eco.rst`). The 22 minutes of the CI of c58f856 were measured
-without a core limit. The bench phase that loads the replay buffers' last
-slot (a2146ba) came after 7deba0b.
+clone of commit 13666ce with an empty HOME, in 21 minutes at 4 jobs with
+no core limit, beside an 8-thread flow run (`runs/ci_eco.rst`). Held to
+four cores the same steps took 47 minutes on 7deba0b, where the base
+revision's steps alone take 32. Later commits change the flow's tree and
+routing stages, records and documents, which CI does not run.
 
 The figures below come from the runs in `runs/index.rst`. Bench, coverage
-and mutant figures are from the CI of 7deba0b, which gives the same figures
-for the ECO revision, except the base top's coverage, which is from the run
-of a2146ba; flow and
+and mutant figures are from the CI of 13666ce; flow and
 sign-off figures name their run. The SRAMs have typical views only, derated
 by 10%. `signoff` judges both levels; the project's own checks cover what it
 does not trace (scan chains, the IR split between levels, flat timing).
@@ -92,8 +90,8 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Hit latency at most 9 core cycles | 8 cycles (`bench_hit_latency_cycles`) | bench, workload run; sign-off runs of both levels | met on RTL |
 | Four lookups a cycle on hits spread over the banks | 4.0 (`bench_lookups_per_cycle`) | bench, workload run | met on RTL |
 | Gate-level simulation from random start states | partition: 24 of 24 runs pass on both netlists; top: 24 of 24 | sign-off runs of 4f37eda (partition) and 1cf83c0 (top) | met |
-| Line and branch coverage at 90% | bank 100% and 98.75% in both revisions; top 99.61% and 99.49% (base, a2146ba), 99.42% and 99.49% (ECO revision, 7deba0b) | coverage, both levels and revisions | met |
-| Mutants (85% and 70%) | bank 93.3% and 95.0%; top 90.0% and 90.0%, in both revisions | CI of 7deba0b | met |
+| Line and branch coverage at 90% | bank 100% and 98.75% in both revisions; top 99.61% and 99.48% (base), 99.61% and 99.49% (ECO revision) | coverage, both levels and revisions (CI of 13666ce) | met |
+| Mutants (85% and 70%) | bank 93.3% and 95.0%; top 90.0% and 90.0%, in both revisions | CI of 13666ce | met |
 | Port budgets (500, 380, 350/380, 1,100 ps) | constraints pass the early check at both levels | CI early checks | met in constraints |
 | Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
 | Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 2.00 | floorplan of the top by data flow, 8b371f9 | met |
@@ -164,12 +162,11 @@ Open, each listed in `signoff/pending` with its figure:
 - The top's whole sign-off run is still on the first pass's partition
   views; the top of cfead5d is built on the second pass's views but has no
   sign-off run.
-- CI misses its 20-minute aim. With the ECO revision's bench, coverage and
-  mutants at both levels beside the base revision's, it takes 47 minutes on
-  four cores, where the base revision's CI alone takes 32. The four function
-  checks run in the background and keep the four cores 97% busy, so only
-  more cores shorten it. About eight would bring it near 22 minutes, an
-  estimate that was not measured (`runs/ci_eco.rst`).
+- CI on four cores misses its 20-minute aim. With the ECO revision's bench,
+  coverage and mutants at both levels beside the base revision's, it takes
+  47 minutes held to four cores, where the base revision's CI alone takes 32.
+  Without a core limit at 4 jobs it took 21 minutes on 13666ce, beside an
+  8-thread flow run (`runs/ci_eco.rst`).
 - `make signoff` has not been run from a clean checkout to its end. In a
   fresh clone it repeated the partition's second pass exactly through three
   iterations of detailed routing and was stopped for lack of time (the
