@@ -225,3 +225,33 @@ at that latest arrival. Setup before repair fell from -101.8 to -119.0 ps:
 those registers also launch into the response tail gate, the entries'
 context gates and the read slots, which lost what the loop gained. The
 trial was not taken into the flow.
+
+Table region at 50%
+-------------------
+
+The table's region was set back to the 50% of the other regions (flow of
+f0f3e3d, placed from floorplan on in build folder ``top-place3`` at 8
+threads). Its box grew from 63.8 x 122.9 um to 63.8 x 172.0 um, and the
+region's cells now fill 30.0% of it instead of 42.0%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Table at 70% (5a11da1, 0746309)
+     - Table at 50% (f0f3e3d)
+   * - placement WNS (ps)
+     - -36.9
+     - -66.9
+   * - placement TNS (ps)
+     - -4,854.5
+     - -14,538.4
+   * - tree, registers at SS (ps)
+     - 406.3 to 515.7
+     - 404.5 to 523.1
+   * - setup before repair (ps)
+     - -101.8 on 540 endpoints
+     - -120.1 on 826 endpoints
+   * - setup repair, iteration 130 (ps)
+     - -64.9
+     - -100.6
