@@ -713,3 +713,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 
      - 20 passed, 0 failed in 46.7 min on four cores; ECO revision: bank 100%, 98.75%, 93.3% and 95.0%; top 99.42%, 99.49%, 90.0% and 90.0%
      - :doc:`ci_eco`
+   * - table's region at 50%
+     - f0f3e3d
+     - s2ac_top
+     - placement, tree, global route first pass (``make report-global-route``)
+     - -66.9 placed, -91.2 after the tree, -156.4 on global routes
+     - -14,538.4 placed, -31,132.3 after the tree
+     - +5.2 after the tree
+     - 27,871 (M3 15,263, M5 6,543)
+     - not routed
+     - 55,212 placed cells
+     - :doc:`top_tree_repair`

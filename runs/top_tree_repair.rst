@@ -255,3 +255,25 @@ region's cells now fill 30.0% of it instead of 42.0%.
    * - setup repair, iteration 130 (ps)
      - -64.9
      - -100.6
+   * - setup after repair and hold (ps)
+     - -61.4, hold +6.0
+     - -91.2, hold +5.2
+   * - first global-route pass, overflow
+     - 29,884 (M3 17,335, M5 7,906)
+     - 27,871 (M3 15,263, M5 6,543)
+   * - setup on the global routes (ps)
+     - -146.4
+     - -156.4
+
+.. image:: s2ac_top_congestion_table50.png
+
+Spreading the table over 40% more area cut the overflow by 7% and cost
+30 ps at placement and 30 ps after the tree. The map keeps its hot spot in
+the table's region, about as large as before, so the overflow follows the
+table's own wiring (the keys and compares of 16 entries against 8 offers,
+and the three SRAMs' pins on their west edges) rather than its density.
+The region is a column 63.8 um wide beside the SRAMs, and its overflow is
+on the vertical layers M3 and M5 while M4 and M6 stay below 10% of their
+tracks, so a wider, squarer region that gives the table horizontal tracks
+is the next change to try; it was not tried in this session. The flow
+keeps the table at 70%, whose timing is better.
