@@ -390,7 +390,9 @@ run that closes it, or says that it is open.
      - open: no top has reached detailed routing since. A first global
        route pass after the tree of 0746309 overflows 29,884 edges, mostly
        on M3 and M5 in the table's region packed to 70%, and reads
-       -146.4 ps
+       -146.4 ps. At 50% the overflow is 27,871 and the tree stage ends at
+       -91.2 ps (f0f3e3d), so the table's column shape, not its density,
+       is the next change (``runs/top_tree_repair.rst``)
    * - C11
      - Top IR drop 9.73% on VSS in sign-off, 2.09% in the own check.
      - M6 and M7 pairs at half pitch.

@@ -138,6 +138,10 @@ Open, each listed in `signoff/pending` with its figure:
   routed since its floorplan by data flow. A first global-route pass after
   the tree of 0746309 overflows 29,884 edges, on M3 and M5, most of them in
   the table's region, which is packed to 70%, and reads -146.4 ps of setup.
+  The same region at 50% overflows 27,871 edges and loses 30 ps, so the
+  overflow follows the table's wiring in a column 64 um wide, whose vertical
+  layers it fills while M4 and M6 stay below 10%; a wider region is the
+  next change to try.
 - The top's IR drop (VSS 9.73% in sign-off, run of 1cf83c0). Its cause was
   found: the partition grid's 1.0 um halo left the channels' top-row rail
   without a via stack to the straps. The grid halo is now 0.5 um, and the
