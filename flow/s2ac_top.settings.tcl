@@ -63,8 +63,8 @@ set ahb_pin_span 50.0
 # The table's loop starts with each offer bit's fan-out to 18 compares, which
 # took four buffer levels and 190 ps across a box filled to 30% at
 # placement (run of 3524fdd). Packed to 70%, though, the table's region
-# carried 25,000 of the 29,884 overflowing global-route edges on M3 and M5
-# after the tree (flow of 0746309), so it takes the others' density.
+# held most of the 29,884 overflow of a first global-route pass after the
+# tree, on M3 and M5 (flow of 0746309), so it takes the others' density.
 set table_region_utilization 0.5
 set table_patterns {u_miss_merge.* u_domain_cache.*}
 set walker_patterns {u_miss_merge.walk_req_* u_miss_merge.u_request_head_gate.* u_miss_merge.walk_rsp_ready* u_miss_merge.request_tail* u_miss_merge.request_valid* u_miss_merge.response_tail* u_miss_merge.u_request_tail_gate.* u_miss_merge.u_response_tail_gate.*}
