@@ -314,8 +314,8 @@ and this table follows it.
        setup -61.4 ps and hold +6.0 ps (flow of 0746309), short of the
        50 ps within which detailed routing starts, with the worst paths in
        the table's loop. A first global-route pass overflows 29,884 edges,
-       most of them in the table's region packed to 70%
-       (``runs/top_tree_repair.rst``).
+       most of them in the table's region packed to 70%; at 50% it is
+       27,871 (``runs/top_tree_repair.rst``).
    * - ``flat_timing``
      - Flat timing of the top of cfead5d fails in both modes, with
        -443.8 ps of setup at SS in the functional mode.
