@@ -76,8 +76,9 @@ revisions at both levels. It ends with 20 passed and 0 failed on a clean
 clone of commit 13666ce with an empty HOME, in 21 minutes at 4 jobs with
 no core limit, beside an 8-thread flow run (`runs/ci_eco.rst`). Held to
 four cores the same steps took 47 minutes on 7deba0b, where the base
-revision's steps alone take 32. Later commits change the flow's tree and
-routing stages, records and documents, which CI does not run.
+revision's steps alone take 32. Later commits add the global-route report
+(`make report-global-route`, outside CI) and change records, documents and
+the pending list.
 
 The figures below come from the runs in `runs/index.rst`. Bench, coverage
 and mutant figures are from the CI of 13666ce; flow and
