@@ -1,6 +1,7 @@
 # ECO on a routed database
 
 source flow/common.tcl
+source flow/routing_layers.tcl
 set rcx_rules $platform_dir/rcx_patterns.rules
 set start $build_dir/5_2_route.odb
 if {[info exists ::env(S2AC_ECO_START)]} {
@@ -76,13 +77,7 @@ foreach inst [$block getInsts] {
 # Start incremental global routing
 # The routed database keeps no guides, so the start routes every net once.
 # Nets that keep their wires are left alone by the detailed router.
-if {[info exists layer_adjustments]} {
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-} else {
-  set_global_routing_layer_adjustment M2-$top_layer $layer_adjustment
-}
+set_layer_adjustments
 global_route -start_incremental -allow_congestion
 puts "eco: global routing started after [expr {[clock seconds] - $started}] s"
 

@@ -1,6 +1,7 @@
 # Routing
 
 source flow/common.tcl
+source flow/routing_layers.tcl
 load_stage 5_1_cts.odb
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -10,15 +11,7 @@ set ::clock_tree_built 1
 read_sdc_scan_free $func_sdc
 
 # Global routing
-# One adjustment for every layer, or one for each layer where the settings
-# give them
-if {[info exists layer_adjustments]} {
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-} else {
-  set_global_routing_layer_adjustment M2-$top_layer $layer_adjustment
-}
+set_layer_adjustments
 set congestion_report $build_dir/reports/route_congestion.rpt
 global_route -congestion_iterations 50 -congestion_report_file $congestion_report -allow_congestion -verbose
 

@@ -2,19 +2,14 @@
 
 # Route once without extra iterations, so that overflow shows where it arises
 source flow/common.tcl
+source flow/routing_layers.tcl
 read_db $::env(S2AC_ODB)
 read_corners
 source $platform_dir/setRC.tcl
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set ::clock_tree_built 1
 read_sdc_scan_free $func_sdc
-if {[info exists layer_adjustments]} {
-  foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-} else {
-  set_global_routing_layer_adjustment M2-$top_layer $layer_adjustment
-}
+set_layer_adjustments
 set out $::env(S2AC_REPORT_OUT)
 global_route -congestion_iterations 0 -congestion_report_file $out/congestion.rpt -allow_congestion -verbose
 
