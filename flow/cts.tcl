@@ -475,6 +475,12 @@ if {![info exists repair_setup_after_place]} {
 }
 if {$repair_setup_after_place} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns {*}$setup_repair_args -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split"
+  if {[info exists repair_chain_min_length]} {
+    source flow/repair.tcl
+    if {[remove_repair_chains $repair_chain_min_length]} {
+      estimate_parasitics -placement
+    }
+  }
 }
 if {![info exists repair_hold]} {
   set repair_hold 1

@@ -114,6 +114,13 @@ foreach inst $constant_buffers {
 }
 puts "eco: [llength $constant_buffers] buffers on constant nets removed"
 
+# Remove chains of setup repair's buffers
+# Their merged nets have no parasitics until extraction after routing.
+if {[info exists repair_chain_min_length]} {
+  source flow/repair.tcl
+  remove_repair_chains $repair_chain_min_length
+}
+
 # Repair setup and hold
 # Setup is repaired by sizing, pin swaps and Vt only, so that no net of the
 # routed database is split by a new buffer. Hold repair adds delay buffers.

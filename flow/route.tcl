@@ -49,6 +49,12 @@ if {![info exists repair_setup_after_place]} {
 }
 if {$repair_setup_after_place} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns {*}$setup_repair_args
+  if {[info exists repair_chain_min_length]} {
+    source flow/repair.tcl
+    if {[remove_repair_chains $repair_chain_min_length]} {
+      estimate_parasitics -global_routing
+    }
+  }
 }
 if {![info exists repair_hold]} {
   set repair_hold 1

@@ -164,6 +164,11 @@ set register_hang_early 100.0
 # minute there and gained little after 110.
 set setup_repair_tns 0
 set setup_repair_args {-max_iterations 150 -verbose}
+# Setup repair on the tree of 3356e77 strung 30 rebuffer cells in series
+# between an offer register and its replay register, which then missed setup
+# by 43.9 ps. Without the chain the path read -30.9 ps. Such chains are
+# removed after each setup repair.
+set repair_chain_min_length 4
 # Hold repair may add delay on paths that miss setup, since a hold miss
 # fails at every clock period and the loop's paths miss setup until the
 # offer stage comes.
