@@ -548,7 +548,53 @@
       wait_drained("fills against lookups");
     end
 
+    fill_bursts();
     replays_across_banks();
+  endtask
+
+  // Six results of one bank back to back on the walker link, more than its
+  // fill credits, with a page change of the last page right behind them and
+  // every port asking for the bank's hot pages. The pages sit in sets that
+  // the hot set does not use, so that only their own walks fill those sets.
+  task automatic fill_bursts();
+    logic [39:0] pages [6];
+    logic [15:0] page_domains [6];
+    for (int bank = 0; bank < 4; bank++) begin
+      $display("fills: six results to bank %0d back to back, the last page changed behind them", bank);
+
+      // Miss on six pages, two of them twice, with the results held
+      hold_results = 1;
+      for (int index = 0; index < 6; index++) begin
+        pages[index] = fresh_page(2'(bank), 200 + index * 7);
+        page_domains[index] = random_domain();
+        send(index % 4, page_domains[index], pages[index]);
+      end
+      send(2, page_domains[0], pages[0]);
+      send(3, page_domains[1], pages[1]);
+      wait_until_walks(6);
+      cycles(10);
+
+      // Release the results together, then queue the change behind them
+      release_results(0);
+      while (result_delay.size() > 0) begin
+        cycles(1);
+      end
+      change_page(page_domains[5], pages[5]);
+      for (int step = 0; step < 12; step++) begin
+        for (int port = 0; port < 4; port++) begin
+          send_hot(port, bank);
+        end
+      end
+      wait_drained("fill bursts");
+
+      // Check one walk a page, and that the changed page is walked again
+      for (int index = 0; index < 5; index++) begin
+        expect_walks(page_domains[index], pages[index], 1, "fill bursts");
+      end
+      send(0, page_domains[5], pages[5]);
+      wait_drained("changed page after a fill burst");
+      expect_walks(page_domains[5], pages[5], 2, "fill bursts");
+    end
   endtask
 
   // Invalidations
