@@ -187,10 +187,21 @@ Open, each listed in `signoff/pending` with its figure:
   registered read-out start's credit count to wrap but do not lose the
   replay, so only the random `mixed` run catches that variant; under B0 the
   fill buffer sits out the slot after three fill operations even when no
-  lookup waits for it, which costs one slot in seven of a fill stream; no
-  run loads the last slot of the distributor's fill buffers (lines 219 and
-  220 of `rtl/s2ac_distributor.sv`, uncovered before the take register
-  too).
+  lookup waits for it, which costs one slot in seven of a fill stream.
+- Dead slots in the distributor's fill buffers. A fill credit spends five
+  cycles outside its bank's fill buffer after its entry issues (return
+  register, credit landing register, counter, send register, landing
+  register), and the head issues in every cycle but a fill's second slot
+  (and, under B0, one slot after three fills). Holding three entries would
+  need two issues within the five cycles before, which leaves only two of
+  the four credits, so the buffer holds at most two entries in either
+  revision. An exhaustive search of one bank's credit loop found the same
+  (174 states base, 441 under B0), and the bench's fill burst phase (six
+  results released back to back on every bank, commit f63aa3f) reaches two
+  on every bank. Slots 2 and 3 of each fill buffer, their clock gates and
+  lines 219 and 220 of `rtl/s2ac_distributor.sv` therefore serve no
+  function, and the surviving fill-push mutant of bank 3 acts only in those
+  unreachable states. The RTL is frozen, so the buffers stay four deep.
 - The ECO revision's bench: the A1 patch (`eco/a1_bench.patch`, the
   reference model's A1 rule and a directed phase over all 32 combinations of
   No Snoop hint, snoop override, allow bit and type through replays, hits
