@@ -195,8 +195,8 @@ Open, each listed in `signoff/pending` with its figure:
   (and, under B0, one slot after three fills). Holding three entries would
   need two issues within the five cycles before, which leaves only two of
   the four credits, so the buffer holds at most two entries in either
-  revision. An exhaustive search of one bank's credit loop found the same
-  (174 states base, 441 under B0), and the bench's fill burst phase (six
+  revision. A scratch exhaustive search of one bank's credit loop, not kept
+  in the repository, found the same (174 states base, 441 under B0), and the bench's fill burst phase (six
   results released back to back on every bank, commit f63aa3f) reaches two
   on every bank. Slots 2 and 3 of each fill buffer, their clock gates and
   lines 219 and 220 of `rtl/s2ac_distributor.sv` therefore serve no
