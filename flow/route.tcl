@@ -39,33 +39,39 @@ puts [format "route: global setup wns_ps %.1f tns_ps %.1f" [sta::time_sta_ui [st
 puts [format "route: global hold wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Repair on the global routes
+# A level may leave timing repair to the ECO stage on the routed database
 global_route -start_incremental
 if {![info exists repair_design_margins]} {
   set repair_design_margins {}
 }
 repair_design {*}$repair_design_margins
-if {![info exists repair_setup_after_place]} {
-  set repair_setup_after_place 1
+if {![info exists repair_timing_on_global_routes]} {
+  set repair_timing_on_global_routes 1
 }
-if {$repair_setup_after_place} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns {*}$setup_repair_args
-  if {[info exists repair_chain_min_length]} {
-    source flow/repair.tcl
-    if {[remove_repair_chains $repair_chain_min_length]} {
-      estimate_parasitics -global_routing
+if {$repair_timing_on_global_routes} {
+  if {![info exists repair_setup_after_place]} {
+    set repair_setup_after_place 1
+  }
+  if {$repair_setup_after_place} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns {*}$setup_repair_args
+    if {[info exists repair_chain_min_length]} {
+      source flow/repair.tcl
+      if {[remove_repair_chains $repair_chain_min_length]} {
+        estimate_parasitics -global_routing
+      }
     }
   }
-}
-if {![info exists repair_hold]} {
-  set repair_hold 1
-}
-if {$repair_hold} {
-  if {[info exists hold_bulk_cell]} {
-    source flow/hold.tcl
-    repair_hold_in_bulk $hold_margin $hold_bulk_rounds $hold_bulk_cell $hold_bulk_fast_delay $hold_bulk_slow_delay -global_routing
-    detailed_placement
+  if {![info exists repair_hold]} {
+    set repair_hold 1
   }
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}$hold_repair_args
+  if {$repair_hold} {
+    if {[info exists hold_bulk_cell]} {
+      source flow/hold.tcl
+      repair_hold_in_bulk $hold_margin $hold_bulk_rounds $hold_bulk_cell $hold_bulk_fast_delay $hold_bulk_slow_delay -global_routing
+      detailed_placement
+    }
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 {*}$hold_repair_args
+  }
 }
 detailed_placement
 global_connect

@@ -191,10 +191,21 @@ set layer_adjustment 0.25
 # global routes ran for over 30 minutes on one core, so the top leaves
 # antennas to sign-off.
 set check_antennas_in_flow 0
-# The router runs to its own end, but only once global routing leaves the
-# setup slack within 50 ps of closure
+# Timing is repaired on the routed database by the ECO stage. On the tree of
+# 3356e77, repair on the global routes took setup from -157.7 to -192.4 ps
+# and hold from -25.3 to -44.4 ps once the repaired nets were routed again.
+set repair_timing_on_global_routes 0
+# Global routes read the tree far later than placement parasitics did: the
+# wide-rule trunk nets are estimated at default width, and on M4 and M5 where
+# the tree was built for M6 and M7, so the worst path's launch clock read
+# 62 ps later (tree of 3356e77). The router therefore starts within 200 ps of
+# closure at global route, and timing is judged on extracted wires.
 set droute_end_iter -1
-set droute_setup_floor -50.0
+set droute_setup_floor -200.0
+
+# Timing ECO on the routed database
+set eco_stage 1
+set eco_droute_end_iter 12
 
 # Finish
 # The placer fills a gap only with the Vt flavor of its neighbours, so every
