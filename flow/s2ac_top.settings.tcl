@@ -197,8 +197,8 @@ set check_antennas_in_flow 0
 set repair_timing_on_global_routes 0
 # Global routes read the tree far later than placement parasitics did: the
 # wide-rule trunk nets are estimated at default width, and on M4 and M5 where
-# the tree was built for M6 and M7, so the worst path's launch clock read
-# 62 ps later (tree of 3356e77). The router therefore starts within 200 ps of
+# the tree was built for M6 and M7, so the latest register read 55 ps later
+# (tree of 3356e77). The router therefore starts within 200 ps of
 # closure at global route, and timing is judged on extracted wires.
 set droute_end_iter -1
 set droute_setup_floor -200.0

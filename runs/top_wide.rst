@@ -1,0 +1,139 @@
+Top outline at 1.7 and the table's region as tall as its SRAMs
+===============================================================
+
+At a height of 2.0 times the width the top's east strip was 85.7 um wide.
+The table's three SRAMs take 25 um of it and the response merge at least
+16 um, so the table's logic lay in a column 38 um wide and 123 um tall at
+70% (floorplan of 5a11da1). Global routing overflowed there on the vertical
+layers while M4 and M6 stayed below 10% (record Top tree: gate enables,
+repair limits and hold in bulk). The requirements allow a height of 1.5 to
+2.5 times the width, and the top has no area limit of its own.
+
+Every run below starts from the synthesis of 5a11da1 and the closed
+partition's views (flow of 4f37eda), at 7 or 8 threads. Global-route
+figures come from ``scripts/global_route_report.tcl`` (one pass without
+extra iterations, 3 threads) unless the route stage is named.
+
+Placement
+---------
+
+Two placements ran side by side at a height of 1.7 times the width (east
+strip 126.2 um, core 270.162 x 459.270 um). The table's box is then as tall
+as its SRAM stack (93.2 um), and the region utilization sets its width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Table's box
+     - Placed WNS (ps)
+     - Overflow at global placement
+     - Overflow at placement
+   * - 2.0, table at 70% (placement of 5a11da1)
+     - 64 x 123 um, 38 um of logic
+     - -36.9
+     - 
+     - 25,129 (M3 14,890, M5 5,829)
+   * - 1.7, table at 60% (c0e37aa)
+     - 87 x 93 um, 62 um of logic
+     - -22.9
+     - 6,447
+     - 2,550
+   * - 1.7, table at 50% (3356e77)
+     - 101 x 93 um, 75 um of logic
+     - +0.9
+     - 3,900
+     - 2,244
+
+The 50% box won on both counts, and the flow takes it. Its placement has
+55,182 cells at 10.4% of the core. The overflow left at placement lies in
+rows of zero-capacity cells over the partitions (replay data crossing the
+column on M6, between the M6 straps) and at the table's east edge by the
+response merge, with at most 10 edges over on any one cell of the grid.
+
+Tree
+----
+
+The tree stage on that placement (flow of 3356e77, 8 threads, 58 minutes):
+
+::
+
+  cts: core_clk ss latency 405.1 to 522.3 ps, mean 501.3, spread 117.2, 9828 registers
+  cts: core_clk ff latency 250.4 to 323.6 ps, mean 305.2, spread 73.2, 9828 registers
+  cts: core_clk tree 10 to 14 levels to the registers
+  hold: 3093 buffers in bulk, 485 chains shortened by setup slack, 0 port endpoints left to repair
+  cts: setup wns_ps -43.9 tns_ps -5696.5
+  cts: hold wns_ps 6.0 tns_ps 0.0
+  cts: 72928 instances
+
+Setup read -95.0 ps before repair (was -101.8) and repair ended at its
+limit of 150 iterations. The worst path left ran from an offer register to
+its replay register through 30 ``rebuffer`` cells in series, which setup
+repair had strung on that side branch one pass at a time. Removing the chain
+in a scratch session of the same database took the worst slack to -30.9 ps,
+with hold unchanged, so the tree, route and ECO stages now remove chains of
+four or more such cells after setup repair (``flow/repair.tcl``). The paths
+left are the table's loop, from an entry's stored key through the 16-entry
+compare to the allocation staging registers.
+
+Global routing
+--------------
+
+One pass without extra iterations on the tree's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Table at 70%, 2.0 (tree of 0746309)
+     - Table at 50%, 1.7 (tree of 3356e77)
+   * - M2
+     - 611
+     - 1,168
+   * - M3
+     - 17,335
+     - 695
+   * - M4
+     - 870
+     - 468
+   * - M5
+     - 7,906
+     - 319
+   * - M6
+     - 230
+     - 223
+   * - M7
+     - 2,932
+     - 134
+   * - total
+     - 29,884
+     - 3,007
+   * - setup WNS
+     - -146.4 ps
+     - -68.2 ps
+
+.. image:: s2ac_top_congestion_wide.png
+
+The route stage's global routing, with its extra iterations, then ended
+with no overflow on any layer, for the first time at the top since its
+floorplan by data flow (about 10 minutes at 8 threads). Its timing read
+-157.7 ps of setup and -25.3 ps of hold. Against the placement parasitics
+of the same tree, the registers' clock arrivals moved from 402.7 to 519.1 ps
+to 423.7 to 574.3 ps at SS: the global routes put the tree's trunk on M4 and
+M5 at default width, where the tree had been built for M6 and M7 and the
+trunk nets carry a rule of double width. The latest register came 55 ps later,
+and on the path into the staging registers one buffer stage of the offer
+key's fan-out to the compares took 100 ps.
+
+Two scratch runs of the same global routing did not help. Giving the worst
+20% of nets priority during the extra iterations
+(``-critical_nets_percentage 20``) read -186.6 ps, and keeping clock nets
+on M5 and above read -390.4 ps, with the latest register at 609.8 ps.
+
+Repair on the global routes (setup, then hold in bulk and by the tool) took
+setup to -192.4 ps and hold to -44.4 ps once the repaired nets were routed
+again, and the stage stopped at its floor of -50 ps without detailed
+routing. The top now leaves timing repair to the ECO stage on the routed
+database, which reads extracted wires, keeps ``repair_design`` on the
+global routes, and starts the detailed router within 200 ps of closure at
+global route.
