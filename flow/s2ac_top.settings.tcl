@@ -43,8 +43,12 @@ set bank_channel 6.0
 set north_strip 20
 set south_strip 28
 # The width follows from the column's height at this height over width, and
-# the east strip takes what the west strip and the column leave.
-set aspect_ratio 2.0
+# the east strip takes what the west strip and the column leave. At 2.0 the
+# table's logic east of its SRAM stack was a column 38 um wide and 123 um
+# tall, whose vertical layers overflowed by 25,000 edges at global route
+# (tree of 5a11da1). At 1.7 the table's box is as tall as the stack and about
+# twice as wide.
+set aspect_ratio 1.7
 set west_strip 40
 set context_sram_pattern {*u_domain_cache*}
 set parking_sram_pattern {*u_miss_merge*}
@@ -63,7 +67,7 @@ set ahb_pin_span 50.0
 # The table's loop starts with each offer bit's fan-out to 18 compares, which
 # took four buffer levels and 190 ps across a box filled to 30% at
 # placement (run of 3524fdd), so the table is packed denser than the others.
-set table_region_utilization 0.7
+set table_region_utilization 0.5
 set table_patterns {u_miss_merge.* u_domain_cache.*}
 set walker_patterns {u_miss_merge.walk_req_* u_miss_merge.u_request_head_gate.* u_miss_merge.walk_rsp_ready* u_miss_merge.request_tail* u_miss_merge.request_valid* u_miss_merge.response_tail* u_miss_merge.u_request_tail_gate.* u_miss_merge.u_response_tail_gate.*}
 set merge_patterns {u_response_merge.*}
