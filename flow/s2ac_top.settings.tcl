@@ -64,9 +64,12 @@ set slot_column 6.0
 set attribute_pin_span 40.0
 set merge_min_width 16.0
 set ahb_pin_span 50.0
-# The table's loop starts with each offer bit's fan-out to 18 compares, which
-# took four buffer levels and 190 ps across a box filled to 30% at
-# placement (run of 3524fdd), so the table is packed denser than the others.
+# The table's loop starts with each offer bit's fan-out to 18 compares, so
+# its box is kept as tall as its SRAM stack and no wider than its logic
+# needs. At 70% in a column 38 um wide the vertical layers overflowed; at 50%
+# in a box 75 um wide east of the SRAMs placement met timing and global
+# routing left no overflow, where 60% placed at -22.9 ps (runs of 3356e77
+# and c0e37aa).
 set table_region_utilization 0.5
 set table_patterns {u_miss_merge.* u_domain_cache.*}
 set walker_patterns {u_miss_merge.walk_req_* u_miss_merge.u_request_head_gate.* u_miss_merge.walk_rsp_ready* u_miss_merge.request_tail* u_miss_merge.request_valid* u_miss_merge.response_tail* u_miss_merge.u_request_tail_gate.* u_miss_merge.u_response_tail_gate.*}
