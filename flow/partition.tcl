@@ -32,66 +32,56 @@ proc align_partition_clocks {} {
   puts [format "partition: %d partition clock pins %.1f ps early" [llength $pins] $latency]
 }
 
-# Land each partition scan input in a top flop beside the partition
+# Choose a top flop beside each partition scan input
 # The functional budget of a scan input (380 ps of input delay) leaves no room
 # for the wire up the partition column beside the partition's own share, so
-# the top flop nearest the partition's scan input is taken out of its chain
-# and put ahead of the partition's chain. The long wire then ends at that
-# flop, which has the whole cycle.
-proc land_partition_chains {clock first_stage_pattern} {
+# the top flop nearest each partition scan input stands ahead of the
+# partition's chain, and the long wire from the port ends at that flop, which
+# has the whole cycle. The flops are chosen before the top's chains are cut,
+# so that those stay balanced. Returns pairs of partition pin and flop.
+proc choose_landing_flops {clock first_stage_pattern} {
   global partition_masters
   set block [ord::get_db_block]
-  set used {}
+
+  # Keep synchronizer stages and the flops behind them in the chains
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match $first_stage_pattern [$inst getName]]} continue
+    lappend kept $inst
+    set follower [sync_follower $inst]
+    if {$follower ne ""} {
+      lappend kept $follower
+    }
+  }
+
+  set pairs {}
   foreach inst [$block getInsts] {
     if {[lsearch -exact $partition_masters [[$inst getMaster] getName]] < 0} continue
     foreach iterm [$inst getITerms] {
       if {![string match scan_in* [[$iterm getMTerm] getName]]} continue
-      set input_net [$iterm getNet]
       set box [$iterm getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set flop [nearest_chain_flop $clock $x $y $first_stage_pattern $used]
-      lappend used $flop
-
-      # Close the flop's chain behind it
-      set si [$flop findITerm SI]
-      set before [$si getNet]
-      set after [[$flop findITerm QN] getNet]
-      set successor [chain_successor $after]
-      $successor disconnect
-      $successor connect $before
-
-      # Put the flop between the input and the partition
-      $si disconnect
-      $si connect $input_net
-      $iterm disconnect
-      $iterm connect $after
-      puts "scan: [$input_net getName] lands in [$flop getName] ahead of [$inst getName]/[[$iterm getMTerm] getName]"
+      set flop [nearest_free_flop $clock $x $y $kept]
+      lappend kept $flop
+      lappend pairs [list $iterm $flop]
     }
   }
-  if {![llength $used]} {
+  if {![llength $pairs]} {
     error "no partition scan inputs found"
   }
+  return $pairs
 }
 
-# Chain flop nearest a point that can leave its chain
-# Synchronizer stages, the flops behind them and chain ends stay in place.
-proc nearest_chain_flop {clock x y first_stage_pattern used} {
+# Nearest scan flop of a clock that is not kept
+proc nearest_free_flop {clock x y kept} {
   set block [ord::get_db_block]
   set best ""
   set best_distance 0
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[string match $first_stage_pattern [$inst getName]]} continue
-    if {[lsearch -exact $used $inst] >= 0} continue
-    if {[llength [[[$inst findITerm QN] getNet] getBTerms]]} continue
-    set driver ""
-    foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver ne "" && [string match $first_stage_pattern [$driver getName]]} continue
+    if {[lsearch -exact $kept $inst] >= 0} continue
     if {[clock_domain $inst] ne $clock} continue
     lassign [$inst getLocation] inst_x inst_y
     set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
@@ -101,26 +91,21 @@ proc nearest_chain_flop {clock x y first_stage_pattern used} {
     }
   }
   if {$best eq ""} {
-    error "no $clock chain flop can land a partition chain"
+    error "no $clock scan flop can land a partition chain"
   }
   return $best
 }
 
-# Scan input or scan output port that a chain net feeds next
-proc chain_successor {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend found $iterm
-    }
+# Put each landing flop between the partition's scan input net and its pin
+proc land_partition_chains {pairs} {
+  foreach pair $pairs {
+    lassign $pair iterm flop
+    set input_net [$iterm getNet]
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $input_net
+    $iterm disconnect
+    $iterm connect [[$flop findITerm QN] getNet]
+    puts "scan: [$input_net getName] lands in [$flop getName] ahead of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      lappend found $bterm
-    }
-  }
-  if {[llength $found] != 1} {
-    error "chain net [$net getName] feeds [llength $found] scan inputs"
-  }
-  return [lindex $found 0]
 }

@@ -34,8 +34,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Stitch scan chains by placement
+# Flops that land the partitions' chains are chosen first and stay off the
+# top's chains.
+set landing {}
+set landing_flops {}
+if {[info exists partition_masters]} {
+  set landing [choose_landing_flops core_clk $sync_first_stage_pattern]
+  foreach pair $landing {
+    lappend landing_flops [lindex $pair 1]
+  }
+}
 foreach {clock first count} $chain_plan {
-  set chains [stitch_chains $clock $count $chain_column_width $sync_first_stage_pattern]
+  set chains [stitch_chains $clock $count $chain_column_width $sync_first_stage_pattern $landing_flops]
   set index $first
   foreach flops $chains {
     if {[info exists chain_ends_near_ports] && $chain_ends_near_ports} {
@@ -45,8 +55,8 @@ foreach {clock first count} $chain_plan {
     incr index
   }
 }
-if {[info exists partition_masters]} {
-  land_partition_chains core_clk $sync_first_stage_pattern
+if {[llength $landing]} {
+  land_partition_chains $landing
 }
 remove_dangling [$block findNet scan_tie_low_net]
 

@@ -73,12 +73,13 @@ proc clock_domain {inst} {
 # order is cut into chains of equal length. A synchronizer's first stage is
 # kept directly ahead of its second stage, so the first stage feeds nothing but
 # the next flop and no chain ends on it.
-proc stitch_chains {clock chains column_width first_stage_pattern} {
+proc stitch_chains {clock chains column_width first_stage_pattern {exclude {}}} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     if {[clock_domain $inst] ne $clock} continue
+    if {[lsearch -exact $exclude $inst] >= 0} continue
     lappend flops $inst
   }
   if {![llength $flops]} {

@@ -375,6 +375,25 @@ proc reaches_port {net depth} {
   return 0
 }
 
+# Scan flop whose output drives a net, through buffers that repair added
+proc landing_flop {net depth} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "QN"} {
+      return $inst
+    }
+    if {$depth < 16 && [string match BUF* $master]} {
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL"} {
+        return [landing_flop $input [expr {$depth + 1}]]
+      }
+    }
+  }
+  return ""
+}
+
 # Next scan flop or the chain's port, through buffers that repair added
 proc chain_step {net out_name depth} {
   foreach bterm [$net getBTerms] {
@@ -474,6 +493,40 @@ for {set index $first} {$index < $first + $count} {incr index} {
   lappend lengths $length
   pass "chain $index: $length flops, clock $domain"
 }
+
+# Partition scan pins at the top
+# A partition's scan input may land in one top flop first, whose scan input
+# comes from the port and whose output drives the partition's pin. Such a flop
+# is on the partition's chain.
+set landed 0
+if {$level eq "s2ac_top"} {
+  set through 0
+  foreach bank [insts_of $bank_pattern s2ac_bank] {
+    foreach iterm [$bank getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![string match scan_* $name] || $name eq "scan_en"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[reaches_port $net 0]} {
+        incr through
+        continue
+      }
+      if {![string match scan_in* $name]} continue
+      set flop [landing_flop $net 0]
+      if {$flop ne "" && ![dict exists $on_chain [$flop getName]] && [reaches_port [[$flop findITerm SI] getNet] 0]} {
+        dict set on_chain [$flop getName] landed
+        incr landed
+        incr through
+      }
+    }
+  }
+  if {$through == 32} {
+    pass "the partitions' 16 chains reach top-level ports, $landed through a landing flop"
+  } else {
+    fail "$through of the partitions' 32 scan pins reach top-level ports"
+  }
+}
+
 set missing [expr {[llength $scan_flops] - [dict size $on_chain]}]
 if {$missing == 0} {
   pass "every scan flop is on a chain"
@@ -494,24 +547,6 @@ if {[llength $lengths] > 0} {
     pass "core chains balanced, $shortest to $longest flops"
   } else {
     fail "core chains unbalanced, $shortest to $longest flops"
-  }
-}
-if {$level eq "s2ac_top"} {
-  set through 0
-  foreach bank [insts_of $bank_pattern s2ac_bank] {
-    foreach iterm [$bank getITerms] {
-      set name [[$iterm getMTerm] getName]
-      if {![string match scan_* $name] || $name eq "scan_en"} continue
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [reaches_port $net 0]} {
-        incr through
-      }
-    }
-  }
-  if {$through == 32} {
-    pass "the partitions' 16 chains reach top-level ports"
-  } else {
-    fail "$through of the partitions' 32 scan pins reach top-level ports"
   }
 }
 
