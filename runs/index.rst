@@ -724,3 +724,25 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - not routed
      - 55,212 placed cells
      - :doc:`top_tree_repair`
+   * - height 1.7, table's region at 60%
+     - c0e37aa
+     - s2ac_top
+     - placement, global route first pass on it
+     - -22.9 placed
+     - -22.9 placed
+     - 
+     - 2,550 at placement
+     - not routed
+     - 54,660 placed cells
+     - :doc:`top_wide`
+   * - height 1.7, table's region at 50%
+     - 3356e77
+     - s2ac_top
+     - placement, tree, global routing without overflow (route stage)
+     - +0.9 placed, -43.9 after the tree, -157.7 on global routes, -209.5 after ``repair_design`` on them
+     - 0 placed, -5,696.5 after the tree, -105,666.7 on global routes after ``repair_design``
+     - +6.0 after the tree, -57.9 on global routes
+     - 2,244 at placement, 3,007 after the tree without extra iterations, 0 in the route stage
+     - detailed routing running
+     - 55,182 placed cells, 72,928 instances after the tree
+     - :doc:`top_wide`
