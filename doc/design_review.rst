@@ -345,7 +345,10 @@ run that closes it, or says that it is open.
        the closed partition's views, -74.2 ps (run of 4082b0c), -66.0 ps
        with the allocation staging registers and the key compares kept
        apart (run of 3524fdd, ``runs/top_staging.rst``); met with the take
-       register, -36.9 ps (run of 5a11da1)
+       register, -36.9 ps (run of 5a11da1). At a height of 1.7 times the
+       width the table's box is as tall as its SRAM stack and 75 um wide
+       east of it at 50%, and the top places at +0.9 ps (run of 3356e77,
+       ``runs/top_wide.rst``)
    * - C8
      - Top: the clock tree is too deep to balance (R22).
      - Partition insertion cut to 174.0 to 206.0 ps (4f37eda); top clock
@@ -383,7 +386,11 @@ run that closes it, or says that it is open.
        -61.4 ps setup and +6.0 ps hold (flow of 0746309,
        ``runs/top_tree_repair.rst``). Padding clocks the loop's staged key
        74 ps after the entry state that it reaches, which is the worst
-       path left
+       path left. On the placement at 1.7 (3356e77) the stage ends at
+       -43.9 ps and +6.0 ps; setup repair had strung 30 buffers in series
+       on one offer register's side branch, and chains of four or more
+       are now removed after each setup repair (-30.9 ps without it,
+       ``runs/top_wide.rst``)
    * - C10
      - Top: detailed routing stopped after one iteration.
      - The router runs to its end once global-route setup is within 50 ps.
@@ -392,7 +399,13 @@ run that closes it, or says that it is open.
        on M3 and M5 in the table's region packed to 70%, and reads
        -146.4 ps. At 50% the overflow is 27,871 and the tree stage ends at
        -91.2 ps (f0f3e3d), so the table's column shape, not its density,
-       is the next change (``runs/top_tree_repair.rst``)
+       is the next change (``runs/top_tree_repair.rst``). At a height of
+       1.7 the first pass overflows 3,007 edges and the route stage's
+       global routing none, but its detours read -157.7 ps, and -209.5 ps
+       with -57.9 ps of hold after ``repair_design`` on the global routes
+       (3356e77, ``runs/top_wide.rst``). The top is now routed in detail
+       without a floor, so that timing is read on extracted wires and
+       repaired by the ECO stage
    * - C11
      - Top IR drop 9.73% on VSS in sign-off, 2.09% in the own check.
      - M6 and M7 pairs at half pitch.
