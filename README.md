@@ -18,17 +18,18 @@ with 23 SRAM macros.
 S2AC is not signed off. The partition `s2ac_bank` is: its whole `signoff`
 run with `--record` ends SIGNOFF PASS with 29 checks passed (flow of commit
 4f37eda, `runs/bank_floorplan.rst`), with setup +17.4 ps at SS, hold +7.3 ps,
-routed utilization 46.4% and a die of 10,216 um2. The top is not: it
-places at -36.9 ps on the closed partition's views, within the
-specification's -47 ps (run of 5a11da1, `runs/top_staging.rst`; -74.2 ps
-before the allocation staging registers and the take register). On that
-placement the tree stage ends on its own for the first time, with setup
--61.4 ps and hold +6.0 ps on placement parasitics (flow of 0746309,
-`runs/top_tree_repair.rst`), but a first global-route pass overflows in the
-table's region, which is packed to 70%, and routing has not started. Its
-last routed run (cfead5d) predates its floorplan by data flow, the offer
-stage and the parallel match. Every miss is listed in `signoff/pending` with
-its figure.
+routed utilization 46.4% and a die of 10,216 um2. The top is not. With
+its outline at a height of 1.7 times the width, the table's region as tall
+as its SRAM stack and filled to 50%, it places at +0.9 ps on the closed
+partition's views (run of 3356e77, `runs/top_wide.rst`; -36.9 ps at 2.0 on
+5a11da1), its tree stage ends at -43.9 ps of setup and +6.0 ps of hold on
+placement parasitics, and global routing ends without overflow for the
+first time on its floorplan by data flow. The global routes' detours read
+-209.5 ps of setup and -57.9 ps of hold after `repair_design` on them, so
+the top is routed in detail to read timing on extracted wires, and timing
+repair is left to the ECO stage. Its last fully routed run (cfead5d)
+predates the floorplan by data flow. Every miss is listed in
+`signoff/pending` with its figure.
 
 RTL freeze is declared at commit 1afcbd9, which retimes every reset
 synchronizer's output through two plain flops (review finding R19). Later RTL
@@ -95,9 +96,9 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Mutants (85% and 70%) | bank 93.3% and 95.0%; top 90.0% and 90.0%, in both revisions | CI of 13666ce | met |
 | Port budgets (500, 380, 350/380, 1,100 ps) | constraints pass the early check at both levels | CI early checks | met in constraints |
 | Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
-| Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 2.00 | floorplan of the top by data flow, 8b371f9 | met |
+| Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 1.69 (die 274.48 x 463.59 um) | placement of 3356e77 | met |
 | SLVT at most 32% of cells | bank 7.60% routed, top 6.18% of the routed top with its partitions | second pass; own SLVT check on the routed top | met |
-| Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top -36.9 ps on the closed partition's views (5a11da1) | placements of both levels | met |
+| Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top +0.9 ps on the closed partition's views (3356e77) | placements of both levels | met |
 | Setup and hold after routing, every mode and corner | partition +17.4 ps setup at SS, +7.3 ps hold (sign-off of 4f37eda); top -625.7 ps and -292.2 ps (sign-off), -443.8 ps and -87.2 ps at FF in the flow's final report of cfead5d | sign-off runs of both levels; top run of cfead5d | open |
 | Clock slew and port register skew | partition met (sign-off of 4f37eda); top skew 147.5 ps (limit 47.15) | sign-off runs of both levels | open |
 | Detailed routing without violations | partition none after seven iterations and the timing ECO (4f37eda); top 20,919 after one iteration | second pass; top run of cfead5d | open |
@@ -120,29 +121,28 @@ timing), each shown to fail on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's clock tree and repair. The top places at -36.9 ps on the
-  closed partition's views with the allocation staging and take registers
-  (run of 5a11da1, `runs/top_staging.rst`). With LVT clock gates, the fill
-  arbitration's second-slot registers clocked 100 ps early, setup repair on
-  the worst path (this OpenROAD's iteration limit ends only one endpoint's
-  passes) and hold chains inserted in bulk ahead of the tool's repair,
-  whose timing update after every buffer had not ended a pass in 50
-  minutes, the tree stage ends on its own: registers at 406.3 to 515.7 ps
-  at SS in 10 to 14 levels, setup -101.8 ps before repair and -61.4 ps
-  after it, hold +6.0 ps against an 8 ps margin (flow of 0746309,
-  `runs/top_tree_repair.rst`). The worst paths are in the table's loop,
-  where padding clocks a staged key 74 ps after the entry state that it
-  reaches. The sign-off figures in the table above are from the run of
-  1cf83c0.
-- The top's routing. Its last routed run (cfead5d) stopped after one
-  iteration of detailed routing at 20,919 markers; the top has not been
-  routed since its floorplan by data flow. A first global-route pass after
-  the tree of 0746309 overflows 29,884 edges, on M3 and M5, most of them in
-  the table's region, which is packed to 70%, and reads -146.4 ps of setup.
-  The same region at 50% overflows 27,871 edges and loses 30 ps, so the
-  overflow follows the table's wiring in a column 64 um wide, whose vertical
-  layers it fills while M4 and M6 stay below 10%; a wider region is the
-  next change to try.
+- The top's clock tree and repair. On the placement at a height of 1.7
+  (3356e77) the tree stage ends on its own with registers at 405.1 to
+  522.3 ps at SS in 10 to 14 levels, setup -95.0 ps before repair and
+  -43.9 ps after it, hold +6.0 ps against an 8 ps margin, with LVT clock
+  gates, the fill arbitration's second-slot registers clocked 100 ps early,
+  setup repair on the worst path (this OpenROAD's iteration limit ends only
+  one endpoint's passes) and hold chains inserted in bulk ahead of the
+  tool's repair (`runs/top_tree_repair.rst`, `runs/top_wide.rst`). Setup
+  repair strung 30 buffers in series on one offer register's side branch;
+  without them the worst path reads -30.9 ps, and the flow now removes such
+  chains. The paths left are the table's loop. The sign-off figures in the
+  table above are from the run of 1cf83c0.
+- The top's routing. At a height of 1.7 global routing ends without
+  overflow (a first pass without extra iterations overflows 3,007 edges,
+  against 29,884 at 2.0 with the table in a column 38 um wide), but the
+  detours that remove the overflow read -157.7 ps of setup, and -209.5 ps
+  and -57.9 ps of hold after `repair_design` on the global routes. Two
+  scratch variants of global routing (priority for the worst 20% of nets,
+  clock nets on M5 and above) read worse. Repair on the global routes made
+  setup and hold worse once the repaired nets were routed again, so the top
+  leaves timing repair to the ECO stage on the routed database and is
+  routed in detail without a floor on global-route slack.
 - The top's IR drop (VSS 9.73% in sign-off, run of 1cf83c0). Its cause was
   found: the partition grid's 1.0 um halo left the channels' top-row rail
   without a via stack to the straps. The grid halo is now 0.5 um, and the
@@ -243,7 +243,8 @@ The project needs the machine's `signoff` command (the sign-off), Yosys with
 `read_slang`, OpenROAD and OpenSTA, Verilator 5, Icarus Verilog 13, and
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model`
 needs Rumur (Debian package `rumur`) and a C compiler. Layout pictures are
-reduced with `pngquant` (Debian package `pngquant`).
+reduced with ImageMagick's `convert` or with `pngquant` (Debian packages
+`imagemagick` and `pngquant`).
 
 ## Use
 
