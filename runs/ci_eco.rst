@@ -38,6 +38,10 @@ rest of the machine.
      - 20 passed, 0 failed
      - 2,799 s (46.7 min)
      - 10,850 s
+   * - CI with the fill burst phase, 28aab7f
+     - 20 passed, 0 failed
+     - 2,870 s (47.8 min)
+     - not measured
 
 The 22 minutes of the CI of c58f856 were measured without a core limit. On
 four cores the base CI already takes 32 minutes, and the ECO revision's
