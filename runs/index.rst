@@ -746,3 +746,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - detailed routing running
      - 55,182 placed cells, 72,928 instances after the tree
      - :doc:`top_wide`
+   * - landing flops chosen before the stitch
+     - 7cbf457
+     - s2ac_top
+     - placement (from the global placement of 3356e77), floorplan and scan check, scan shift simulation
+     - +2.1 placed
+     - 0 placed
+     - 
+     - 
+     - not routed
+     - 55,169 placed cells; 26 of 26 checks pass, core chains of 1,401 and 1,402 flops, all 24 chains shift
+     - :doc:`top_wide`

@@ -137,3 +137,28 @@ routing. The top now leaves timing repair to the ECO stage on the routed
 database, which reads extracted wires, keeps ``repair_design`` on the
 global routes, and starts the detailed router within 200 ps of closure at
 global route.
+
+Scan chains
+-----------
+
+The project's floorplan and scan check failed on the placement of 3356e77,
+as on every top placement since the partition scan inputs were landed in top
+flops (95ba7fc): it counted the 16 landing flops on no chain and the
+partitions' scan inputs as not reaching a port, and the seven core chains
+held 1,394 to 1,404 flops against a difference of one, because each landing
+flop left its chain after the chains were cut. The place stage now chooses
+the landing flops first and stitches the rest (commit e496fe7), and the
+check follows a partition's scan input through one landing flop. A
+placement with that stitch, from the global placement of 3356e77 at 3
+threads (flow of 7cbf457):
+
+::
+
+  place: wns_ps 2.1
+  pass core chains balanced, 1401 to 1402 flops
+  check: 26 passed, 0 failed
+  scan_shift: 24 chains deliver the pattern after exactly their length
+  SCAN SHIFT PASS
+
+The tree and routing below run on the placement of 3356e77, whose chains
+stay unbalanced.
