@@ -160,5 +160,5 @@ threads (flow of 7cbf457):
   scan_shift: 24 chains deliver the pattern after exactly their length
   SCAN SHIFT PASS
 
-The tree and routing below run on the placement of 3356e77, whose chains
+The tree and routing in this record run on the placement of 3356e77, whose chains
 stay unbalanced.
