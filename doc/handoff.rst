@@ -310,12 +310,17 @@ and this table follows it.
    * - Pending row
      - What is open
    * - ``route_s2ac_top``
-     - On the placement of 5a11da1 (-36.9 ps) the tree stage ends with
-       setup -61.4 ps and hold +6.0 ps (flow of 0746309), short of the
-       50 ps within which detailed routing starts, with the worst paths in
-       the table's loop. A first global-route pass overflows 29,884 edges,
-       most of them in the table's region packed to 70%; at 50% it is
-       27,871 (``runs/top_tree_repair.rst``).
+     - At a height of 1.7 times the width (3356e77) the top places at
+       +0.9 ps, the tree stage ends at -43.9 ps of setup and +6.0 ps of
+       hold, and global routing ends without overflow, but its detours
+       read -209.5 ps of setup and -57.9 ps of hold, with the worst paths
+       in the table's loop (``runs/top_wide.rst``). Detailed routing of
+       that database has not ended.
+   * - ``scan_chains_s2ac_top``
+     - The placement being routed (3356e77) has core chains of 1,394 to
+       1,404 flops. The stitch of e496fe7 balances them, and its placement
+       passes the floorplan and scan check and the scan shift, but it has
+       no routing yet.
    * - ``flat_timing``
      - Flat timing of the top of cfead5d fails in both modes, with
        -443.8 ps of setup at SS in the functional mode.
