@@ -193,7 +193,14 @@ set hold_bulk_slow_delay 30.0
 set hold_margin 8
 
 # Routing
-set layer_adjustment 0.25
+# With 0.25 on every layer, global routing of the tree of 3356e77 removed
+# its overflow by detours on M2 and M3 in the table's region, which read
+# -157.7 ps, and detailed routing left 37,835 markers after its first
+# iteration, most of them on M2 and M3. With the partition's split, which
+# leaves M4 to M7 nearly whole, the same tree routes globally without
+# overflow in 6 extra iterations and reads -70.6 ps, with the latest
+# register at 545.9 ps instead of 574.3 ps.
+set layer_adjustments {M2 0.30 M3 0.25 M4 0.05 M5 0.05 M6 0.05 M7 0.05}
 # The kit's LEF has no antenna rules, and the antenna check on the top's
 # global routes ran for over 30 minutes on one core, so the top leaves
 # antennas to sign-off.

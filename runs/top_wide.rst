@@ -138,6 +138,35 @@ database, which reads extracted wires, keeps ``repair_design`` on the
 global routes, and starts the detailed router within 200 ps of closure at
 global route.
 
+Detailed routing
+----------------
+
+The route stage of 2085bf3 (flow of 3356e77 with timing repair left to the
+ECO stage and no floor on global-route slack) routed the tree's database in
+detail at 8 threads. Global routing and ``repair_design`` gave the same
+figures as the run before (-209.5 ps, hold -57.9 ps). The first iteration of
+detailed routing took 70 minutes and 31.7 GB at its peak, and left:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 37835.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    694      0    534      0     74      0     56      0
+  EOL                  0   1851      0    829      0    441      0     90      0      7      0      1
+  Metal Spacing       90    966      0   2415      0    913      0    402      0     72      0     14
+  Recheck              6   2973      0   2207      0    736      0    230      0    142      0     56
+  Rect Only            0      0      0      0      0    144      0    155      0      0      0      0
+  Short                0   3757    255   1663     25    934     50    347     19    168     10     51
+  eolKeepOut           0   8997      0   2625      0   2329      0    458      0     45      0      3
+
+Most markers are on M2 and M3, the layers that the table's logic uses for
+its local wiring, and the second iteration took about 80 minutes for its
+first 20%. The run had not ended when this record was written, so the
+top's markers, extracted timing and sign-off on this floorplan stay open.
+M2 and M3 carry the same adjustment (0.25) as the upper layers at the top,
+where the partition's routing, which met no markers, uses 0.30 and 0.25 on
+M2 and M3 and 0.05 above; the top's next run takes that split.
+
 Scan chains
 -----------
 
