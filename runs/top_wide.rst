@@ -160,12 +160,32 @@ detailed routing took 70 minutes and 31.7 GB at its peak, and left:
   eolKeepOut           0   8997      0   2625      0   2329      0    458      0     45      0      3
 
 Most markers are on M2 and M3, the layers that the table's logic uses for
-its local wiring, and the second iteration took about 80 minutes for its
-first 20%. The run had not ended when this record was written, so the
-top's markers, extracted timing and sign-off on this floorplan stay open.
-M2 and M3 carry the same adjustment (0.25) as the upper layers at the top,
-where the partition's routing, which met no markers, uses 0.30 and 0.25 on
-M2 and M3 and 0.05 above; the top's next run takes that split.
+its local wiring, and the second iteration took about 16 minutes for each
+tenth of the die. M2 and M3 carried the same adjustment (0.25) as the upper
+layers, where the partition's routing, which met no markers, uses 0.30 and
+0.25 on M2 and M3 and 0.05 above. A scratch session of global routing with
+that split on the same tree (2 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments
+     - Extra iterations to no overflow
+     - Setup WNS on global routes (ps)
+     - Registers' clock arrival at SS (ps)
+   * - 0.25 on every layer
+     - 9
+     - -157.7
+     - 423.7 to 574.3
+   * - 0.30 on M2, 0.25 on M3, 0.05 on M4 to M7
+     - 6
+     - -70.6
+     - 420.1 to 545.9
+
+With M4 to M7 nearly whole, the long nets leave M2 and M3 and the clock
+trunk no longer detours. The flow takes the split, and the route stage of
+the 0.25 run was stopped in its second iteration to free the machine for
+it.
 
 Scan chains
 -----------
