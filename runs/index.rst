@@ -757,3 +757,25 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - not routed
      - 55,169 placed cells; 26 of 26 checks pass, core chains of 1,401 and 1,402 flops, all 24 chains shift
      - :doc:`top_wide`
+   * - height 1.7, route stage with adjustments of 0.25
+     - 2085bf3
+     - s2ac_top
+     - detailed routing, stopped in its second iteration
+     - -209.5 on global routes after ``repair_design``
+     - -105,666.7 on global routes
+     - -57.9 on global routes
+     - 0
+     - 37,835 after the first iteration (70 minutes)
+     - 72,928 instances after the tree
+     - :doc:`top_wide`
+   * - balanced stitch, tree and route stage with the layer split
+     - 989ce39
+     - s2ac_top
+     - tree, global routing, detailed routing running
+     - -32.2 after the tree, -66.4 on global routes, -74.3 after ``repair_design``
+     - -5,130.2 after the tree, -23,992.9 after ``repair_design``
+     - +5.5 after the tree, -2.4 on global routes, -16.8 after ``repair_design``
+     - 704 in a first pass, 0 in the route stage
+     - running
+     - 72,899 instances after the tree
+     - :doc:`top_wide`

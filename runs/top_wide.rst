@@ -211,3 +211,35 @@ threads (flow of 7cbf457):
 
 The tree and routing in this record run on the placement of 3356e77, whose chains
 stay unbalanced.
+
+Tree and routing on the balanced placement
+------------------------------------------
+
+The tree stage on the placement of 7cbf457 (balanced chains, flow with the
+chain removal, 6 threads, 63 minutes) built the same tree, and setup repair
+strung no chain this time:
+
+::
+
+  cts: core_clk ss latency 405.1 to 522.3 ps, mean 501.4, spread 117.2, 9828 registers
+  cts: core_clk tree 10 to 15 levels to the registers
+  repair: 0 chains of at least 4 rebuffer cells, 0 cells removed
+  hold: 3108 buffers in bulk, 484 chains shortened by setup slack, 0 port endpoints left to repair
+  cts: setup wns_ps -32.2 tns_ps -5130.2
+  cts: hold wns_ps 5.5 tns_ps 0.0
+  cts: 72899 instances
+
+With the layer split, a first pass of global routing on it overflows 704
+edges (571 on M2) and reads -79.3 ps. The route stage of 989ce39 (8
+threads) then routed it globally without overflow:
+
+::
+
+  route: global route overflow markers 0
+  route: global setup wns_ps -66.4 tns_ps -21012.5
+  route: global hold wns_ps -2.4
+  route: repaired setup wns_ps -74.3 tns_ps -23992.9
+  route: repaired hold wns_ps -16.8
+
+``repair_design`` added 10 buffers on 8 nets. Detailed routing of this
+database started at 19:31 and had not ended when this record was written.
