@@ -403,9 +403,11 @@ run that closes it, or says that it is open.
        1.7 the first pass overflows 3,007 edges and the route stage's
        global routing none, but its detours read -157.7 ps, and -209.5 ps
        with -57.9 ps of hold after ``repair_design`` on the global routes
-       (3356e77, ``runs/top_wide.rst``). The top is now routed in detail
+       (3356e77, ``runs/top_wide.rst``). With M4 to M7 left nearly whole
+       the route stage's global routing reads -66.4 ps without overflow on
+       the tree of 7cbf457 (989ce39). The top is now routed in detail
        without a floor, so that timing is read on extracted wires and
-       repaired by the ECO stage
+       repaired by the ECO stage; detailed routing has not ended
    * - C11
      - Top IR drop 9.73% on VSS in sign-off, 2.09% in the own check.
      - M6 and M7 pairs at half pitch.

@@ -310,17 +310,15 @@ and this table follows it.
    * - Pending row
      - What is open
    * - ``route_s2ac_top``
-     - At a height of 1.7 times the width (3356e77) the top places at
-       +0.9 ps, the tree stage ends at -43.9 ps of setup and +6.0 ps of
-       hold, and global routing ends without overflow, but its detours
-       read -209.5 ps of setup and -57.9 ps of hold, with the worst paths
-       in the table's loop (``runs/top_wide.rst``). Detailed routing of
-       that database has not ended.
+     - At a height of 1.7 times the width the top places at +2.1 ps
+       (7cbf457), the tree stage ends at -32.2 ps of setup and +5.5 ps of
+       hold, and global routing ends without overflow at -66.4 ps, with
+       the worst paths in the table's loop (``runs/top_wide.rst``).
+       Detailed routing of that database has not ended.
    * - ``scan_chains_s2ac_top``
-     - The placement being routed (3356e77) has core chains of 1,394 to
-       1,404 flops. The stitch of e496fe7 balances them, and its placement
-       passes the floorplan and scan check and the scan shift, but it has
-       no routing yet.
+     - The stitch of e496fe7 balances the top's chains, and the placement
+       of 7cbf457 passes the floorplan and scan check and the scan shift.
+       The row stays until a routed top passes both.
    * - ``flat_timing``
      - Flat timing of the top of cfead5d fails in both modes, with
        -443.8 ps of setup at SS in the functional mode.

@@ -22,14 +22,17 @@ routed utilization 46.4% and a die of 10,216 um2. The top is not. With
 its outline at a height of 1.7 times the width, the table's region as tall
 as its SRAM stack and filled to 50%, it places at +0.9 ps on the closed
 partition's views (run of 3356e77, `runs/top_wide.rst`; -36.9 ps at 2.0 on
-5a11da1), its tree stage ends at -43.9 ps of setup and +6.0 ps of hold on
-placement parasitics, and global routing ends without overflow for the
-first time on its floorplan by data flow. The global routes' detours read
--209.5 ps of setup and -57.9 ps of hold after `repair_design` on them, so
-the top is routed in detail to read timing on extracted wires, and timing
-repair is left to the ECO stage. Its last fully routed run (cfead5d)
-predates the floorplan by data flow. Every miss is listed in
-`signoff/pending` with its figure.
+5a11da1). With the scan chains balanced again (placement of 7cbf457,
++2.1 ps, every floorplan and scan check passing) its tree stage ends at
+-32.2 ps of setup and +5.5 ps of hold on placement parasitics, and global
+routing, with M4 to M7 left nearly whole, ends without overflow at
+-66.4 ps, and at -74.3 ps with -16.8 ps of hold after `repair_design` on
+the global routes (run of 989ce39). Timing repair is left to the ECO stage
+on the routed database. Detailed routing of that database had not ended
+when these figures were written; an earlier run with one adjustment for
+every layer left 37,835 markers after its first iteration. The top's last
+fully routed run (cfead5d) predates the floorplan by data flow. Every miss
+is listed in `signoff/pending` with its figure.
 
 RTL freeze is declared at commit 1afcbd9, which retimes every reset
 synchronizer's output through two plain flops (review finding R19). Later RTL
@@ -98,7 +101,7 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
 | Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 1.69 (die 274.48 x 463.59 um) | placement of 3356e77 | met |
 | SLVT at most 32% of cells | bank 7.60% routed, top 6.18% of the routed top with its partitions | second pass; own SLVT check on the routed top | met |
-| Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top +0.9 ps on the closed partition's views (3356e77) | placements of both levels | met |
+| Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top +2.1 ps on the closed partition's views (7cbf457) | placements of both levels | met |
 | Setup and hold after routing, every mode and corner | partition +17.4 ps setup at SS, +7.3 ps hold (sign-off of 4f37eda); top -625.7 ps and -292.2 ps (sign-off), -443.8 ps and -87.2 ps at FF in the flow's final report of cfead5d | sign-off runs of both levels; top run of cfead5d | open |
 | Clock slew and port register skew | partition met (sign-off of 4f37eda); top skew 147.5 ps (limit 47.15) | sign-off runs of both levels | open |
 | Detailed routing without violations | partition none after seven iterations and the timing ECO (4f37eda); top 20,919 after one iteration | second pass; top run of cfead5d | open |
@@ -121,28 +124,27 @@ timing), each shown to fail on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's clock tree and repair. On the placement at a height of 1.7
-  (3356e77) the tree stage ends on its own with registers at 405.1 to
-  522.3 ps at SS in 10 to 14 levels, setup -95.0 ps before repair and
-  -43.9 ps after it, hold +6.0 ps against an 8 ps margin, with LVT clock
-  gates, the fill arbitration's second-slot registers clocked 100 ps early,
-  setup repair on the worst path (this OpenROAD's iteration limit ends only
-  one endpoint's passes) and hold chains inserted in bulk ahead of the
-  tool's repair (`runs/top_tree_repair.rst`, `runs/top_wide.rst`). Setup
-  repair strung 30 buffers in series on one offer register's side branch;
-  without them the worst path reads -30.9 ps, and the flow now removes such
-  chains. The paths left are the table's loop. The sign-off figures in the
-  table above are from the run of 1cf83c0.
-- The top's routing. At a height of 1.7 global routing ends without
-  overflow (a first pass without extra iterations overflows 3,007 edges,
-  against 29,884 at 2.0 with the table in a column 38 um wide), but the
-  detours that remove the overflow read -157.7 ps of setup, and -209.5 ps
-  and -57.9 ps of hold after `repair_design` on the global routes. Two
-  scratch variants of global routing (priority for the worst 20% of nets,
-  clock nets on M5 and above) read worse. Repair on the global routes made
-  setup and hold worse once the repaired nets were routed again, so the top
-  leaves timing repair to the ECO stage on the routed database and is
-  routed in detail without a floor on global-route slack.
+- The top's clock tree and repair. On the placement of 7cbf457 the tree
+  stage ends on its own with registers at 405.1 to 522.3 ps at SS in 10 to
+  15 levels, setup -32.2 ps and hold +5.5 ps against an 8 ps margin, with
+  LVT clock gates, the fill arbitration's second-slot registers clocked
+  100 ps early, setup repair on the worst path (this OpenROAD's iteration
+  limit ends only one endpoint's passes), chains of setup repair's buffers
+  removed, and hold chains inserted in bulk ahead of the tool's repair
+  (`runs/top_tree_repair.rst`, `runs/top_wide.rst`). The paths left are the
+  table's loop. The sign-off figures in the table above are from the run of
+  1cf83c0.
+- The top's routing. At a height of 1.7 a first global-route pass
+  overflows 704 edges (29,884 at 2.0 with the table in a column 38 um
+  wide), and the route stage's global routing none, at -66.4 ps. One
+  adjustment of 0.25 on every layer had removed the overflow by detours on
+  M2 and M3 (-157.7 ps) and left 37,835 markers after the first iteration
+  of detailed routing; M4 to M7 now keep nearly all their tracks. Repair
+  on the global routes made setup and hold worse once the repaired nets
+  were routed again, so timing repair is left to the ECO stage. Detailed
+  routing of the tree of 7cbf457 (route stage of 989ce39) has not ended,
+  so the top's markers, extracted timing, IR and sign-off on this
+  floorplan are open.
 - The top's IR drop (VSS 9.73% in sign-off, run of 1cf83c0). Its cause was
   found: the partition grid's 1.0 um halo left the channels' top-row rail
   without a via stack to the straps. The grid halo is now 0.5 um, and the
