@@ -241,5 +241,9 @@ threads) then routed it globally without overflow:
   route: repaired setup wns_ps -74.3 tns_ps -23992.9
   route: repaired hold wns_ps -16.8
 
-``repair_design`` added 10 buffers on 8 nets. Detailed routing of this
-database started at 19:31 and had not ended when this record was written.
+``repair_design`` added 10 buffers on 8 nets. Detailed routing then stood
+at 10,473 markers at 30% of its first iteration (12 minutes, 22.8 GB),
+when the kernel's out-of-memory killer ended it: a CI run had been started
+beside it on the same 47 GB, and its Verilator builds took the rest. No
+detailed routing result exists for this database yet. A long route run
+now goes with nothing else that builds or simulates beside it.
