@@ -42,6 +42,10 @@ rest of the machine.
      - 20 passed, 0 failed
      - 2,870 s (47.8 min)
      - not measured
+   * - CI with the balanced scan stitch, f724904
+     - 20 passed, 0 failed
+     - 2,808 s (46.8 min)
+     - not measured
 
 The 22 minutes of the CI of c58f856 were measured without a core limit. On
 four cores the base CI already takes 32 minutes, and the ECO revision's

@@ -78,14 +78,13 @@ against 150 (flow of b582e20, `runs/eco_revision.rst`,
 
 The test command, `make ci`, runs the bench, coverage and mutants of both
 revisions at both levels. It ends with 20 passed and 0 failed on a clean
-clone of commit 28aab7f with an empty HOME, in 48 minutes at 4 jobs held
-to four cores, beside an 8-thread route run. Without a core limit it took
-21 minutes on 13666ce (`runs/ci_eco.rst`). Later commits change the
-floorplan and scan check and the top's placement script, which CI does not
-run on the top, and records and documents.
+clone of commit f724904 with an empty HOME, in 47 minutes at 4 jobs held
+to four cores (48 minutes on 28aab7f beside an 8-thread route run). Without
+a core limit it took 21 minutes on 13666ce (`runs/ci_eco.rst`). Later
+commits change only records and documents.
 
 The figures below come from the runs in `runs/index.rst`. Bench, coverage
-and mutant figures are from the CI of 28aab7f, which includes the bench's
+and mutant figures are from the CI of f724904, which includes the bench's
 fill burst phase (commit f63aa3f); flow and
 sign-off figures name their run. The SRAMs have typical views only, derated
 by 10%. `signoff` judges both levels; the project's own checks cover what it
@@ -96,8 +95,8 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Hit latency at most 9 core cycles | 8 cycles (`bench_hit_latency_cycles`) | bench, workload run; sign-off runs of both levels | met on RTL |
 | Four lookups a cycle on hits spread over the banks | 4.0 (`bench_lookups_per_cycle`) | bench, workload run | met on RTL |
 | Gate-level simulation from random start states | partition: 24 of 24 runs pass on both netlists; top: 24 of 24 | sign-off runs of 4f37eda (partition) and 1cf83c0 (top) | met |
-| Line and branch coverage at 90% | bank 100% and 98.75% in both revisions; top 99.61% and 99.48% (base), 99.61% and 99.49% (ECO revision) | coverage, both levels and revisions (CI of 28aab7f) | met |
-| Mutants (85% and 70%) | bank 93.3% and 95.0%; top 90.0% and 90.0%, in both revisions | CI of 28aab7f | met |
+| Line and branch coverage at 90% | bank 100% and 98.75% in both revisions; top 99.61% and 99.48% (base), 99.61% and 99.49% (ECO revision) | coverage, both levels and revisions (CI of f724904) | met |
+| Mutants (85% and 70%) | bank 93.3% and 95.0%; top 90.0% and 90.0%, in both revisions | CI of f724904 | met |
 | Port budgets (500, 380, 350/380, 1,100 ps) | constraints pass the early check at both levels | CI early checks | met in constraints |
 | Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
 | Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 1.69 (die 274.48 x 463.59 um) | placement of 3356e77 | met |
@@ -173,7 +172,7 @@ Open, each listed in `signoff/pending` with its figure:
   sign-off run.
 - CI on four cores misses its 20-minute aim. With the ECO revision's bench,
   coverage and mutants at both levels beside the base revision's, it takes
-  47 to 48 minutes held to four cores (7deba0b, 28aab7f), where the base
+  47 to 48 minutes held to four cores (7deba0b, 28aab7f, f724904), where the base
   revision's CI alone takes 32.
   Without a core limit at 4 jobs it took 21 minutes on 13666ce, beside an
   8-thread flow run (`runs/ci_eco.rst`).
