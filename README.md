@@ -28,10 +28,10 @@ partition's views (run of 3356e77, `runs/top_wide.rst`; -36.9 ps at 2.0 on
 routing, with M4 to M7 left nearly whole, ends without overflow at
 -66.4 ps, and at -74.3 ps with -16.8 ps of hold after `repair_design` on
 the global routes (run of 989ce39). Timing repair is left to the ECO stage
-on the routed database. Its detailed routing was ended by the kernel's
-out-of-memory killer at 30% of its first iteration, when a CI run shared
-the machine, so it has no result yet; an earlier run with one adjustment
-for every layer left 37,835 markers after its first iteration. The top's last
+on the routed database. Detailed routing of the tree of 7cbf457 was ended
+by the kernel's out-of-memory killer at 30% of its first iteration, when a
+CI run shared the machine, so it has no result yet. An earlier run with one
+adjustment for every layer left 37,835 markers after its first iteration. The top's last
 fully routed run (cfead5d) predates the floorplan by data flow. Every miss
 is listed in `signoff/pending` with its figure.
 
