@@ -771,11 +771,11 @@ parasitics and ideal clocks. Cells exclude taps and fill.
    * - balanced stitch, tree and route stage with the layer split
      - 989ce39
      - s2ac_top
-     - tree, global routing, detailed routing killed for memory at 30% of its first iteration
+     - tree, global routing, first iteration of detailed routing (a first attempt was killed for memory at 30%)
      - -32.2 after the tree, -66.4 on global routes, -74.3 after ``repair_design``
      - -5,130.2 after the tree, -23,992.9 after ``repair_design``
      - +5.5 after the tree, -2.4 on global routes, -16.8 after ``repair_design``
      - 704 in a first pass, 0 in the route stage
-     - 10,473 at 30% of the first iteration
+     - 41,358 after the first iteration (77 minutes)
      - 72,899 instances after the tree
      - :doc:`top_wide`

@@ -245,5 +245,28 @@ threads) then routed it globally without overflow:
 at 10,473 markers at 30% of its first iteration (12 minutes, 22.8 GB),
 when the kernel's out-of-memory killer ended it: a CI run had been started
 beside it on the same 47 GB, and its Verilator builds took the rest. No
-detailed routing result exists for this database yet. A long route run
+detailed routing result existed for this database then. A long route run
 now goes with nothing else that builds or simulates beside it.
+
+The same route stage, run again alone, gave the same global-route figures
+and finished the first iteration of detailed routing in 77 minutes (peak
+30.4 GB):
+
+::
+
+  [INFO DRT-0199]   Number of violations = 41358.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    796      0    779      0     81      0     45      0
+  EOL                  0   1854      0    841      0    559      0    154      0     32      0      5
+  Metal Spacing      111   1111      0   2531      0   1262      0    486      0     74      0      9
+  Recheck              9   2868      0   1962      0    750      0    254      0     42      0     12
+  Rect Only            0      0      0      0      0    117      0     73      0      6      0      0
+  Short                0   3838    262   1848     55   1534    107    679     14    173     11     40
+  eolKeepOut           0   9207      0   2690      0   3045      0    849      0    168      0     15
+
+The layer split moved little wire off M2 and M3 (152,424 and 316,167 um,
+against 163,231 and 329,079 um with 0.25 on every layer), and the markers
+stay there. The split mends the global routes' timing but not the local
+wiring density of the table's logic, which is the next cause to work on.
+The run went on into its second iteration, which the session's end left
+unfinished.

@@ -28,9 +28,9 @@ partition's views (run of 3356e77, `runs/top_wide.rst`; -36.9 ps at 2.0 on
 routing, with M4 to M7 left nearly whole, ends without overflow at
 -66.4 ps, and at -74.3 ps with -16.8 ps of hold after `repair_design` on
 the global routes (run of 989ce39). Timing repair is left to the ECO stage
-on the routed database. Detailed routing of the tree of 7cbf457 was ended
-by the kernel's out-of-memory killer at 30% of its first iteration, when a
-CI run shared the machine, so it has no result yet. An earlier run with one
+on the routed database. Detailed routing of the tree of 7cbf457 left
+41,358 markers after its first iteration (77 minutes, mostly on M2 and M3
+in the table's logic), and has not ended. An earlier run with one
 adjustment for every layer left 37,835 markers after its first iteration. The top's last
 fully routed run (cfead5d) predates the floorplan by data flow. Every miss
 is listed in `signoff/pending` with its figure.
@@ -142,10 +142,10 @@ Open, each listed in `signoff/pending` with its figure:
   of detailed routing; M4 to M7 now keep nearly all their tracks. Repair
   on the global routes made setup and hold worse once the repaired nets
   were routed again, so timing repair is left to the ECO stage. Detailed
-  routing of the tree of 7cbf457 (route stage of 989ce39) was ended by the
-  out-of-memory killer at 30% of its first iteration (10,473 markers,
-  22.8 GB) beside a CI run, so the top's markers, extracted timing, IR and
-  sign-off on this floorplan are open.
+  routing of the tree of 7cbf457 (route stage of 989ce39) left 41,358
+  markers after its first iteration, mostly on M2 and M3 where the table's
+  logic wires locally, and has not ended, so the top's markers, extracted
+  timing, IR and sign-off on this floorplan are open.
 - The top's IR drop (VSS 9.73% in sign-off, run of 1cf83c0). Its cause was
   found: the partition grid's 1.0 um halo left the channels' top-row rail
   without a via stack to the straps. The grid halo is now 0.5 um, and the
