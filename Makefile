@@ -332,6 +332,17 @@ check-utilization-fault: $(BUILD)/s2ac_bank/6_final.odb
 	@grep -q 'routed utilization .* outside 45.0% to 47.0%' $(BUILD)/checks/crowded.log
 	@echo "the target check rejects a routed partition over its utilization"
 
+# The target check must reject a top whose landing flop is cut off from its
+# scan port
+check-landing-fault: $(BUILD)/s2ac_top/4_place.odb
+	@mkdir -p $(BUILD)/checks
+	S2AC_ODB=$(BUILD)/s2ac_top/4_place.odb S2AC_DAMAGED=$(BUILD)/checks/unlanded.odb $(OPENROAD) -no_init -exit tests/cases/unlanded_top.tcl
+	@if S2AC_LEVEL=s2ac_top S2AC_ODB=$(BUILD)/checks/unlanded.odb $(OPENROAD) -no_init -exit scripts/check_targets.tcl > $(BUILD)/checks/unlanded.log 2>&1; then \
+		echo "the target check passed a top with a landing flop off its chain"; exit 1; fi
+	@grep -E '^FAIL' $(BUILD)/checks/unlanded.log
+	@grep -q '^FAIL 31 of the partitions. 32 scan pins reach top-level ports' $(BUILD)/checks/unlanded.log
+	@echo "the target check rejects a top with a landing flop off its chain"
+
 # Own checks
 check-reset:
 	scripts/reset_xcheck
@@ -489,7 +500,7 @@ SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_JOBS ?= 8
 ECO_THREADS ?= 6
 BANK_CHECKS := check-floorplan-bank check-floorplan-fault check-utilization-fault check-reset check-reset-fault check-reset-retime-fault check-scan-fault check-slvt-fault
-TOP_CHECKS := check-floorplan-top check-reset-retime-final check-ir check-ir-fault \
+TOP_CHECKS := check-floorplan-top check-landing-fault check-reset-retime-final check-ir check-ir-fault \
 	check-scan-final check-slvt-final check-flat check-flat-fault
 ECO_CHECKS := check-eco-floorplan-bank check-eco-floorplan-top check-eco-floorplan-fault check-scan-eco
 SIGNOFF_CHECKS := $(BANK_CHECKS) $(TOP_CHECKS) $(ECO_CHECKS)
@@ -568,5 +579,5 @@ ci test:
 
 .PHONY: signoff check-flat check-flat-fault check-floorplan-bank check-floorplan-top check-eco-floorplan-bank check-eco-floorplan-top check-scan-eco check-scan-final check-slvt-final
 .PHONY: check-reset-retime check-reset-retime-fault check-reset-retime-final
-.PHONY: check-floorplan check-floorplan-fault check-utilization-fault check-reset check-reset-fault check-scan check-scan-fault check-slvt check-slvt-fault ci test
+.PHONY: check-floorplan check-floorplan-fault check-landing-fault check-utilization-fault check-reset check-reset-fault check-scan check-scan-fault check-slvt check-slvt-fault ci test
 .PHONY: check-ir check-ir-fault report-global-route
