@@ -20,6 +20,23 @@ if {$::env(S2AC_STEP) eq "global"} {
   }
   global_placement {*}$placement_options
 
+  # Spread the buffers of timing-driven placement with their regions
+  # The buffers that timing-driven placement keeps join no region, so the
+  # placer counted them against no region's density and left them piled on
+  # the region's own cells: at the top, bins of 10 um in the table's region
+  # held up to 89% cell area and 3,626 pins (placement of 7cbf457), where
+  # the partition's bins hold at most 54% and 1,789. A level may have the buffers
+  # join the region they stand in and the placer start again from where the
+  # cells stand, timing-driven but keeping no new buffers.
+  if {[info exists place_respread] && $place_respread} {
+    puts "regions: [join_regions] timing-driven buffers joined their regions"
+    set respread_options [list -skip_initial_place -density $place_density -pad_left 1 -pad_right 1]
+    if {![info exists place_respread_timing_driven] || $place_respread_timing_driven} {
+      lappend respread_options -timing_driven -keep_resize_below_overflow 0
+    }
+    global_placement {*}$respread_options
+  }
+
   # Connect the supplies of the buffers that timing-driven placement added
   global_connect
   save_stage 4_1_global.odb

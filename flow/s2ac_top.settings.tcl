@@ -58,7 +58,10 @@ set macro_halo 1.0
 # Placement regions by unit
 # The walker stage is the walker link's request and response buffers, and
 # the slot registers are the distributor's bank-slot register.
-set region_utilization 0.5
+# Each box holds its unit at 40%, so that the placer can meet its density
+# target once the buffers of timing-driven placement join the box: at 50% the
+# table's box needed 56% against a target of 55%.
+set region_utilization 0.4
 set region_gap 2.0
 set slot_column 6.0
 set attribute_pin_span 40.0
@@ -69,8 +72,9 @@ set ahb_pin_span 50.0
 # needs. At 70% in a column 38 um wide the vertical layers overflowed; at 50%
 # in a box 75 um wide east of the SRAMs placement met timing and global
 # routing left no overflow, where 60% placed at -22.9 ps (runs of 3356e77
-# and c0e37aa).
-set table_region_utilization 0.5
+# and c0e37aa). The box now takes 40% like the others (see the
+# region utilization).
+set table_region_utilization 0.4
 set table_patterns {u_miss_merge.* u_domain_cache.*}
 set walker_patterns {u_miss_merge.walk_req_* u_miss_merge.u_request_head_gate.* u_miss_merge.walk_rsp_ready* u_miss_merge.request_tail* u_miss_merge.request_valid* u_miss_merge.response_tail* u_miss_merge.u_request_tail_gate.* u_miss_merge.u_response_tail_gate.*}
 set merge_patterns {u_response_merge.*}
@@ -94,6 +98,11 @@ set pdn_macro_halo 0.5
 
 # Placement
 set place_density 0.55
+# The placer's timing-driven buffers join their regions and the placer
+# spreads them from where they stand (flow/place.tcl). Without it the
+# table's densest bins held 88% cell area at 40%; without keeping the
+# buffers at all, placement read -101.7 ps.
+set place_respread 1
 set setup_margin 0
 set chain_plan {core_clk 16 7 fabric_clk 23 1}
 set chain_column_width 10.0
