@@ -779,3 +779,36 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 41,358 after the first iteration (77 minutes)
      - 72,899 instances after the tree
      - :doc:`top_wide`
+   * - route stage of 989ce39 again at 11 threads
+     - 989ce39
+     - s2ac_top
+     - two iterations of detailed routing, then stopped
+     - -74.3 after ``repair_design`` on global routes
+     - -23,992.9 on global routes
+     - -16.8 on global routes
+     - 0
+     - 41,358 after the first iteration (46 minutes), 21,192 after the second (71 minutes, 36.4 GB)
+     - 72,899 instances after the tree
+     - :doc:`top_density`
+   * - regions at 40%, timing-driven buffers spread again with their regions
+     - f94eec4
+     - s2ac_top
+     - placement, tree, one pass of global routing
+     - -29.4 placed, -67.7 after the tree, -100.5 on global routes
+     - -4,102.0 placed, -16,588.2 after the tree, -32,871.4 on global routes
+     - +6.1 after the tree, -5.1 on global routes
+     - 1,672 in one pass
+     - not routed
+     - densest 10 um bin 50.4% and 2,071 pins (was 88.9% and 3,626); 73,615 instances after the tree
+     - :doc:`top_density`
+   * - the same, spread again without timing
+     - f94eec4 with ``place_respread_timing_driven`` 0
+     - s2ac_top
+     - placement, tree, route stage, detailed routing
+     - -37.7 placed, -78.7 after the tree, -117.6 on global routes, -117.0 after ``repair_design``
+     - -3,337.0 placed, -23,280.3 after the tree, -58,312.8 after ``repair_design``
+     - +6.3 after the tree, -29.0 on global routes, -10.6 after ``repair_design``
+     - 0 in the route stage
+     - 25,219 after the first iteration (48 minutes, 34.0 GB)
+     - densest bin 49.5%; 75,806 instances after the tree
+     - :doc:`top_density`
