@@ -151,6 +151,11 @@ pass gives back 8 ps of the 40 ps that the spreading costs. The flow takes
 that variant (``place_respread`` in ``flow/place.tcl``) with every region
 at 40%.
 
+.. image:: s2ac_top_spread_place.png
+
+The spread placement of f94eec4: the table's box east of its three SRAMs is
+filled evenly, and the miss queues' boxes lie above and below it.
+
 One pass of global routing at placement (``scripts/global_route_report.tcl``
 on the placed database, 1 thread) does not tell the two apart: 829 edges
 over on the placement of 7cbf457 and 1,312 on the spread one, both mostly
