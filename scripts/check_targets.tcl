@@ -4,6 +4,7 @@ set level $::env(S2AC_LEVEL)
 set odb_file $::env(S2AC_ODB)
 source flow/libs.tcl
 source flow/$level.settings.tcl
+source scripts/scan_nets.tcl
 set region_pattern {u_region.*}
 
 read_db $odb_file
@@ -373,25 +374,6 @@ proc reaches_port {net depth} {
     }
   }
   return 0
-}
-
-# Scan flop whose output drives a net, through buffers that repair added
-proc landing_flop {net depth} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "QN"} {
-      return $inst
-    }
-    if {$depth < 16 && [string match BUF* $master]} {
-      set input [[$inst findITerm A] getNet]
-      if {$input ne "NULL"} {
-        return [landing_flop $input [expr {$depth + 1}]]
-      }
-    }
-  }
-  return ""
 }
 
 # Next scan flop or the chain's port, through buffers that repair added

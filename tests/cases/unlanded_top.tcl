@@ -5,24 +5,7 @@
 read_db $::env(S2AC_ODB)
 set block [ord::get_db_block]
 
-# The landing flop drives a partition's scan input, possibly through buffers
-proc driving_flop {net depth} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "QN"} {
-      return $inst
-    }
-    if {$depth < 16 && [string match BUF* $master]} {
-      set input [[$inst findITerm A] getNet]
-      if {$input ne "NULL"} {
-        return [driving_flop $input [expr {$depth + 1}]]
-      }
-    }
-  }
-  return ""
-}
+source scripts/scan_nets.tcl
 
 set damaged ""
 set banks {}
@@ -37,7 +20,7 @@ foreach bank [lsort $banks] {
     if {![string match scan_in* [[$iterm getMTerm] getName]]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    set flop [driving_flop $net 0]
+    set flop [landing_flop $net 0]
     if {$flop eq ""} continue
     set data [[$flop findITerm D] getNet]
     set scan [$flop findITerm SI]
