@@ -72,6 +72,18 @@ proc clock_pad_sinks {root clock corner extra_latency {gate_sinks {}}} {
       if {[dict exists $extra_latency $master]} {
         set arrival [expr {$arrival + [dict get $extra_latency $master]}]
       }
+      # Registers that a level wants to lead the others count as late by
+      # the lead, so that padding leaves their branches early
+      global clock_pad_lead_patterns clock_pad_lead
+      if {[info exists clock_pad_lead_patterns]} {
+        set name [string map [list "\\" ""] [$inst getName]]
+        foreach pattern $clock_pad_lead_patterns {
+          if {[string match $pattern $name]} {
+            set arrival [expr {$arrival + $clock_pad_lead}]
+            break
+          }
+        }
+      }
       lappend sinks [list $iterm $arrival]
     }
   }

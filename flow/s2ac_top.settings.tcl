@@ -164,6 +164,14 @@ set clock_pad_cell BUFx2_ASAP7_75t_R
 set clock_pad_delay 25.0
 set clock_pad_shares {0.8 1.0}
 set partition_hang_early 40.0
+# The table's loop starts at the offer registers, whose own inputs have at
+# least 387 ps to spare, and padding had lifted their branches above the
+# gates by two pads (59 ps): on the tree of f94eec4 the offer register of
+# the worst path was clocked at 545.5 ps and the state register it ends at
+# at 474.1 ps. Padding counts the offer registers 70 ps late, so that they
+# lead the registers that the loop ends at.
+set clock_pad_lead_patterns {u_miss_merge.g_offer*.u_offer.offer_*}
+set clock_pad_lead 70.0
 # The fill arbitration's second-slot registers launch into the port entry
 # gates' enables, which miss setup by 87 to 153 ps once the gates are hung
 # early by their subtree, while their own inputs have 184 to 278 ps to
