@@ -240,6 +240,40 @@ minutes and 34.0 GB at its peak:
 That is 39% fewer markers than the 41,358 of the dense placement, on
 795,175 um of wire against 823,134 um; shorts on M4 to M7 fell from 2,426
 to 946. The first iteration's rate, about 32 markers per mm of wire, is
-now below the closed partition's 51 (6,281 on 122,070 um), whose second
-iteration cut its markers ninefold where the dense top's cut them only by
-half.
+below the closed partition's 51 (6,281 on 122,070 um).
+
+The second iteration then cut the markers fivefold, where the dense
+placement's had only halved them (the partition's cut them ninefold). It
+took 62 minutes and 39.3 GB at its peak:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 4825.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  Corner Spacing       0      1      0      0      0      0      0      0      0      0      0      0
+  CutSpcTbl            0      0      0      0     99      0     59      0     12      0     10      0
+  EOL                  0    329      0     88      0     37      0      5      0      4      0      0
+  Metal Spacing       72     93      0    616      0    157      0     63      0     12      0      4
+  NS Metal             0      0      0      0      0      1      0      1      0      0      0      0
+  Recheck              3    234      0    212      0     28      0      0      0      0      0      0
+  Rect Only            0      0      0      0      0    161      0    106      0      6      0      0
+  Short                0    214      3    188      1     62      1      7      0      1      0      0
+  eolKeepOut           0   1434      0    267      0    204      0     18      0     12      0      0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Dense placement (989ce39, 11 threads)
+     - Spread placement (f94eec4 plain variant, 10 threads)
+   * - 0
+     - 41,358 (46 minutes)
+     - 25,219 (48 minutes)
+   * - 1
+     - 21,192 (71 minutes)
+     - 4,825 (62 minutes)
+
+The local density of the table's logic was the cause of the top's slow
+convergence, and the spread placement routes like the partition. Its
+timing is the open part: the spread costs 20 to 35 ps through the tree
+and global routing, on top of the loop's own miss.
