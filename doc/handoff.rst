@@ -310,11 +310,12 @@ and this table follows it.
    * - Pending row
      - What is open
    * - ``route_s2ac_top``
-     - At a height of 1.7 times the width the top places at +2.1 ps
-       (7cbf457), the tree stage ends at -32.2 ps of setup and +5.5 ps of
-       hold, and global routing ends without overflow at -66.4 ps, with
-       the worst paths in the table's loop (``runs/top_wide.rst``).
-       Detailed routing of that database has not ended.
+     - At a height of 1.7 times the width, with the placer's buffers spread
+       in their regions at 40% (f94eec4), the top places at -29.4 ps and
+       its tree stage ends at -67.7 ps of setup and +6.1 ps of hold, with
+       the worst paths in the table's loop. Detailed routing of that
+       placement's variant spread without timing left 4,825 markers after
+       its second iteration and has not ended (``runs/top_density.rst``).
    * - ``scan_chains_s2ac_top``
      - The stitch of e496fe7 balances the top's chains, and the placement
        of 7cbf457 passes the floorplan and scan check and the scan shift.

@@ -29,9 +29,16 @@ routing, with M4 to M7 left nearly whole, ends without overflow at
 -66.4 ps, and at -74.3 ps with -16.8 ps of hold after `repair_design` on
 the global routes (run of 989ce39). Timing repair is left to the ECO stage
 on the routed database. Detailed routing of the tree of 7cbf457 left
-41,358 markers after its first iteration (77 minutes, mostly on M2 and M3
-in the table's logic), and has not ended. An earlier run with one
-adjustment for every layer left 37,835 markers after its first iteration. The top's last
+41,358 markers after its first iteration and 21,192 after its second. Its
+cause was the placement: the buffers that timing-driven global placement
+keeps join no placement region, so they lay piled on the table's own cells,
+whose densest 10 um bins held 89% cell area and 3,626 pins (the partition's
+at most 54% and 1,789). The flow now has them join their regions and the
+placer spread them again, with every region at 40% (commit f94eec4,
+`runs/top_density.rst`): no bin is above 51%, and detailed routing of the
+variant spread again without timing left 25,219 markers after the first
+iteration and 4,825 after the second. The spread costs timing: -29.4 ps placed, -67.7 ps after
+the tree and -100.5 ps on a first global-route pass (f94eec4). The top's last
 fully routed run (cfead5d) predates the floorplan by data flow. Every miss
 is listed in `signoff/pending` with its figure.
 
@@ -101,10 +108,10 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
 | Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 1.69 (die 274.48 x 463.59 um) | placement of 3356e77 | met |
 | SLVT at most 32% of cells | bank 7.60% routed, top 6.18% of the routed top with its partitions | second pass; own SLVT check on the routed top | met |
-| Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top +2.1 ps on the closed partition's views (7cbf457) | placements of both levels | met |
+| Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top -29.4 ps on the closed partition's views with the spread placement (f94eec4; +2.1 ps on the dense one of 7cbf457) | placements of both levels | met |
 | Setup and hold after routing, every mode and corner | partition +17.4 ps setup at SS, +7.3 ps hold (sign-off of 4f37eda); top -625.7 ps and -292.2 ps (sign-off), -443.8 ps and -87.2 ps at FF in the flow's final report of cfead5d | sign-off runs of both levels; top run of cfead5d | open |
 | Clock slew and port register skew | partition met (sign-off of 4f37eda); top skew 147.5 ps (limit 47.15) | sign-off runs of both levels | open |
-| Detailed routing without violations | partition none after seven iterations and the timing ECO (4f37eda); top 20,919 after one iteration | second pass; top run of cfead5d | open |
+| Detailed routing without violations | partition none after seven iterations and the timing ECO (4f37eda); top 4,825 after two iterations, not ended | second pass; top placement spread in its regions (f94eec4) | open |
 | DRC and LVS | partition clean in sign-off of 4f37eda (the deck ran on 36 of 110 windows); top 15 of 18 rules failing and 1,331 shorts | sign-off runs of both levels | open |
 | Static IR drop at most 1.5% per level, 3% in all | partition passes sign-off's IR check (second pass) and the own check (0.72%); top 9.73% on VSS in sign-off (run of 1cf83c0), 2.09% in the own check of the top of cfead5d, 1.28% (VDD) in the own check of the placed top with the grid of 44c2dd6, 1.88% at its partition pins with the partition's own | sign-off runs; own IR check | open at the top |
 | Sign-off of both levels | partition SIGNOFF PASS, 29 passed (4f37eda), its ECO A revision SIGNOFF PASS, 30 passed (b582e20); top SIGNOFF FAIL, 19 passed (1cf83c0) | whole runs with `--record` | open |
@@ -143,9 +150,19 @@ Open, each listed in `signoff/pending` with its figure:
   on the global routes made setup and hold worse once the repaired nets
   were routed again, so timing repair is left to the ECO stage. Detailed
   routing of the tree of 7cbf457 (route stage of 989ce39) left 41,358
-  markers after its first iteration, mostly on M2 and M3 where the table's
-  logic wires locally, and has not ended, so the top's markers, extracted
-  timing, IR and sign-off on this floorplan are open.
+  markers after its first iteration and 21,192 after its second, because
+  the placer's own buffers lay piled on the table's logic. With them spread
+  in their regions at 40% (f94eec4, the variant spread without timing)
+  the second iteration leaves 4,825 markers, and the router had not ended when these figures were taken, so
+  the top's markers, extracted timing, IR and sign-off on this floorplan
+  are open (`runs/top_density.rst`).
+- The top's timing: the table's loop, from the offer registers through the
+  16-entry compare to the table's state, staging and parked-entry
+  registers, misses by 67.7 ps after the tree of the spread placement.
+  Padding lifted the offer registers' branches above their gates, so they
+  launched the loop 71 ps after the state register it ends at; padding now
+  leaves them 70 ps early (commit e4acca1), since their own inputs have
+  387 ps to spare.
 - The top's IR drop (VSS 9.73% in sign-off, run of 1cf83c0). Its cause was
   found: the partition grid's 1.0 um halo left the channels' top-row rail
   without a via stack to the straps. The grid halo is now 0.5 um, and the
