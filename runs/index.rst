@@ -812,3 +812,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 25,219 after the first iteration (48 minutes, 34.0 GB), 4,825 after the second (62 minutes, 39.3 GB)
      - densest bin 49.5%; 75,806 instances after the tree
      - :doc:`top_density`
+   * - padding leaves the offer registers 70 ps early
+     - e4acca1
+     - s2ac_top
+     - tree (on the placement of f94eec4)
+     - -70.3 after the tree; worst path out of the offer registers -41.3 (was -67.7)
+     - -12,440.6 after the tree (was -16,588.2)
+     - +5.5 after the tree
+     - 
+     - not routed
+     - 74,648 instances after the tree, 3,971 hold buffers in bulk
+     - :doc:`top_density`

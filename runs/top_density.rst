@@ -277,3 +277,51 @@ The local density of the table's logic was the cause of the top's slow
 convergence, and the spread placement routes like the partition. Its
 timing is the open part: the spread costs 20 to 35 ps through the tree
 and global routing, on top of the loop's own miss.
+
+Offer registers left early by padding
+-------------------------------------
+
+On the tree of f94eec4 the offer register of the worst path was clocked at
+545.5 ps and the state register it ends at at 474.1 ps: two pads above the
+offer gate (59 ps) had lifted the offer registers' branch towards the
+padding target. A scratch session on that tree found at least 387 ps to
+spare on every path into the 288 offer registers, and -67.7 ps on the worst
+path out of them. Padding now counts the offer registers 70 ps late
+(``clock_pad_lead_patterns`` in the top's settings, commit e4acca1), so
+that it leaves their branches early. The tree stage of e4acca1 on the
+placement of f94eec4 (4 threads, 57 minutes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tree of f94eec4
+     - Tree of e4acca1
+   * - Registers' clock arrival at SS (ps)
+     - 408.0 to 524.6, mean 502.4
+     - 410.9 to 539.8, mean 509.0
+   * - Worst path out of the offer registers (ps)
+     - -67.7
+     - -41.3
+   * - Least slack into the offer registers (ps)
+     - 387.0
+     - 337.0
+   * - Setup WNS / TNS after the tree (ps)
+     - -67.7 / -16,588.2
+     - -70.3 / -12,440.6
+   * - Hold WNS after the tree (ps)
+     - +6.1
+     - +5.5
+   * - Hold buffers in bulk
+     - 2,994
+     - 3,971
+
+The offer side of the loop gained 26 ps and the total negative slack fell
+by a quarter, but the worst path moved to the loop's other half: from the
+allocation staging registers (``staged_key``), which the loop writes and
+whose keys the next cycle's compare reads, to the table's state register
+(-70.3 ps). Those registers end the loop too, so no skew between them and
+the state registers mends it: the loop itself, one allocation a cycle as
+the specification's one-cycle rule asks, is longer than the period on this
+placement. The scan output ``scan_out[14]``, fed from ``u_bank3`` across
+the die, misses its output budget by 63.4 ps in the functional mode.
