@@ -272,9 +272,15 @@ took 62 minutes and 39.3 GB at its peak:
    * - 1
      - 21,192 (71 minutes)
      - 4,825 (62 minutes)
+   * - 2
+     - stopped
+     - 3,853 (34 minutes; M2 1,955, M3 1,150)
 
 The local density of the table's logic was the cause of the top's slow
-convergence, and the spread placement routes like the partition. Its
+convergence. The third iteration cut only a fifth of what was left, most
+of it end-of-line keep-outs and spacing on M2 and M3, and the router was
+still running when this record was written; whether it reaches zero is
+not known yet. Its
 timing is the open part: the spread costs 20 to 35 ps through the tree
 and global routing, on top of the loop's own miss.
 
