@@ -92,7 +92,10 @@ revisions at both levels. It ends with 20 passed and 0 failed on a clean
 clone of commit f724904 with an empty HOME, in 47 minutes at 4 jobs held
 to four cores (48 minutes on 28aab7f beside an 8-thread route run). Without
 a core limit it took 21 minutes on 13666ce (`runs/ci_eco.rst`). Later
-commits change only records and documents.
+commits change the top's placement and padding settings, the target
+check's landing-flop walk (now in `scripts/scan_nets.tcl`) and add the
+target check's top fault test (`make check-landing-fault`, which the
+sign-off target runs and CI does not), and CI has not been run on them.
 
 The figures below come from the runs in `runs/index.rst`. Bench, coverage
 and mutant figures are from the CI of f724904, which includes the bench's
