@@ -410,7 +410,7 @@ run that closes it, or says that it is open.
        repaired by the ECO stage. Its detailed routing left 41,358 and
        21,192 markers after two iterations, because the placer's own
        buffers lay piled on the table's logic; spread in their regions at
-       40% (f94eec4) they leave 25,219, 4,825 and 3,853 after three
+       40% (f94eec4) they leave 25,219, 4,825, 3,853 and 319 after four
        iterations, and the router has not ended (``runs/top_density.rst``)
    * - C11
      - Top IR drop 9.73% on VSS in sign-off, 2.09% in the own check.

@@ -149,7 +149,10 @@ no bin is above 51%, and no bin has more pins than 2,132, close to the
 partition's. Run timing-driven, without keeping new buffers, the second
 pass gives back 8 ps of the 40 ps that the spreading costs. The flow takes
 that variant (``place_respread`` in ``flow/place.tcl``) with every region
-at 40%.
+at 40%. Its placement passes the project's floorplan and scan check (26 of
+26, chains of 1,401 and 1,402 flops) and the scan shift through all 24
+chains (``scripts/scan_shift`` on the placed netlist with the closed
+partition's, 703 s).
 
 .. image:: s2ac_top_spread_place.png
 
@@ -275,12 +278,29 @@ took 62 minutes and 39.3 GB at its peak:
    * - 2
      - stopped
      - 3,853 (34 minutes; M2 1,955, M3 1,150)
+   * - 3
+     - 
+     - 319 (20 minutes)
 
 The local density of the table's logic was the cause of the top's slow
 convergence. The third iteration cut only a fifth of what was left, most
-of it end-of-line keep-outs and spacing on M2 and M3, and the router was
-still running when this record was written; whether it reaches zero is
-not known yet. Its
+of it end-of-line keep-outs and spacing on M2 and M3, and the fourth took
+the count to 319, of which 142 are rectangle-only rules on M4 and M5:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 319.
+  Viol/Layer          M2     V2     M3     V3     M4     V4     M5     M6
+  CutSpcTbl            0      0      0      4      0      1      0      0
+  EOL                  7      0      1      0      1      0      0      0
+  Metal Spacing        4      0     12      0     23      0     22      0
+  Recheck              3      0      6      0      1      0      0      0
+  Rect Only            0      0      0      0     97      0     45      3
+  Short               17      2     15      0      2      0      0      0
+  eolKeepOut          42      0      7      0      4      0      0      0
+
+The router was still running when this record was written; whether it
+reaches zero is not known yet. Its
 timing is the open part: the spread costs 20 to 35 ps through the tree
 and global routing, on top of the loop's own miss.
 
