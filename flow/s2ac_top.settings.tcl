@@ -233,7 +233,12 @@ set repair_timing_on_global_routes 0
 # register 55 ps later), and the table's offer-key nets 100 to 150 ps a stage
 # slower after detours. After repair_design on them, setup read -209.5 ps
 # and hold -57.9 ps (tree of 3356e77). That miss is recorded, not waived.
-set droute_end_iter -1
+# On the spread placement the router took the markers from 25,219 to 123 in
+# eight iterations, then to 110 in three more, all on M4 and M5 (87
+# rectangle-only, 23 spacing), at 3 to 4 minutes an iteration, where its
+# own limit is 64 iterations (route stage of f94eec4). The stage ends after
+# its sixteenth, so that it writes its database and the markers' places.
+set droute_end_iter 15
 
 # Timing ECO on the routed database
 set eco_stage 1

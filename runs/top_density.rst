@@ -281,6 +281,9 @@ took 62 minutes and 39.3 GB at its peak:
    * - 3
      - 
      - 319 (20 minutes)
+   * - 4 to 10
+     - 
+     - 179, 158, 142, 123, 123, 113, 110 (3 to 5 minutes each)
 
 The local density of the table's logic was the cause of the top's slow
 convergence. The third iteration cut only a fifth of what was left, most
@@ -299,8 +302,14 @@ the count to 319, of which 142 are rectangle-only rules on M4 and M5:
   Short               17      2     15      0      2      0      0      0
   eolKeepOut          42      0      7      0      4      0      0      0
 
-The router was still running when this record was written; whether it
-reaches zero is not known yet. Its
+Iterations 4 to 10 took the count to 110, all on M4 and M5 (54 and 33
+rectangle-only, 2 and 21 spacing), at 3 to 5 minutes each. The stage's
+router had no bound of its own at the top (``droute_end_iter`` -1), so it
+would go on to its 64th iteration, beyond the session; the run therefore
+wrote no database and no report of the markers' places, and the markers
+that are left have no cause found yet. The top's route stage now ends after
+its sixteenth iteration (``droute_end_iter`` 15), so that it writes both
+and the ECO stage can route on from there. Its
 timing is the open part: the spread costs 20 to 35 ps through the tree
 and global routing, on top of the loop's own miss.
 
