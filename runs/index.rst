@@ -809,7 +809,7 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - -3,337.0 placed, -23,280.3 after the tree, -58,312.8 after ``repair_design``
      - +6.3 after the tree, -29.0 on global routes, -10.6 after ``repair_design``
      - 0 in the route stage
-     - 25,219 after the first iteration (48 minutes, 34.0 GB), 4,825 after the second (62 minutes, 39.3 GB), 3,853 after the third (34 minutes), 319 after the fourth (20 minutes), 110 after the eleventh, all on M4 and M5; no database (the router's own limit is 64 iterations)
+     - 25,219 after the first iteration (48 minutes, 34.0 GB), 4,825 after the second (62 minutes, 39.3 GB), 3,853 after the third (34 minutes), 319 after the fourth (20 minutes), 110 after the eleventh, 67 after the sixteenth, all on M4 and M5; stopped without a database (the router's own limit is 64 iterations)
      - densest bin 49.5%; 75,806 instances after the tree
      - :doc:`top_density`
    * - padding leaves the offer registers 70 ps early

@@ -284,6 +284,9 @@ took 62 minutes and 39.3 GB at its peak:
    * - 4 to 10
      - 
      - 179, 158, 142, 123, 123, 113, 110 (3 to 5 minutes each)
+   * - 11 to 15
+     - 
+     - 70, then 67 (M4 22, M5 45)
 
 The local density of the table's logic was the cause of the top's slow
 convergence. The third iteration cut only a fifth of what was left, most
@@ -309,7 +312,10 @@ would go on to its 64th iteration, beyond the session; the run therefore
 wrote no database and no report of the markers' places, and the markers
 that are left have no cause found yet. The top's route stage now ends after
 its sixteenth iteration (``droute_end_iter`` 15), so that it writes both
-and the ECO stage can route on from there. Its
+and the ECO stage can route on from there. The run itself went on to
+67 markers after its sixteenth iteration (M4: 21 rectangle-only, 1
+spacing; M5: 24 rectangle-only, 21 spacing), unchanged for three
+iterations, and was then stopped, still without a database. Its
 timing is the open part: the spread costs 20 to 35 ps through the tree
 and global routing, on top of the loop's own miss.
 
