@@ -38,9 +38,9 @@ placer spread them again, with every region at 40% (commit f94eec4,
 `runs/top_density.rst`): no bin is above 51%, and detailed routing of the
 variant spread again without timing left 25,219 markers after the first
 iteration, 4,825 after the second, 3,853 after the third, 319 after
-the fourth and 110 after the eleventh, all on M4 and M5; the router had
-no bound at the top and could not end within the session, so no database
-was written. The spread costs timing: -29.4 ps
+the fourth, 110 after the eleventh and 67 after the sixteenth, all on M4
+and M5; the router had no bound at the top and was stopped there, so no
+database was written. The spread costs timing: -29.4 ps
 placed, -67.7 ps after the tree and -100.5 ps on a first global-route pass
 (f94eec4). Padding now leaves the offer registers early (e4acca1), which
 mends the offer side of the table's loop but leaves the tree at -70.3 ps
@@ -120,7 +120,7 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top -29.4 ps on the closed partition's views with the spread placement (f94eec4; +2.1 ps on the dense one of 7cbf457) | placements of both levels | met |
 | Setup and hold after routing, every mode and corner | partition +17.4 ps setup at SS, +7.3 ps hold (sign-off of 4f37eda); top -625.7 ps and -292.2 ps (sign-off), -443.8 ps and -87.2 ps at FF in the flow's final report of cfead5d | sign-off runs of both levels; top run of cfead5d | open |
 | Clock slew and port register skew | partition met (sign-off of 4f37eda); top skew 147.5 ps (limit 47.15) | sign-off runs of both levels | open |
-| Detailed routing without violations | partition none after seven iterations and the timing ECO (4f37eda); top 110 after eleven iterations, all on M4 and M5, no database written | second pass; top placement spread in its regions (f94eec4) | open |
+| Detailed routing without violations | partition none after seven iterations and the timing ECO (4f37eda); top 67 after sixteen iterations, all on M4 and M5, no database written | second pass; top placement spread in its regions (route stage of f94eec4) | open |
 | DRC and LVS | partition clean in sign-off of 4f37eda (the deck ran on 36 of 110 windows); top 15 of 18 rules failing and 1,331 shorts | sign-off runs of both levels | open |
 | Static IR drop at most 1.5% per level, 3% in all | partition passes sign-off's IR check (second pass) and the own check (0.72%); top 9.73% on VSS in sign-off (run of 1cf83c0), 2.09% in the own check of the top of cfead5d, 1.28% (VDD) in the own check of the placed top with the grid of 44c2dd6, 1.88% at its partition pins with the partition's own | sign-off runs; own IR check | open at the top |
 | Sign-off of both levels | partition SIGNOFF PASS, 29 passed (4f37eda), its ECO A revision SIGNOFF PASS, 30 passed (b582e20); top SIGNOFF FAIL, 19 passed (1cf83c0) | whole runs with `--record` | open |
@@ -163,8 +163,8 @@ Open, each listed in `signoff/pending` with its figure:
   the placer's own buffers lay piled on the table's logic. With them spread
   in their regions at 40% (f94eec4, the variant spread without timing)
   the second iteration leaves 4,825 markers, the third 3,853, the
-  fourth 319 and the eleventh 110, all on M4 and M5, whose cause is not
-  found yet; the router had no bound and wrote no database, so the top's
+  fourth 319, the eleventh 110 and the sixteenth 67, all on M4 and M5,
+  whose cause is not found yet; the router had no bound and wrote no database, so the top's
   markers, extracted timing, IR and sign-off on this floorplan
   are open (`runs/top_density.rst`).
 - The top's timing: the table's loop, from the offer registers through the
