@@ -411,8 +411,8 @@ run that closes it, or says that it is open.
        21,192 markers after two iterations, because the placer's own
        buffers lay piled on the table's logic; spread in their regions at
        40% (f94eec4) they leave 25,219, 4,825, 3,853 and 319 after four
-       iterations and 110 after eleven, all on M4 and M5; that run wrote
-       no database (``runs/top_density.rst``)
+       iterations 110 after eleven and 67 after sixteen, all on M4 and
+       M5; that run was stopped without a database (``runs/top_density.rst``)
    * - C11
      - Top IR drop 9.73% on VSS in sign-off, 2.09% in the own check.
      - M6 and M7 pairs at half pitch.

@@ -314,8 +314,8 @@ and this table follows it.
        in their regions at 40% (f94eec4), the top places at -29.4 ps and
        its tree stage ends at -67.7 ps of setup and +6.1 ps of hold, with
        the worst paths in the table's loop. Detailed routing of that
-       placement's variant spread without timing left 110 markers on M4
-       and M5 after eleven iterations and wrote no database (``runs/top_density.rst``).
+       placement's variant spread without timing left 67 markers on M4
+       and M5 after sixteen iterations and was stopped without a database (``runs/top_density.rst``).
    * - ``scan_chains_s2ac_top``
      - The stitch of e496fe7 balances the top's chains, and the placement
        of 7cbf457 passes the floorplan and scan check and the scan shift.
