@@ -922,3 +922,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - not routed
      - 72,566 instances after the tree; partition pins 400.0 to 431.2 ps after the tree
      - :doc:`top_tree_rules`
+   * - route stage on the hold-chain tree (stopped by the machine's stop)
+     - 17d6c6b, tree of 801056b
+     - s2ac_top
+     - global routing with 50 congestion iterations and its repair, first iteration of detailed routing; 11 threads
+     - -41.0 on global routes, -42.8 after ``repair_design``
+     - -7,089.9 on global routes, -7,493.1 after ``repair_design``
+     - -20.3 on global routes, -16.8 after ``repair_design``
+     - 0
+     - 21,805 after the first iteration (45 minutes); stopped in the second, no database
+     - 
+     - :doc:`top_route`

@@ -275,3 +275,38 @@ repair that follows buffers three of the four feeds (``u_bank2`` and
 buffer is in the hang's arithmetic. (The scratch read of the pins' arrival
 in that run printed nothing and was not mended; the arrivals above come
 from the global-route session.)
+
+Route stage on the hold-chain tree (stopped by the machine's stop)
+------------------------------------------------------------------
+
+The route stage of 17d6c6b ran at 11 threads on the tree of 801056b (bulk
+hold chains on the short path, placement of 07990a1, record Top: the trunk rule, the
+clock's layers and hold buffers off the long paths), the best tree so far. Its global routing (50 congestion
+iterations, layers by resistance) and the repair on the global routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One global-route pass (scratch, record of the tree)
+     - Route stage's global routing
+     - After ``repair_design`` on the global routes
+   * - overflow
+     - 1,369 edges
+     - none
+     - none
+   * - setup WNS / TNS (ps)
+     - -59.2 / -12,618.6
+     - -41.0 / -7,089.9
+     - -42.8 / -7,493.1
+   * - hold WNS (ps)
+     - -19.7
+     - -20.3
+     - -16.8
+
+The first iteration of detailed routing left 21,805 markers after 45
+minutes (the tree of e4acca1 above: 19,793 after 51 minutes). The run was
+in its second iteration when the machine that ran it was stopped; no
+database was written and its log was lost with the machine, so the figures
+above are the ones read from the log while it ran. The worst paths on these
+global routes are the table's loop, as on the single pass.
