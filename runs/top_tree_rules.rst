@@ -281,3 +281,45 @@ no longer the worst, but on the global routes the table's loop reads
 pins are no closer together there. The pass is kept in the flow for a level
 to turn on; the top does not, until it also counts the wire from its new
 net and shows a gain on global routes.
+
+The partition feeds hung again by a model of wire and tap (stopped)
+-------------------------------------------------------------------
+
+A second form of the pass, tried in a scratch copy of the flow, counted what
+the first form missed. Each pin's feed head is the first input upstream of
+the pin that feeds that pin alone; each candidate tree net is judged by its
+driver's arrival, a tap buffer's delay (``BUFx8_ASAP7_75t_L``, 20 ps), the
+wire from that driver to the feed at 0.35 ps per um, and the rest of the
+feed as measured; the nearest candidate within 10 ps is taken, else the one
+of least error, and a feed moves only when the predicted error is below the
+present one. Every moved head gets a new tap at its driver, and parasitics
+are estimated again before the clock nets are repaired. On the placement of
+07990a1 (tree of 801056b, 4 threads) one pass with four taps brought the
+pins from 65.9 to 160.1 ps late to 206.8, 270.4, 245.0 and 249.6 ps against
+245.0 ps wanted, and at the same step of the stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tree of 801056b
+     - Feeds hung by the model
+   * - core_clk latency at SS (ps)
+     - 452.2 to 589.8, mean 549.9, spread 137.6
+     - 419.3 to 541.3, mean 517.5, spread 122.1
+   * - core_clk latency at FF (ps)
+     - 281.6 to 366.5
+     - 261.7 to 338.5
+   * - levels of the tree
+     - 11 to 17
+     - 11 to 15
+   * - setup WNS / TNS after the setup repair, before hold repair (ps)
+     - -35.1 / -3,632.8
+     - -48.9 / -6,256 (``u_miss_merge.state[5]``)
+
+The pins then sat near their wanted arrival and the tree was lower and
+narrower, but the table's loop lost 13.8 ps, since the loop's registers
+moved against each other. The run was stopped by the machine's stop during
+its hold repair, before the tree's final figures and any global route, and
+the scratch copy of the flow went with the machine, so this form is not in
+the flow. It is the next form to try once the loop has room to spare.
