@@ -389,6 +389,24 @@ b582e20)::
 
   SIGNOFF PASS s2ac_bank: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+Rebuilt on a new machine
+------------------------
+
+The partition's flow ran again from synthesis on another machine of the
+same kind, from a clean build folder (``make s2ac_bank`` of 58dc4ad, whose
+partition flow is that of 4f37eda, 8 threads), in 44 minutes beside other
+runs. Its final report repeats the figures above (setup +17.4 ps at SS, hold
++7.8 ps at FF, register latency at SS 174.0 to 206.0 ps, mean 194.5 ps),
+its ECO stage again removed 5 buffers on constant nets and routed 107 nets
+to no markers, and the four views (LEF and one Liberty per corner) are
+byte for byte the committed abstracts. The whole sign-off run with
+``--record`` took 22 minutes at ``-j 4``::
+
+  SIGNOFF PASS s2ac_bank: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Of its recorded figures only the power moved (42.46 to 42.42 mW); setup
++17.4 ps and hold +7.3 ps are unchanged.
+
 Not done
 --------
 

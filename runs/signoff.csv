@@ -8,7 +8,7 @@ s2ac_bank,excepted_endpoints,0
 s2ac_bank,exceptions,2
 s2ac_bank,hold_slack_ns,0.007287
 s2ac_bank,period_ns,0.943
-s2ac_bank,power_mw,42.4645
+s2ac_bank,power_mw,42.4208
 s2ac_bank,setup_slack_ns,0.017435
 s2ac_bank,synth_cells,13724
 s2ac_bank,timed_endpoints,15912
