@@ -18,7 +18,11 @@ with 23 SRAM macros.
 S2AC is not signed off. The partition `s2ac_bank` is: its whole `signoff`
 run with `--record` ends SIGNOFF PASS with 29 checks passed (flow of commit
 4f37eda, `runs/bank_floorplan.rst`), with setup +17.4 ps at SS, hold +7.3 ps,
-routed utilization 46.4% and a die of 10,216 um2. The top is not. With
+routed utilization 46.4% and a die of 10,216 um2; rebuilt from a clean
+build folder on a new machine (flow of 58dc4ad, the same partition flow),
+it repeats those figures and its four views byte for byte, and its whole
+sign-off run ends SIGNOFF PASS again (`runs/bank_floorplan.rst`, section
+Rebuilt on a new machine). The top is not. With
 its outline at a height of 1.7 times the width, the table's region as tall
 as its SRAM stack and filled to 50%, it places at +0.9 ps on the closed
 partition's views (run of 3356e77, `runs/top_wide.rst`; -36.9 ps at 2.0 on
