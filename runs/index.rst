@@ -933,3 +933,36 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 21,805 after the first iteration (45 minutes); stopped in the second, no database
      - 
      - :doc:`top_route`
+   * - flow of 58dc4ad rebuilt on a new machine (baseline)
+     - 58dc4ad
+     - s2ac_top
+     - synthesis to placement, 4 threads, on the rebuilt partition's views
+     - -8.7 placed
+     - -11.5 placed
+     - 
+     - 
+     - not routed
+     - 52,145 placed cells, the figures of the placement of 07990a1
+     - :doc:`top_loop_logic`
+   * - the two takes side by side (RTL, not kept)
+     - 58dc4ad with the changed ``s2ac_miss_merge``
+     - s2ac_top
+     - synthesis to placement, 4 threads
+     - -34.4 placed
+     - -3,510.5 placed
+     - 
+     - 
+     - not routed
+     - 52,991 placed cells; abc's estimate for the table 536.9 ps (485.3 ps frozen)
+     - :doc:`top_loop_logic`
+   * - compare and table mapped as one unit (not kept)
+     - 58dc4ad with the first attempt's RTL and the compares flattened into the table
+     - s2ac_top
+     - synthesis to placement, 4 threads
+     - -127.3 placed
+     - -25,415.5 placed
+     - 
+     - 
+     - not routed
+     - 53,696 placed cells, SLVT 8.3%
+     - :doc:`top_loop_logic`

@@ -1,0 +1,71 @@
+Top: the table's allocation logic, restructured and remapped
+============================================================
+
+Cause
+-----
+
+On the route stage's global routes of the best tree (record Top routing to
+a database, section on the hold-chain tree) the table's loop misses by
+41.0 ps. Its worst paths run from an offer or staging register through a
+key compare (``s2ac_key_match``, about 160 ps with the offer key's
+fan-out buffers) and then through 14 gates of the table's allocation logic
+(about 430 ps) to a state, staging or parked register. The allocation
+logic decides the first candidate's take, then the second's on the SRAM
+that the first left free, then the entry written, so the second decision
+waits for the first. Synthesis maps the table's logic on its own for
+450 ps with its inputs at time zero (record Top: the table's loop mapped
+for its own delay); abc's own estimate of the unit's longest path is
+485.3 ps, so it could not meet that target.
+
+Three changes to this logic were tried, each from synthesis to placement
+at 4 threads on the closed partition's views (its rebuilt final report,
+mean register latency 194.5 ps at SS), against the flow of 58dc4ad rebuilt
+on the same machine.
+
+Baseline
+--------
+
+The flow of 58dc4ad placed the top at -8.7 ps of setup and a TNS of
+-11.5 ps with 52,145 placed cells (SLVT 13.4%), the figures of the
+placement of 07990a1 exactly. Read on placement parasitics, the loop's
+register groups meet timing: ``state`` +1.3 ps, ``staged_key`` +0.8 ps,
+``parked`` +3.2 ps.
+
+First attempt: the two takes side by side (RTL, not kept)
+---------------------------------------------------------
+
+The second candidate's take and SRAM were formed for each way the first
+can end (no take, a take on SRAM 0, a take on SRAM 1) beside the first
+one's, and the first's outcome selected among the three, so that the two
+decisions stand side by side. The change keeps the function: a scratch
+yosys equivalence run of ``s2ac_miss_merge`` against the frozen RTL (both
+flattened, clock gate cells and SRAMs cut out, ``equiv_make``,
+``equiv_simple``, ``equiv_induct``) proved all 15,551 paired signals, and
+the same run on a copy with the second take's two ways swapped left
+``take[1]`` and ``sram[1]`` unproven, so the proof tells the two apart.
+
+abc mapped the changed logic worse: 536.9 ps for the unit instead of
+485.3 ps, 45,255 synthesized cells instead of 45,183. Placed, the top read
+-34.4 ps and a TNS of -3,510.5 ps (52,991 cells), with ``state`` at
+-34.4 ps (37 of 48 failing), ``staged_key`` at -27.0 ps (92 of 112) and
+``parked`` at -26.4 ps (60 of 64). The worst path, from
+``g_offer[0].u_offer.offer_data[47]`` through entry 6's compare (at
+388.7 ps) to ``state[43]``, has 17 gates of allocation logic after the
+compare where the baseline has 14. The RTL stays as frozen.
+
+Second attempt: compare and table mapped as one unit (not kept)
+---------------------------------------------------------------
+
+With ``s2ac_key_match`` flattened into the table before mapping, abc sees
+each loop path whole, from a register to a register, and the unit was
+mapped for 450 ps: abc's estimate was 637.2 ps with the frozen RTL and
+619.2 ps with the first attempt's RTL, against 158.0 ps plus 485.3 ps for
+the two units apart. The flow ran with the first attempt's RTL. It placed
+at -127.3 ps and a TNS of -25,415.5 ps (53,696 cells, SLVT 8.3%): ``state``
+-73.1 ps, ``parked`` -79.3 ps, and the worst path, from
+``g_offer[0].u_offer.offer_data[14]`` through a compare and the allocation
+logic to a staging key register, ends through a ``BUFx16f`` of 37 loads
+and 133.7 ps of wire, the staging key select's fan-out. Its compare is an
+AO221, OR4, OR5 and OR4 chain of 207 ps, where a compare mapped for 100 ps
+on its own (as in the baseline) took 161 ps on the first attempt's worst
+path.
