@@ -10,6 +10,12 @@ set synth_blackboxes {s2ac_bank}
 # The table loop's units are mapped for delays of their own (flow/synth.tcl):
 # the key compare is mapped for 100 ps and the table's logic for 450 ps.
 set synth_delay_targets {s2ac_key_match* 100 s2ac_miss_merge* 450}
+# Both are mapped after delay-oriented restructuring (SOP balancing, &if -g,
+# and &synch2), which abc's default script for a delay target leaves out: the
+# table's logic then reaches 449 ps in abc's own estimate instead of 485 ps.
+set synth_delay_script {
+strash; &get -n; &fraig -x; &put; scorr; dc2; strash; &get -n; &st; &syn2; &if -g -K 6; &synch2; &dch -f; &nf -D {D}; &put; buffer; upsize -D {D}; dnsize -D {D}; stime -p
+}
 # Flops without a scan twin are barred. DFFASRHQN stays allowed because the
 # reset synchronizers need its asynchronous clear, and they stay off the chains.
 # The scan flops of drive 2 to 4 stay allowed, so that repair can size the

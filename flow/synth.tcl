@@ -76,10 +76,23 @@ foreach lib $ss_libs {
 # staging register through a key compare of its own (s2ac_key_match) and the
 # table's allocation logic back to the staging and state registers; mapped
 # at the period, each compare was a chain of OR4x1 gates (tree of f94eec4).
+# A level may give these units an abc script of its own
+# (synth_delay_script, with {D} for the unit's target), for a logic
+# restructuring before the mapping that abc's default script does not do.
 if {[info exists synth_delay_targets]} {
   foreach {pattern target} $synth_delay_targets {
-    puts "synth: mapping $pattern for $target ps"
-    abc -D $target -constr $constraints {*}$liberty_args {*}$dont_use_args $pattern
+    set script_args {}
+    if {[info exists synth_delay_script]} {
+      set script_file $build_dir/abc_delay_$target.script
+      set handle [open $script_file w]
+      puts $handle [string map [list "{D}" $target] [string trim $synth_delay_script]]
+      close $handle
+      set script_args [list -script $script_file]
+      puts "synth: mapping $pattern for $target ps with the level's abc script"
+    } else {
+      puts "synth: mapping $pattern for $target ps"
+    }
+    abc {*}$script_args -D $target -constr $constraints {*}$liberty_args {*}$dont_use_args $pattern
   }
 }
 abc -D $clock_period -constr $constraints {*}$liberty_args {*}$dont_use_args

@@ -69,3 +69,73 @@ and 133.7 ps of wire, the staging key select's fan-out. Its compare is an
 AO221, OR4, OR5 and OR4 chain of 207 ps, where a compare mapped for 100 ps
 on its own (as in the baseline) took 161 ps on the first attempt's worst
 path.
+
+Third attempt: restructuring before the mapping (synthesis script)
+------------------------------------------------------------------
+
+abc's default script for a delay target (``strash``, ``&fraig``,
+``scorr``, ``dc2``, ``&dch``, ``&nf``, then buffering and sizing) keeps
+the structure of the logic it is given, so the table's allocation chain
+stays as long as the RTL writes it. Three scripts with delay-oriented
+restructuring before the mapping were compared on the frozen RTL by abc's
+own estimate of the two mapped units (scratch syntheses):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script before ``&dch`` and ``&nf``
+     - Compare, target 100 ps
+     - Table, target 450 ps
+     - Table, target 300 ps
+   * - default
+     - 158.0
+     - 485.3
+     - 485.3
+   * - ``&st; &syn2; &if -g -K 6; &synch2`` after ``dc2``
+     - 160.0
+     - 449.2
+     - 436.5
+   * - ``balance``, ``resub``, ``rewrite``, ``refactor`` (``resyn2`` with
+       level keeping), no ``&fraig``
+     - 183.3
+     - 498.6
+     - not run
+   * - ``&if -g -K 6 -C 8`` twice, no ``&fraig``
+     - 150.7
+     - 451.1
+     - 451.1
+
+The second script (SOP balancing with ``&if -g`` and ``&synch2``) was
+taken into the flow as ``synth_delay_script`` for the units that
+``synth_delay_targets`` names, and the top ran from synthesis to placement
+at 4 threads with the table's target at 450 ps and at 300 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Baseline (default script)
+     - Restructured, table at 450 ps
+     - Restructured, table at 300 ps
+   * - synthesized cells, SLVT share of them
+     - 45,183, 16.6%
+     - 44,631, 16.6%
+     - 44,631, 17.4%
+   * - placed cells, SLVT share
+     - 52,145, 13.4%
+     - 50,528, 12.9%
+     - 50,181, 13.6%
+   * - placed setup WNS / TNS (ps)
+     - -8.7 / -11.5
+     - -0.1 / -0.1
+     - +0.5 / 0.0
+   * - worst slack of ``state``, ``staged_key``, ``parked`` (ps)
+     - +1.3, +0.8, +3.2
+     - +2.3, -0.1, +4.4
+     - +2.6, +10.2, +3.6
+
+Both place the top without a failing endpoint of note; the baseline's
+worst path is the fill credit count
+(``response_head_walk[7]`` to ``fill_credits[2][3]``), and the target of
+300 ps leaves the staging keys 10 ps to spare. Placement repair closes
+what it can at ideal clocks, so the trees decide.
