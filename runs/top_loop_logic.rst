@@ -139,3 +139,73 @@ worst path is the fill credit count
 (``response_head_walk[7]`` to ``fill_credits[2][3]``), and the target of
 300 ps leaves the staging keys 10 ps to spare. Placement repair closes
 what it can at ideal clocks, so the trees decide.
+
+Trees and global routes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage ran on each placement at 4 threads, and a scratch session
+then ran the route stage's global routing (50 congestion iterations,
+layers by resistance, 3 or 4 threads) and read timing on its routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Baseline
+     - Restructured, table at 450 ps
+     - Restructured, table at 300 ps
+   * - instances after the tree
+     - 73,049
+     - 70,011
+     - 71,348
+   * - levels of the core_clk tree
+     - 11 to 17
+     - 10 to 15
+     - 12 to 17
+   * - core_clk latency at SS after the tree (ps)
+     - 452.2 to 589.8, mean 549.9
+     - 418.1 to 527.6, mean 508.6
+     - 456.3 to 570.0, mean 551.2
+   * - setup WNS / TNS after the tree (ps)
+     - -35.1 / -3,504.7
+     - -31.9 / -492.1
+     - -35.7 / -608.2
+   * - hold WNS after the tree (ps)
+     - +5.4
+     - +3.8
+     - +5.0
+   * - global routes: overflow
+     - none
+     - none
+     - none
+   * - global routes: setup WNS / TNS (ps)
+     - -42.1 / -7,163.4
+     - -31.9 / -921.9
+     - -56.2 / -1,461.9
+   * - global routes: hold WNS (ps)
+     - -20.4
+     - -7.2
+     - -9.6
+   * - global routes: partition clock pins at SS (ps)
+     - 316.6 to 397.2
+     - 289.7 to 330.7
+     - 318.0 to 391.7
+
+The baseline's tree repeats the tree of 801056b (latency, levels, -35.1 ps;
+its TNS read -3,518.9 ps there) and its global routes the route stage's of
+that tree (-41.0 ps, TNS -7,089.9 ps, record Top routing to a database).
+The table at 450 ps is kept (commit 506e812): on the global routes it
+misses by 31.9 ps where the baseline misses by 42.1 ps, with an eighth of
+the TNS and a third of the hold miss. The target of 300 ps placed as well
+but its tree was deeper and its global routes worse.
+
+Its worst path on the global routes runs from ``staged_key[64]`` through
+the staged key's compare (``g_staged_match[1]``, XOR2, OR4, OR5, OR4 and
+NOR3, 290 ps from the clock with the register's output) and 15 gates of
+allocation logic to ``state[17]``. The staging register is clocked at
+534.3 ps and the state register at 453.5 ps, 80.8 ps earlier (25.2 ps of
+it shared), so the clock takes 55.6 ps from a path that misses by 31.9 ps.
+The ten worst endpoints are nine ``state`` registers (-21.1 to -31.9 ps)
+and one port entry gate of the distributor (-30.2 ps). The state registers
+were not padded up: after the two padding passes the earliest sinks still
+stood at 452.2 ps against a target of 524.7 ps.
