@@ -966,3 +966,36 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - not routed
      - 53,696 placed cells, SLVT 8.3%
      - :doc:`top_loop_logic`
+   * - table and compare restructured before mapping, table at 450 ps (kept)
+     - 506e812
+     - s2ac_top
+     - synthesis to the tree, 4 threads; the route stage's global routing (scratch, 3 threads)
+     - -0.1 placed, -31.9 after the tree, -31.9 on global routes
+     - -0.1 placed, -492.1 after the tree, -921.9 on global routes
+     - +3.8 after the tree, -7.2 on global routes
+     - 0
+     - not routed
+     - 50,528 placed cells, SLVT 12.9%; 70,011 instances after the tree; partition pins 289.7 to 330.7 ps on global routes
+     - :doc:`top_loop_logic`
+   * - table and compare restructured before mapping, table at 300 ps (not kept)
+     - 506e812 with the table's target at 300 ps
+     - s2ac_top
+     - synthesis to the tree, 4 threads; the route stage's global routing (scratch, 4 threads)
+     - +0.5 placed, -35.7 after the tree, -56.2 on global routes
+     - 0.0 placed, -608.2 after the tree, -1,461.9 on global routes
+     - +5.0 after the tree, -9.6 on global routes
+     - 0
+     - not routed
+     - 50,181 placed cells, SLVT 13.6%; 71,348 instances after the tree
+     - :doc:`top_loop_logic`
+   * - flow of 58dc4ad rebuilt, tree and global routes (baseline)
+     - 58dc4ad
+     - s2ac_top
+     - tree, 4 threads; the route stage's global routing (scratch, 3 threads)
+     - -35.1 after the tree, -42.1 on global routes
+     - -3,504.7 after the tree, -7,163.4 on global routes
+     - +5.4 after the tree, -20.4 on global routes
+     - 0
+     - not routed
+     - 73,049 instances after the tree
+     - :doc:`top_loop_logic`
