@@ -64,7 +64,19 @@ yet run on a routed top. Synthesis now maps the table's compare and allocation l
 for delays of their own, which takes the tree to -49.6 ps with half the TNS
 (commit 8806e2c), and repair may size the scan flops to drive 2 to 4, which
 takes it to -38.0 ps and TNS -3,864 ps (commit 07990a1, both in
-`runs/top_loop_mapping.rst`); neither tree is routed. Four changes
+`runs/top_loop_mapping.rst`); neither tree is routed. Both units are now mapped after
+delay-oriented restructuring (abc's SOP balancing, commit 506e812,
+`runs/top_loop_logic.rst`): the top places at -0.1 ps with 1,617 fewer
+cells, its tree ends at -31.9 ps with a TNS of -492 ps, and the route
+stage's global routing ends without overflow at -31.9 ps, TNS -922 ps and
+-7.2 ps of hold, against -35.1 ps after the tree and -42.1 ps on global
+routes for the flow before it, rebuilt on the same machine. The worst path
+left runs from a staging key register to a state register, whose clock
+arrives 80.8 ps earlier on the global routes though only 12.5 ps earlier on
+placement parasitics. Two changes of the table's logic itself were tried
+and not kept: its two takes side by side in the RTL (proved equivalent to
+the frozen RTL) placed at -34.4 ps, and the compares mapped with the table
+as one unit at -127.3 ps. Four changes
 since, judged at the tree and on global routes (`runs/top_tree_rules.rst`):
 the clock trunk's rule doubles only the spacing now, since the kit's deck
 bars the double width (rules M4.W.3 to M7.W.3) and every rectangle-only
@@ -161,7 +173,7 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
 | Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 1.69 (die 274.48 x 463.59 um) | placement of 3356e77 | met |
 | SLVT at most 32% of cells | bank 7.60% routed, top 6.18% of the routed top with its partitions | second pass; own SLVT check on the routed top | met |
-| Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top -8.7 ps on the closed partition's views (07990a1; -29.4 ps on f94eec4, +2.1 ps on the dense placement of 7cbf457) | placements of both levels | met |
+| Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top -0.1 ps on the closed partition's views (506e812; -8.7 ps on 07990a1 and 58dc4ad) | placements of both levels | met |
 | Setup and hold after routing, every mode and corner | partition +17.4 ps setup at SS, +7.3 ps hold (sign-off of 4f37eda); top -625.7 ps and -292.2 ps (sign-off), -443.8 ps and -87.2 ps at FF in the flow's final report of cfead5d | sign-off runs of both levels; top run of cfead5d | open |
 | Clock slew and port register skew | partition met (sign-off of 4f37eda); top skew 147.5 ps (limit 47.15) | sign-off runs of both levels | open |
 | Detailed routing without violations | partition none after seven iterations and the timing ECO (4f37eda); top 67 after sixteen iterations, all on M4 and M5, no database written | second pass; top placement spread in its regions (route stage of f94eec4) | open |
