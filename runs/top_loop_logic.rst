@@ -210,8 +210,8 @@ and one port entry gate of the distributor (-30.2 ps). The state registers
 were not padded up: after the two padding passes the earliest sinks still
 stood at 452.2 ps against a target of 524.7 ps.
 A scratch read of the tree's database on placement parasitics puts the
-two registers' leaves 12.5 ps apart (``state[17]`` on
-``clknet_leaf`` under ``clkbuf_5_16_0_core_clk`` and two pads,
+two registers' leaves 12.5 ps apart (``state[17]`` on a leaf under
+``clkbuf_5_16_0_core_clk`` and two pads,
 ``staged_key[64]`` on ``clkbuf_leaf_182_core_clk`` under
 ``clkbuf_5_29_0_core_clk`` and three pads), so the 80.8 ps appear only with
 the clock nets' global routes: the tree is balanced on estimates that the
