@@ -202,17 +202,16 @@ but its tree was deeper and its global routes worse.
 Its worst path on the global routes runs from ``staged_key[64]`` through
 the staged key's compare (``g_staged_match[1]``, XOR2, OR4, OR5, OR4 and
 NOR3, 290 ps from the clock with the register's output) and 15 gates of
-allocation logic to ``state[17]``. The staging register is clocked at
-534.3 ps and the state register at 453.5 ps, 80.8 ps earlier (25.2 ps of
-it shared), so the clock takes 55.6 ps from a path that misses by 31.9 ps.
-The ten worst endpoints are nine ``state`` registers (-21.1 to -31.9 ps)
-and one port entry gate of the distributor (-30.2 ps). The state registers
-were not padded up: after the two padding passes the earliest sinks still
-stood at 452.2 ps against a target of 524.7 ps.
-A scratch read of the tree's database on placement parasitics puts the
-two registers' leaves 12.5 ps apart (``state[17]`` on a leaf under
-``clkbuf_5_16_0_core_clk`` and two pads,
-``staged_key[64]`` on ``clkbuf_leaf_182_core_clk`` under
-``clkbuf_5_29_0_core_clk`` and three pads), so the 80.8 ps appear only with
-the clock nets' global routes: the tree is balanced on estimates that the
-routed clock wires do not keep.
+allocation logic to ``state[17]``. The ten worst endpoints are nine
+``state`` registers (-21.1 to -31.9 ps) and one port entry gate of the
+distributor (-30.2 ps). The path's report clocks the staging register at
+534.3 ps (late) and the state register at 453.5 ps (early), 80.8 ps apart,
+of which clock reconvergence gives back 25.2 ps. A scratch session read
+both branches on the same global routes: their late arrivals differ by
+only 16.5 ps (534.3 and 517.8 ps), and the two branches part at
+``clkbuf_1_1_1_core_clk`` (226.4 ps), so 291 and 308 ps of each branch lie
+outside the shared part, where the constraints' 5% on-chip variation
+(late 1.05, early 0.95) counts against the path. Most of the 55.6 ps that
+the clock takes from this path is thus the variation on two long unshared
+branches, not an imbalance of the tree; registers of one loop under one
+deeper branch would share more of it.

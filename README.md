@@ -72,8 +72,9 @@ stage's global routing ends without overflow at -31.9 ps, TNS -922 ps and
 -7.2 ps of hold, against -35.1 ps after the tree and -42.1 ps on global
 routes for the flow before it, rebuilt on the same machine. The worst path
 left runs from a staging key register to a state register, whose clock
-arrives 80.8 ps earlier on the global routes though only 12.5 ps earlier on
-placement parasitics. Two changes of the table's logic itself were tried
+branches part near the root: their late arrivals differ by 16.5 ps, but the
+5% on-chip variation on about 300 ps of unshared branch each puts them
+55.6 ps apart in the path's timing. Two changes of the table's logic itself were tried
 and not kept: its two takes side by side in the RTL (proved equivalent to
 the frozen RTL) placed at -34.4 ps, and the compares mapped with the table
 as one unit at -127.3 ps. Four changes
