@@ -376,6 +376,22 @@ disturbance goal (4 of 150 cells); the proofs are in
      - PASS, 29 passed
      - PASS, 30 passed
 
+ECO A rebuilt on a new machine
+------------------------------
+
+``make eco-s2ac_bank`` at 6 threads on the rebuilt partition (section
+Rebuilt on a new machine of the partition's floorplan record), after
+``make eco-src eco-synth`` (commit 506e812, whose ECO script and partition
+flow are those of b582e20), repeated the ECO revision's figures: setup
++17.6 ps at SS, hold +7.9 ps at FF, 13,717 synthesized cells, 4 disturbed
+cells. Its whole sign-off run (``-j 4``, without ``--record``, so the
+record check compared its figures with the committed ones) ended::
+
+  SIGNOFF PASS s2ac_bank_eco: 31 passed; not applicable: antenna, levels, faults
+
+The one more check passed than on b582e20 is the record check, whose
+17 figures now lie within its bar of the committed ones.
+
 Not run
 -------
 
