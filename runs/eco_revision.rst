@@ -389,8 +389,9 @@ record check compared its figures with the committed ones) ended::
 
   SIGNOFF PASS s2ac_bank_eco: 31 passed; not applicable: antenna, levels, faults
 
-The one more check passed than on b582e20 is the record check, whose
-17 figures now lie within its bar of the committed ones.
+The run of b582e20 was made with ``--record``, under which the record
+check writes its figures and is not judged; here it is judged, and its 17
+figures lie within its bar of the committed ones, the one check more.
 
 Not run
 -------
