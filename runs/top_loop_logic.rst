@@ -215,3 +215,21 @@ outside the shared part, where the constraints' 5% on-chip variation
 the clock takes from this path is thus the variation on two long unshared
 branches, not an imbalance of the tree; registers of one loop under one
 deeper branch would share more of it.
+
+Route stage on the kept tree (killed)
+-------------------------------------
+
+The route stage of 506e812 started at 10 threads on the tree of the table
+at 450 ps. Its own global routing and repair read::
+
+  route: global route overflow markers 0
+  route: global setup wns_ps -31.9 tns_ps -921.9
+  route: global hold wns_ps -7.2
+  route: repaired setup wns_ps -35.9 tns_ps -1002.3
+  route: repaired hold wns_ps -8.2
+
+At 20% of the first detailed-routing iteration (1,730 markers, 19.2 GB)
+the kernel's out-of-memory killer ended it, with the CI's Verilator
+compiles, a partition sign-off run and a scratch global route beside it on
+the machine's 47 GB. No database was written. The top's detailed routing
+needs 32 to 40 GB and must run without memory-heavy neighbours.
