@@ -999,3 +999,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - not routed
      - 73,049 instances after the tree
      - :doc:`top_loop_logic`
+   * - route stage on the kept tree (killed for memory)
+     - 506e812
+     - s2ac_top
+     - global routing and its repair; 20% of the first detailed iteration; 10 threads
+     - -31.9 on global routes, -35.9 after ``repair_design``
+     - -921.9 on global routes, -1,002.3 after ``repair_design``
+     - -7.2 on global routes, -8.2 after ``repair_design``
+     - 0
+     - 1,730 at 20% of the first iteration; ended by the out-of-memory killer, no database
+     - 
+     - :doc:`top_loop_logic`
