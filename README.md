@@ -147,7 +147,10 @@ routed top, not yet its stage's routing and repair.
 The test command, `make ci`, runs the bench, coverage and mutants of both
 revisions at both levels. It ends with 20 passed and 0 failed on a clean
 clone of commit f724904 with an empty HOME, in 47 minutes at 4 jobs held
-to four cores (48 minutes on 28aab7f beside an 8-thread route run). Without
+to four cores (48 minutes on 28aab7f beside an 8-thread route run). On a clean clone of be29df4, the
+restructured synthesis of the table, it again ended with 20 passed and 0
+failed, in 47 minutes held to four cores while a route run and a sign-off
+run used the rest of the machine. Without
 a core limit it took 21 minutes on 13666ce (`runs/ci_eco.rst`). Later
 commits change the top's placement and padding settings, the target
 check's landing-flop walk (now in `scripts/scan_nets.tcl`) and add the
