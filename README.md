@@ -236,7 +236,17 @@ Open, each listed in `signoff/pending` with its figure:
   387 ps to spare. That took the offer side to -41.3 ps and the total
   negative slack from -16,588 to -12,441 ps, and the worst path moved to
   the allocation staging registers (-70.3 ps), which both start and end
-  the loop, so no skew mends it (`runs/top_density.rst`).
+  the loop, so no skew mends it (`runs/top_density.rst`). With the
+  table mapped after restructuring (506e812) the loop misses by 31.9 ps
+  on the route stage's global routes (TNS -922 ps), from a staging key
+  register to a state register whose clock branches part near the root;
+  5% on-chip variation on about 300 ps of unshared branch each costs that
+  path 55.6 ps, so the next step is to hang the loop's registers under one
+  deeper branch of the tree (`runs/top_loop_logic.rst`). Attempts on the
+  loop so far: the offer stage, allocation staging, parallel match and
+  AND-OR selects in the RTL, mapping for the loop's own delay, padding the
+  offer registers early, hold chains off the long paths, and restructuring
+  before the mapping; the loop has not met timing on any global route.
 - The top's IR drop (VSS 9.73% in sign-off, run of 1cf83c0). Its cause was
   found: the partition grid's 1.0 um halo left the channels' top-row rail
   without a via stack to the straps. The grid halo is now 0.5 um, and the
