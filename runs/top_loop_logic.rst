@@ -233,3 +233,67 @@ the kernel's out-of-memory killer ended it, with the CI's Verilator
 compiles, a partition sign-off run and a scratch global route beside it on
 the machine's 47 GB. No database was written. The top's detailed routing
 needs 32 to 40 GB and must run without memory-heavy neighbours.
+
+The route stage ran again alone at 11 threads on the same tree, with the
+same global routing and repair figures. Its first detailed-routing
+iteration left 20,475 markers after 29.5 minutes (peak 33.9 GB), against
+21,805 after 45 minutes on the tree of 801056b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker type
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Vias V2 to V6
+   * - short
+     - 398
+     - 72
+     - 130
+     - 236
+     - 1,427
+     - 962
+     - 277
+   * - end-of-line keep-out
+     - 4,116
+     - 149
+     - 577
+     - 735
+     - 534
+     - 54
+     - 
+   * - metal spacing
+     - 168
+     - 501
+     - 162
+     - 293
+     - 819
+     - 484
+     - 
+   * - cut spacing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,865 (947 on V6, 604 on V5)
+   * - recheck
+     - 944
+     - 1,109
+     - 1,231
+     - 1,249
+     - 816
+     - 155
+     - 
+
+(plus 481, 43, 129, 161, 112 and 13 end-of-line markers on M2 to M7, 69
+metal spacing markers on M1, one corner spacing marker on M6). Global
+routing by resistance puts 148,872 um of the 746,528 um on M6, and M6 and
+M7 hold 2,389 of the shorts. The run was in its second iteration when this
+record was written and cannot end before the machine's session stops, so
+no database will come of it.
