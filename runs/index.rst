@@ -1010,3 +1010,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 1,730 at 20% of the first iteration; ended by the out-of-memory killer, no database
      - 
      - :doc:`top_loop_logic`
+   * - route stage on the kept tree, alone
+     - 506e812
+     - s2ac_top
+     - global routing and its repair, first detailed iteration; 11 threads; still routing when the session ended
+     - -31.9 on global routes, -35.9 after ``repair_design``
+     - -921.9 on global routes, -1,002.3 after ``repair_design``
+     - -7.2 on global routes, -8.2 after ``repair_design``
+     - 0
+     - 20,475 after the first iteration (29.5 minutes, 33.9 GB peak), 2,389 shorts on M6 and M7
+     - 
+     - :doc:`top_loop_logic`
