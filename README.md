@@ -77,7 +77,11 @@ branches part near the root: their late arrivals differ by 16.5 ps, but the
 55.6 ps apart in the path's timing. Two changes of the table's logic itself were tried
 and not kept: its two takes side by side in the RTL (proved equivalent to
 the frozen RTL) placed at -34.4 ps, and the compares mapped with the table
-as one unit at -127.3 ps. Four changes
+as one unit at -127.3 ps. The route stage on the kept tree left 20,475
+markers after its first detailed iteration in 29.5 minutes, 2,389 of the
+shorts on M6 and M7; it ran only that far (a first start was ended by the
+out-of-memory killer beside CI, since the top's detailed routing needs
+32 to 40 GB). Four changes
 since, judged at the tree and on global routes (`runs/top_tree_rules.rst`):
 the clock trunk's rule doubles only the spacing now, since the kit's deck
 bars the double width (rules M4.W.3 to M7.W.3) and every rectangle-only
