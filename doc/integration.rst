@@ -10,7 +10,8 @@ Surroundings
 ------------
 
 * ``core_clk`` runs at 1.06 GHz and ``fabric_clk`` at 400 MHz, asynchronous to
-  each other. Both must run while either reset is asserted.
+  each other. Both must run while either reset is asserted. ``fabric_clk`` may
+  stop while no AHB-Lite access is in flight and neither reset is asserted.
 * ``core_rst_n`` and ``fabric_rst_n`` are asynchronous, active low, and must be
   held for at least 20 ns. The page-table walker and the translation pipeline
   must be reset with ``core_rst_n``, because requests and walk results in
@@ -21,6 +22,9 @@ Surroundings
 * The walker must answer every walk request exactly once and must follow every
   change of a page table entry that S2AC may hold with an invalidation. An
   invalidation is complete when its acknowledgement arrives on ``walk_req``.
+  The walker must take ``walk_req`` without waiting for its ``walk_rsp`` word
+  to be taken, because ``walk_rsp_ready`` stays low while 4 invalidations wait
+  for their acknowledgements.
 * ``scan_en`` must be 0 in functional mode. Scan chains 0 to 22 shift on
   ``core_clk`` and chain 23 on ``fabric_clk``, each at 200 MHz in shift mode.
 * In the ECO revision the root port must set each request's allow bit

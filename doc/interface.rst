@@ -114,10 +114,12 @@ Bits       Field         Meaning
 =========  ============  =========================================================
 0          kind          0 walk request, 1 invalidation acknowledgement
 1          context       walk only: the domain context is not cached, return it
-5:2        walk_id       walk only: identifier, returned with the result
+5:2        walk_id       walk only: the number of the walk entry, returned with
+                         the result
 21:6       domain        walk only
 61:22      page          walk only: guest-physical address bits 51 to 12
-63:62      access        walk only: access type of the miss that started the walk
+63:62      access        walk only: access type of the miss that started the walk,
+                         as in the request, so 3 stays 3
 71:64      sequence      acknowledgement only: the invalidation's sequence number
 =========  ============  =========================================================
 
@@ -148,6 +150,8 @@ Bits       Field         Meaning
 83:76      sequence      invalidation only: returned in its acknowledgement
 95:84      reserved      ignored
 =========  ============  =========================================================
+
+S2AC ignores the fields that the kind does not use.
 
 The entry written by a result takes its type from the domain context when
 ``use_default`` is set, and its snoop override is ``snoop_ovr or ctx_snoop``.
@@ -182,11 +186,12 @@ Each cycle each bank's input slot goes to the first of:
 3. the ports whose oldest request maps to the bank, in round-robin order.
 
 Two ports that pick one bank in the same cycle are served in round-robin order
-and the loser waits in its buffer. A port's oldest request blocks the port's
-younger one. A fill takes two consecutive slots of its bank, because the bank
-reads the set before it writes the merged attribute word, so the distributor
-issues nothing to the bank in the slot after a fill. An invalidation takes
-one.
+and the loser waits in its buffer. Each bank keeps its own pointer, which is
+port 0 after reset and moves to the port after each port that it grants. A
+port's oldest request blocks the port's younger one. A fill takes two
+consecutive slots of its bank, because the bank reads the set before it writes
+the merged attribute word, so the distributor issues nothing to the bank in the
+slot after a fill. An invalidation takes one.
 
 In any one cycle at most one operation (a request or a replay) is issued for
 each port across all banks, so that no two words meet on one attribute port.
@@ -247,7 +252,9 @@ read.
 
 When an entry issues its walk, it reads the domain context cache once and
 keeps the context bits. On a context miss the walk request sets ``context``.
-The order in which walk requests go out is free.
+The context cache has 256 lines indexed by domain bits 7:0, so domains that
+share those bits displace each other, and a domain invalidation clears the
+line of its index. The order in which walk requests go out is free.
 
 A walk result is combined with the entry's context into an entry attribute and
 sent as a fill through the bank's fill buffer. A 4 KB result fills the page
@@ -280,33 +287,47 @@ Invalidations
 ~~~~~~~~~~~~~
 
 ``walk_rsp_ready`` is low while 4 invalidations have been taken and not yet
-acknowledged. An acknowledgement counts once ``walk_req`` has transferred it.
-A taken invalidation waits at the head of the link's two-entry input buffer
-until every bank's fill buffer has room, and then enters all four fill buffers
-in the same cycle, behind the fills already there.
+acknowledged, and while the link's two-entry input buffer is full. An
+acknowledgement counts once ``walk_req`` has transferred it.
+
+Each bank's fill buffer has 4 entries, and the top counts their room. A word
+leaves the head of the input buffer at the first edge at which its fill buffers
+have room, which for a result is the fill buffer of its walk's bank and for an
+invalidation all four. A result that is dropped needs no room. A word
+transferred at edge *r* leaves at edge *r* + 1 at the earliest. An invalidation
+enters all four fill buffers in the same cycle, behind the fills already there.
+A fill or invalidation transferred at edge *r* takes its bank slot
+(``op_valid`` sampled) at edge *r* + 5 at the earliest. An operation whose slot
+is at edge *s* frees its room for a word that leaves the input buffer at edge
+*s* + 2. Because the room returns this late, a fill buffer never holds more
+than 2 operations at once.
 
 ============  ===========================================  ====================================
 Kind          Bank                                          Walk entries and context cache
 ============  ===========================================  ====================================
 page          clears the page-cache way with the domain     entries of the domain whose page
               and page, and region entries of the domain    lies in the same 1 GB block become
-              that contain the page                          stale
+              that contain the page                         stale, the context cache is
+                                                            unchanged
 domain        clears every page-cache entry and the         entries of the domain become stale,
-              region entries of the domain                  the context line of the domain
-                                                            is cleared
+              region entries of the domain                  the context line of the domain's
+                                                            index is cleared
 all           clears every page-cache and region entry      every entry becomes stale, every
                                                             context line is cleared
 ============  ===========================================  ====================================
 
-Only entries whose result has not yet arrived become stale. An entry whose
-fill has been sent completes normally, because its fill reaches the bank ahead
-of the invalidation. Clearing more than was asked is always safe. A stale
-entry is not matched by later misses, which allocate a new entry. It stays
-allocated until its result arrives, so that no later walk reuses its
-identifier while the walker still holds it. A stale entry whose walk was
-never sent is freed once its parked misses have been read out. The result is then neither filled
-nor written into the context cache, and the parked misses are read out and
-replayed, miss again and start a new walk.
+Only entries whose result has not yet arrived become stale. A walk is
+repeated while invalidations that make its entry stale, page invalidations of
+its domain and 1 GB block among them, arrive before its result, so its
+requests wait until such invalidations stop. An entry whose fill has been sent
+completes normally, because its fill reaches the bank ahead of the
+invalidation. Clearing more than was asked is always safe. A stale entry is
+not matched by later misses, which allocate a new entry. A stale entry's
+parked misses are read out at once. A walk that was queued before its entry
+became stale still goes out, and the entry stays allocated until its result
+arrives, which is dropped without a fill or a context write. A stale entry
+whose walk was not queued is freed once its parked misses have been read out.
+The parked misses are replayed, miss again and start a new walk.
 
 The acknowledgement, with the invalidation's sequence number, is sent on
 ``walk_req`` once the invalidation has left every bank and passed the response
@@ -363,7 +384,9 @@ an invalidation against a replay drain       replays that took a slot before the
 two misses on one parking SRAM               the second waits in its queue for a later cycle
 a read-out against a miss on one SRAM        the read-out goes first
 a walk result and an invalidation            in the order in which ``walk_rsp`` delivers them
-a fill buffer that is full                   ``walk_rsp_ready`` is low until it has room
+a fill buffer without room                   the word waits at the head of the input buffer,
+                                             and ``walk_rsp_ready`` falls once that buffer is
+                                             full
 ===========================================  ==================================================
 
 The order in which replays of one walk entry reach their port is free.
@@ -378,21 +401,24 @@ phase with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` high: NONSEQ and
 SEQ are served alike and IDLE and BUSY are ignored, so ``ahb_htrans[0]`` is
 not read. Registers marked core are held in
 the core domain and reached through a toggle handshake, so their accesses take
-several wait states.
+several wait states. ID and STATUS answer with no wait state, except an access
+that is held over the release of the fabric reset.
 
-=======  ============  ======  ======  ==========  ==================================================
-Offset   Name          Domain  Access  Reset       Function
-=======  ============  ======  ======  ==========  ==================================================
-0x000    ID            fabric  RO      0x5332_4143 identifies the block; writes are ignored
-0x004    STATUS        fabric  RO      0           bit 0 CORE_READY: the core domain is out of reset
-0x010    CONTROL       core    RW      0x1         bit 0 COUNT_EN: the counters count
-0x014    SCRATCH       core    RW      0           free for software
-0x018    WALKS         core    RO      0           bits 4:0 walk entries in use
-0x020    HIT_COUNT     core    RW      0           hits, replays included; a write clears it
-0x024    MISS_COUNT    core    RW      0           misses; a write clears it
-0x028    WALK_COUNT    core    RW      0           walks issued; a write clears it
-0x02C    INVAL_COUNT   core    RW      0           invalidations taken; a write clears it
-=======  ============  ======  ======  ==========  ==================================================
+=======  ============  ======  ======  ===========  ==================================================
+Offset   Name          Domain  Access  Reset        Function
+=======  ============  ======  ======  ===========  ==================================================
+0x000    ID            fabric  RO      0x5332_4143  identifies the block; writes are ignored
+0x004    STATUS        fabric  RO      0            bit 0 CORE_READY: the core domain is out of reset
+0x010    CONTROL       core    RW      0x1          bit 0 COUNT_EN: the counters count. Bits 31:1
+                                                    read as 0 and ignore writes.
+0x014    SCRATCH       core    RW      0            free for software
+0x018    WALKS         core    RO      0            bits 4:0 walk entries in use
+0x020    HIT_COUNT     core    RW      0            hits, replays included; a write clears it
+0x024    MISS_COUNT    core    RW      0            misses; a write clears it
+0x028    WALK_COUNT    core    RW      0            walk requests transferred on ``walk_req``; a
+                                                    write clears it
+0x02C    INVAL_COUNT   core    RW      0            invalidations taken; a write clears it
+=======  ============  ======  ======  ===========  ==================================================
 
 Counters wrap at 2\ :sup:`32`. An access to a core register while CORE_READY
 reads 0 gets the ERROR response.
@@ -414,9 +440,9 @@ Each reset must be held low for at least 20 ns, which is 8 ``fabric_clk``
 cycles and 22 ``core_clk`` cycles. This covers the release synchronizers of
 both domains with their retiming flops, the copy of each reset that is
 synchronized into the other domain, and the reset pipeline of the banks. The
-banks' logic is reset 5 core cycles after ``core_rst_n`` falls at the latest,
-and the fabric end of the handshake sees a core reset within 4 ``fabric_clk``
-cycles.
+banks' logic is reset 5 core cycles after ``core_rst_n`` falls at the latest.
+An address phase at or after the 5th rising edge of ``fabric_clk`` after
+``core_rst_n`` falls finds the reset seen (STATUS.CORE_READY reads 0).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -430,13 +456,14 @@ owes, because S2AC reuses walk identifiers after the reset and keeps no stale
 marks across it. A result of an earlier walk delivered after the reset would
 be filled as the answer to a new walk with the same identifier. From at
 most 3 core cycles after ``core_rst_n`` falls until its release, ``reqN_ready``, ``attrN_valid``,
-``walk_req_valid`` and ``walk_rsp_ready`` are low. ``reqN_ready`` rises within
-8 core cycles of the release of ``core_rst_n``, and a request in the first
-cycle in which it is high is accepted and served. An AHB-Lite access to a core
-register that is in flight when the core reset is seen ends with ERROR, and
-core registers answer with ERROR until STATUS.CORE_READY reads 1, which
-happens within 4 ``fabric_clk`` cycles of the release. ID and STATUS stay
-readable.
+``walk_req_valid`` and ``walk_rsp_ready`` are low. ``reqN_ready`` is sampled
+high at the 8th rising edge of ``core_clk`` after the release of
+``core_rst_n`` at the latest, and a request in the first cycle in which it is
+high is accepted and served. An AHB-Lite access to a core register that is in
+flight when the core reset is seen ends with ERROR, and core registers answer
+with ERROR until STATUS.CORE_READY reads 1. An address phase at or after the
+5th rising edge of ``fabric_clk`` after the release of ``core_rst_n`` reads
+STATUS.CORE_READY as 1. ID and STATUS stay readable.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~

@@ -54,7 +54,7 @@ bank credits         2 or 3   8                  a held credit blocks the next o
 miss queue           1        6                  credits less the offer registers
 offer registers      2        2                  as the specification states
 replay buffer        1        4                  the smallest that can fill
-fill buffer          1        4                  the smallest that can fill
+fill buffer          1        4, at most 2 held  the smallest that can fill
 port buffer          2        2                  as the specification states
 bank pipeline        4        4                  as the specification states
 requests per port    3 (2)    1,024 tags         pipeline (message) model
@@ -183,9 +183,9 @@ Decisions
 The models had to decide the following, and the interface specification now
 states each of them.
 
-* A stale walk entry stays allocated, unmatched, until its walk result has
-  arrived and been dropped, even after its last parked miss has been read
-  out.
+* A stale walk entry whose walk was queued stays allocated, unmatched, until
+  its walk result has arrived and been dropped, even after its last parked
+  miss has been read out.
 * A replay that misses (its page was evicted or invalidated after the fill)
   is a new miss. It goes to the miss queue with its credit and walks again.
 * A flagged miss at the queue head and a read-out both go through the bank's
