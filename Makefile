@@ -345,14 +345,22 @@ check-landing-fault: $(BUILD)/s2ac_top/4_place.odb
 
 # Own checks
 check-reset:
-	scripts/reset_xcheck
+	scripts/reset_xcheck --out $(BUILD)/checks/reset_xcheck
+
+# Run the reset check on a faulty copy of the RTL, which must end in the
+# bench's own verdict with the named output unknown
+define reset_fault
+@if scripts/reset_xcheck --patch tests/cases/$(1).patch --out $(BUILD)/checks/$(1) > $(BUILD)/checks/$(1).log 2>&1; then \
+	echo "the reset check passed $(2)"; exit 1; fi
+@grep -E '^xcheck: $(3) is x' $(BUILD)/checks/$(1).log && grep -E '^XCHECK FAIL: [0-9]+ unknown samples' $(BUILD)/checks/$(1).log \
+	|| { tail -n 20 $(BUILD)/checks/$(1).log; echo "the reset check failed $(2) without an unknown $(3)"; exit 1; }
+@echo "the reset check rejects $(2)"
+endef
 
 check-reset-fault:
 	@mkdir -p $(BUILD)/checks
-	@if scripts/reset_xcheck --patch tests/cases/reset_xcheck_port_valid.patch --out $(BUILD)/checks/reset_xcheck_port_valid > $(BUILD)/checks/reset_fault.log 2>&1; then \
-		echo "the reset check passed a design with an unknown ready"; exit 1; fi
-	@grep -E 'XCHECK FAIL: [0-9]+ unknown samples' $(BUILD)/checks/reset_fault.log
-	@echo "the reset check rejects an unknown control output"
+	$(call reset_fault,reset_xcheck_deferred_kept,a fabric state that its reset keeps,ahb_hreadyout)
+	$(call reset_fault,reset_xcheck_port_valid,port buffers without a reset of their valid bits,req0_ready)
 
 # Every reset synchronizer is followed by two plain retiming flops
 check-reset-retime: $(BUILD)/s2ac_top/1_synth.v
