@@ -386,4 +386,35 @@ every OpenROAD session (8 unless set).
 | `make check-floorplan LEVEL=s2ac_bank` | floorplan and scan targets of a placed level; with `STAGE=6_final` also the routed utilization |
 | `make handoff` | both revisions' GDS, final netlists, SPEF, SDC by mode and partition abstracts in `build/handoff`, with a manifest of sizes, SHA-256 and the run that built them; `REVISIONS=base` for the base revision alone (the ECO revision waits for the ECO B script) |
 | `make handoff-abstracts` | the partition abstracts of both revisions copied into `handoff/`, where sign-off compares them with the rebuilt ones |
+| `make check-reset` | the four-state reset check on a gate-level netlist of the top (below) |
+| `make check-reset-fault` | the same check on two faulty copies of the RTL, each of which it must fail |
 | `make signoff` | every level and ECO layout from a clean checkout to GDS, then the sign-off command at each level and ECO level and the own checks (outside CI; takes hours, not yet run to the end) |
+
+### Four-state reset check
+
+The check synthesizes the RTL file list of `s2ac_top` with Yosys into
+generic gates and plain flops, and simulates that netlist in Icarus Verilog
+with the SRAM models of `tb/models` and the ASAP7 clock gate model. Clock
+enables and synchronous resets become multiplexers ahead of the flops. In
+RTL simulation an `if` or `case` on an unknown value takes one branch, so a
+state register whose reset keeps its own value can look reset there, while
+in the netlist it stays unknown.
+
+The bench `tests/reset_xcheck_tb.sv` holds both resets for the minimum
+length of the specification with both clocks running and every input
+idle, releases them together, and samples every control output for 200
+core cycles:
+
+| Clock | Control outputs |
+|---|---|
+| core | `req0_ready` to `req3_ready`, `attr0_valid` to `attr3_valid`, `walk_req_valid`, `walk_rsp_ready` |
+| fabric | `ahb_hreadyout`, `ahb_hresp` |
+
+One unknown sample fails the check (`XCHECK FAIL: N unknown samples`), and
+so does a synthesis, compile or simulation that fails, runs past its time
+limit or ends without a verdict. The run folder is `build/checks/reset_xcheck`.
+`make check-reset-fault` runs the check on two patched copies of the RTL
+from `tests/cases/`: a fabric state register whose reset keeps a deferred
+access by its own value (`ahb_hreadyout` unknown), and distributor port
+buffers whose valid bits have no reset (`req0_ready` unknown). It passes
+only if the check fails on each with that output named.
