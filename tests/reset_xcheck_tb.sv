@@ -18,94 +18,13 @@ module s2ac_reset_xcheck_tb;
   end
 
   // Every input known and idle
-  logic        core_rst_n = 1'b0;
-  logic        fabric_rst_n = 1'b0;
-  logic        req0_valid = 1'b0;
-  logic        req1_valid = 1'b0;
-  logic        req2_valid = 1'b0;
-  logic        req3_valid = 1'b0;
-  logic [95:0] req0_data = '0;
-  logic [95:0] req1_data = '0;
-  logic [95:0] req2_data = '0;
-  logic [95:0] req3_data = '0;
-  logic        walk_req_ready = 1'b1;
-  logic        walk_rsp_valid = 1'b0;
-  logic [95:0] walk_rsp_data = '0;
-  logic        ahb_hsel = 1'b0;
-  logic [11:0] ahb_haddr = '0;
-  logic [1:0]  ahb_htrans = 2'b00;
-  logic        ahb_hwrite = 1'b0;
-  logic [2:0]  ahb_hsize = 3'd2;
-  logic [31:0] ahb_hwdata = '0;
-  logic        ahb_hready = 1'b1;
-  logic        scan_en = 1'b0;
-  logic [23:0] scan_in = '0;
+  logic core_rst_n = 1'b0;
+  logic fabric_rst_n = 1'b0;
+  logic ahb_hready = 1'b1;
 
-  logic        req0_ready;
-  logic        req1_ready;
-  logic        req2_ready;
-  logic        req3_ready;
-  logic        attr0_valid;
-  logic        attr1_valid;
-  logic        attr2_valid;
-  logic        attr3_valid;
-  logic [23:0] attr0_data;
-  logic [23:0] attr1_data;
-  logic [23:0] attr2_data;
-  logic [23:0] attr3_data;
-  logic        walk_req_valid;
-  logic [71:0] walk_req_data;
-  logic        walk_rsp_ready;
-  logic        ahb_hreadyout;
-  logic [31:0] ahb_hrdata;
-  logic        ahb_hresp;
-  logic [23:0] scan_out;
+  `include "s2ac_top_idle.svh"
 
-  s2ac_top dut (
-    .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
-    .fabric_clk     (fabric_clk),
-    .fabric_rst_n   (fabric_rst_n),
-    .req0_valid     (req0_valid),
-    .req0_ready     (req0_ready),
-    .req0_data      (req0_data),
-    .req1_valid     (req1_valid),
-    .req1_ready     (req1_ready),
-    .req1_data      (req1_data),
-    .req2_valid     (req2_valid),
-    .req2_ready     (req2_ready),
-    .req2_data      (req2_data),
-    .req3_valid     (req3_valid),
-    .req3_ready     (req3_ready),
-    .req3_data      (req3_data),
-    .attr0_valid    (attr0_valid),
-    .attr0_data     (attr0_data),
-    .attr1_valid    (attr1_valid),
-    .attr1_data     (attr1_data),
-    .attr2_valid    (attr2_valid),
-    .attr2_data     (attr2_data),
-    .attr3_valid    (attr3_valid),
-    .attr3_data     (attr3_data),
-    .walk_req_valid (walk_req_valid),
-    .walk_req_ready (walk_req_ready),
-    .walk_req_data  (walk_req_data),
-    .walk_rsp_valid (walk_rsp_valid),
-    .walk_rsp_ready (walk_rsp_ready),
-    .walk_rsp_data  (walk_rsp_data),
-    .ahb_hsel       (ahb_hsel),
-    .ahb_haddr      (ahb_haddr),
-    .ahb_htrans     (ahb_htrans),
-    .ahb_hwrite     (ahb_hwrite),
-    .ahb_hsize      (ahb_hsize),
-    .ahb_hwdata     (ahb_hwdata),
-    .ahb_hready     (ahb_hready),
-    .ahb_hreadyout  (ahb_hreadyout),
-    .ahb_hrdata     (ahb_hrdata),
-    .ahb_hresp      (ahb_hresp),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
+  s2ac_top dut (.*);
 
   // Control outputs by clock
   localparam int CORE_OUTPUTS = 10;
