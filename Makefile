@@ -354,6 +354,23 @@ check-reset-fault:
 	@grep -E 'XCHECK FAIL: [0-9]+ unknown samples' $(BUILD)/checks/reset_fault.log
 	@echo "the reset check rejects an unknown control output"
 
+# The register slave leaves a deferred power-up state in both resets, in
+# each revision's sources
+check-power-up:
+	scripts/power_up
+
+check-power-up-eco: $(ECO_DIR)/src.manifest
+	scripts/power_up --src $(ECO_SRC) --out $(BUILD)/checks/power_up_eco
+
+check-power-up-fault:
+	@mkdir -p $(BUILD)/checks
+	@if scripts/power_up --patch tests/cases/power_up_reset_deferred.patch --trials 2 --out $(BUILD)/checks/power_up_reset_deferred > $(BUILD)/checks/power_up_fault.log 2>&1; then \
+		echo "the power-up check passed a slave that serves its held access after the reset"; exit 1; fi
+	@grep -E 'read of (CONTROL|SCRATCH) gave' $(BUILD)/checks/power_up_fault.log
+	@grep -q 'read of CONTROL gave 00000000' $(BUILD)/checks/power_up_fault.log
+	@grep -q 'read of SCRATCH gave' $(BUILD)/checks/power_up_fault.log
+	@echo "the power-up check rejects a slave that serves its held access after the reset"
+
 # Every reset synchronizer is followed by two plain retiming flops
 check-reset-retime: $(BUILD)/s2ac_top/1_synth.v
 	scripts/reset_retime $(BUILD)/s2ac_top/1_synth.v --top s2ac_top --out $(BUILD)/checks/reset_retime/s2ac_top
@@ -499,10 +516,10 @@ check-handoff-fault:
 SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_JOBS ?= 8
 ECO_THREADS ?= 6
-BANK_CHECKS := check-floorplan-bank check-floorplan-fault check-utilization-fault check-reset check-reset-fault check-reset-retime-fault check-scan-fault check-slvt-fault
+BANK_CHECKS := check-floorplan-bank check-floorplan-fault check-utilization-fault check-reset check-reset-fault check-power-up check-power-up-fault check-reset-retime-fault check-scan-fault check-slvt-fault
 TOP_CHECKS := check-floorplan-top check-landing-fault check-reset-retime-final check-ir check-ir-fault \
 	check-scan-final check-slvt-final check-flat check-flat-fault
-ECO_CHECKS := check-eco-floorplan-bank check-eco-floorplan-top check-eco-floorplan-fault check-scan-eco
+ECO_CHECKS := check-eco-floorplan-bank check-eco-floorplan-top check-eco-floorplan-fault check-scan-eco check-power-up-eco
 SIGNOFF_CHECKS := $(BANK_CHECKS) $(TOP_CHECKS) $(ECO_CHECKS)
 
 # Run one sign-off configuration, then print its verdict and time
@@ -579,5 +596,6 @@ ci test:
 
 .PHONY: signoff check-flat check-flat-fault check-floorplan-bank check-floorplan-top check-eco-floorplan-bank check-eco-floorplan-top check-scan-eco check-scan-final check-slvt-final
 .PHONY: check-reset-retime check-reset-retime-fault check-reset-retime-final
+.PHONY: check-power-up check-power-up-eco check-power-up-fault
 .PHONY: check-floorplan check-floorplan-fault check-landing-fault check-utilization-fault check-reset check-reset-fault check-scan check-scan-fault check-slvt check-slvt-fault ci test
 .PHONY: check-ir check-ir-fault report-global-route

@@ -107,6 +107,13 @@ step top_early verdict build/ci/top_early.log run signoff/s2ac_top.toml -j "$job
 # Own checks and their bad inputs
 step reset_x make check-reset
 step reset_x_reject make check-reset-fault
+step power_up make check-power-up
+step power_up_reject make check-power-up-fault
+if [ -f build/eco/src.manifest ]; then
+    step power_up_eco make check-power-up-eco
+else
+    step power_up_eco eco_missing
+fi
 step reset_retime make check-reset-retime
 step reset_retime_reject make check-reset-retime-fault
 step scan_shift make check-scan
