@@ -63,7 +63,7 @@
       "+test=fills",
       "+test=invalidations",
       "+test=miss_in_stream",
-      "+test=walker_stalls",
+      "+test=walker_stalls,ack_order",
       "+test=registers",
       "+test=core_reset",
       "+test=fabric_reset",

@@ -878,6 +878,86 @@
     rsp_bunch_wait = 0;
   endtask
 
+  // Acknowledgements against queued walk requests
+
+  localparam int ACK_ORDER_WALKS = 5;
+  localparam int ACK_ORDER_LIMIT = 400;
+
+  // Walk requests queue behind a stalled link, then one to three page
+  // invalidations of another domain become due. Once the link opens, the
+  // presented walk request goes first, then every acknowledgement, then the
+  // queued walk requests.
+  task automatic test_ack_order();
+    logic [15:0] domain;
+    logic [71:0] presented;
+    logic [71:0] word;
+    int waited;
+    int walks_out;
+    int acks_out;
+    for (int count = 1; count <= 3; count++) begin
+      $display("ack_order: %0d stalled walk requests, invalidation count %0d", ACK_ORDER_WALKS, count);
+      req_ready_mode = 2;
+      domain = random_domain();
+      for (int index = 0; index < ACK_ORDER_WALKS; index++) begin
+        send(index % 4, domain, fresh_page(2'(index % 4)));
+      end
+
+      // Wait for the first walk request on the stalled link
+      waited = 0;
+      while (!sample_walk_req_valid && waited < ACK_ORDER_LIMIT) begin
+        cycles(1);
+        waited++;
+      end
+      presented = sample_walk_req_data;
+      if (!sample_walk_req_valid || presented[WQ_KIND]) begin
+        fail($sformatf("ack_order: no walk request presented after %0d cycles", waited));
+      end
+      cycles(50);
+
+      // Let the invalidations leave every bank while the link stays stalled
+      take_bank_slots(count);
+      waited = 0;
+      while (unacked.size() < count && waited < ACK_ORDER_LIMIT) begin
+        cycles(1);
+        waited++;
+      end
+      if (unacked.size() != count) begin
+        fail($sformatf("ack_order: %0d of %0d invalidations taken", unacked.size(), count));
+      end
+      cycles(300);
+
+      // Open the link and follow the order of its words
+      req_ready_mode = 0;
+      walks_out = 0;
+      acks_out = 0;
+      waited = 0;
+      while ((walks_out < ACK_ORDER_WALKS || acks_out < count) && waited < ACK_ORDER_LIMIT) begin
+        cycles(1);
+        waited++;
+        if (!(sample_walk_req_valid && walk_req_ready)) begin
+          continue;
+        end
+        word = sample_walk_req_data;
+        if (walks_out + acks_out == 0 && word != presented) begin
+          fail($sformatf("ack_order: %h went out first, not the presented walk request %h", word, presented));
+        end else if (!word[WQ_KIND] && walks_out > 0 && acks_out < count) begin
+          fail($sformatf("ack_order: walk request %h went out ahead of acknowledgement %0d of %0d", word,
+                         acks_out + 1, count));
+        end
+        if (word[WQ_KIND]) begin
+          acks_out++;
+        end else begin
+          walks_out++;
+        end
+      end
+      if (walks_out < ACK_ORDER_WALKS || acks_out < count) begin
+        fail($sformatf("ack_order: %0d walk requests and %0d acknowledgements in %0d cycles", walks_out, acks_out,
+                       ACK_ORDER_LIMIT));
+      end
+      wait_drained("acknowledgement order");
+    end
+  endtask
+
   // AHB-Lite registers
 
   task automatic test_registers();
@@ -2037,6 +2117,7 @@
         "fabric_reset": test_fabric_reset();
         "both_resets": test_both_resets();
         "mixed": test_mixed();
+        "ack_order": test_ack_order();
         default: fail($sformatf("unknown test %s", names[index]));
       endcase
     end
