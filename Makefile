@@ -366,6 +366,7 @@ check-reset-fault:
 # each revision's sources
 check-power-up:
 	scripts/power_up
+	scripts/power_up --hready-loop --out $(BUILD)/checks/power_up_loop
 
 check-power-up-eco: $(ECO_DIR)/src.manifest
 	scripts/power_up --src $(ECO_SRC) --out $(BUILD)/checks/power_up_eco

@@ -139,6 +139,9 @@ module s2ac_ahb_regs (
   // at the first edge of the reset belongs to an abandoned access and is
   // dropped.
   logic reset_quiet;
+  logic defer_start;
+
+  assign defer_start = address_phase & reset_quiet;
 
   always_ff @(posedge fabric_clk) begin
     if (!fabric_reset_n) begin
@@ -148,9 +151,22 @@ module s2ac_ahb_regs (
     end
   end
 
+  // Bound the deferral to three reset edges
+  // An access after the pin's release meets the synchronized release within
+  // three edges, one of them for a metastable first stage. The window shifts
+  // out whatever it powered up with, so that no power-up state of the slave
+  // outlasts a reset of the minimum length.
+  logic [2:0] defer_window;
+
   always_ff @(posedge fabric_clk) begin
     if (!fabric_reset_n) begin
-      if ((address_phase && reset_quiet) || state == DEFERRED) begin
+      defer_window <= defer_start ? 3'b111 : {defer_window[1:0], 1'b0};
+    end
+  end
+
+  always_ff @(posedge fabric_clk) begin
+    if (!fabric_reset_n) begin
+      if (defer_start || (state == DEFERRED && defer_window[2])) begin
         state <= DEFERRED;
         ahb_hreadyout <= 1'b0;
       end else begin

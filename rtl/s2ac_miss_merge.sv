@@ -810,6 +810,8 @@ module s2ac_miss_merge
   end
 
   // Walk request buffer: acknowledgements before walk requests
+  // A walk request enters only as the presented word, so that an
+  // acknowledgement that becomes due while it waits never queues behind it.
   logic [1:0]        request_valid;
   logic              request_pop;
   logic              request_push;
@@ -826,7 +828,7 @@ module s2ac_miss_merge
 
   assign request_pop = request_valid[0] & walk_req_ready;
   assign ack_taken = ack_valid & ~request_valid[1];
-  assign hold_taken = hold_valid & ~ack_valid & ~request_valid[1];
+  assign hold_taken = hold_valid & ~ack_valid & ~request_after_pop[0];
   assign request_push = ack_taken | hold_taken;
   assign request_word = ack_taken ? ack_word : hold_word;
 

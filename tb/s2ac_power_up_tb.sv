@@ -140,7 +140,8 @@ module s2ac_power_up_tb;
   endtask
 
   // Deposit the slave's power-up state
-  // The state and the held address phase are drawn, and the slave's reset
+  // The state and the held address phase are drawn, the deferral window
+  // starts full, which keeps the state longest, and the slave's reset
   // pipeline starts asserted, so that the deferred state meets the reset. A
   // pipeline that starts released lets the slave act on its power-up state
   // before the reset is seen, which any reset then clears.
@@ -167,6 +168,7 @@ module s2ac_power_up_tb;
     dut.u_ahb_regs.held_fabric = held_fabric;
     dut.u_ahb_regs.held_core = held_core;
     dut.u_ahb_regs.reset_quiet = reset_quiet;
+    dut.u_ahb_regs.defer_window = 3'b111;
     dut.u_ahb_regs.ahb_hreadyout = hreadyout;
     dut.u_ahb_regs.ahb_hresp = hresp;
     dut.u_ahb_regs.u_fabric_reset.retime_stage = 1'b0;
