@@ -56,7 +56,7 @@ $(call stamp,$(1),finish,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl c
 $(call stamp,$(1),report,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef)
 $(call stamp,$(1),gds,$(BUILD)/$(1)/6_final.def $(PARTITION_GDS_$(1)) $(PARTITION_VIEWS_$(1)))
 $(call stamp,$(1),abstract,flow/abstract.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef)
-$(call stamp,$(1),check,flow/check.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/4_1_global.odb)
+$(call stamp,$(1),check,flow/check.tcl flow/shift_case.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/4_1_global.odb)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_stamps,$(level))))
 
@@ -155,6 +155,21 @@ flow: s2ac_bank s2ac_top
 
 # CI: the partition through global placement, with its checks
 ci-flow: $(BUILD)/s2ac_bank/reports/check.txt
+
+# The placement check must fail on registers that no clock edge reaches
+# With scan_en held at the port, every register behind a clock gate is left
+# without a rising edge. The run reads the partition's placement from a folder
+# of its own, so that its reports stay apart.
+UNCLOCKED_FAULT := $(BUILD)/checks/unclocked
+check-unclocked-fault: $(BUILD)/s2ac_bank/4_1_global.odb
+	@mkdir -p $(UNCLOCKED_FAULT)
+	@ln -sf $(abspath $(BUILD)/s2ac_bank/4_1_global.odb) $(UNCLOCKED_FAULT)/4_1_global.odb
+	@if S2AC_LEVEL=s2ac_bank S2AC_BUILD=$(UNCLOCKED_FAULT) S2AC_MODE=shift S2AC_SHIFT_CASE_PORT=1 \
+		$(OPENROAD) -no_init -exit flow/check.tcl > $(UNCLOCKED_FAULT)/check.log 2>&1; then \
+		echo "the placement check passed registers behind clock gates held by scan_en"; exit 1; fi
+	@grep -E '^(shift|check): ' $(UNCLOCKED_FAULT)/check.log
+	@grep -q '^check: [1-9][0-9]* of [0-9]* registers unclocked' $(UNCLOCKED_FAULT)/check.log
+	@echo "the placement check rejects unclocked registers"
 
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) eco)
@@ -499,7 +514,7 @@ check-handoff-fault:
 SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_JOBS ?= 8
 ECO_THREADS ?= 6
-BANK_CHECKS := check-floorplan-bank check-floorplan-fault check-utilization-fault check-reset check-reset-fault check-reset-retime-fault check-scan-fault check-slvt-fault
+BANK_CHECKS := check-floorplan-bank check-floorplan-fault check-unclocked-fault check-utilization-fault check-reset check-reset-fault check-reset-retime-fault check-scan-fault check-slvt-fault
 TOP_CHECKS := check-floorplan-top check-landing-fault check-reset-retime-final check-ir check-ir-fault \
 	check-scan-final check-slvt-final check-flat check-flat-fault
 ECO_CHECKS := check-eco-floorplan-bank check-eco-floorplan-top check-eco-floorplan-fault check-scan-eco
@@ -580,4 +595,4 @@ ci test:
 .PHONY: signoff check-flat check-flat-fault check-floorplan-bank check-floorplan-top check-eco-floorplan-bank check-eco-floorplan-top check-scan-eco check-scan-final check-slvt-final
 .PHONY: check-reset-retime check-reset-retime-fault check-reset-retime-final
 .PHONY: check-floorplan check-floorplan-fault check-landing-fault check-utilization-fault check-reset check-reset-fault check-scan check-scan-fault check-slvt check-slvt-fault ci test
-.PHONY: check-ir check-ir-fault report-global-route
+.PHONY: check-ir check-ir-fault report-global-route check-unclocked-fault

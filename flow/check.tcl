@@ -1,31 +1,70 @@
 # Placement checks for CI
 
 source flow/common.tcl
+source flow/shift_case.tcl
 set mode $::env(S2AC_MODE)
-load_stage 4_1_global.odb [set ${mode}_sdc]
+with_shift_case $mode {load_stage 4_1_global.odb [set ${mode}_sdc]}
 set block [ord::get_db_block]
 set failures 0
 puts "check: $design in $mode mode"
 
 # Constraints cover every endpoint
+# In shift mode scan_en is held at the scan flops, so the port has no input
+# delay and the clock gates' SE pins are unconstrained endpoints. Those two
+# findings are expected there, and every other one fails.
 estimate_parasitics -placement
 set setup_report $build_dir/reports/check_setup_$mode.txt
-if {$mode eq "func"} {
-  check_setup -verbose > $setup_report
-} else {
-  # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in
-  # shift mode every register behind a clock gate reads as unconstrained.
-  # Sign-off times them, and here every other class of the check still runs.
-  check_setup -verbose -no_clock -multiple_clock -no_input_delay -no_output_delay -loops -generated_clocks > $setup_report
-}
+check_setup -verbose > $setup_report
 set handle [open $setup_report r]
 set findings [string trim [read $handle]]
 close $handle
-if {$findings ne ""} {
+set section ""
+set counts [dict create]
+set listed [dict create]
+set expected 0
+set unexpected {}
+foreach line [split $findings "\n"] {
+  if {$line eq ""} continue
+  if {[regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count section]} {
+    dict set counts $section $count
+    dict set listed $section 0
+    continue
+  }
+  if {$section eq "" || ![regexp {^  (\S.*)$} $line -> name]} {
+    puts "check: unparsed line in the check_setup report: $line"
+    lappend unexpected $line
+    continue
+  }
+  dict incr listed $section
+  set gate_pin 0
+  if {[string match "unconstrained endpoint*" $section]} {
+    set pin [get_pins -quiet $name]
+    set gate_pin [expr {[llength $pin] == 1 && [get_property $pin lib_pin_name] eq "SE" && [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]}]
+  }
+  if {$mode eq "shift" && ($gate_pin || ([string match "input port* missing set_input_delay" $section] && $name eq "scan_en"))} {
+    incr expected
+  } else {
+    lappend unexpected "$section: $name"
+  }
+}
+if {$counts ne $listed} {
+  lappend unexpected "counts $counts against listed $listed"
+}
+if {[llength $unexpected]} {
   puts "check: check_setup reports\n$findings"
   incr failures
+} elseif {$expected} {
+  puts "check: check_setup clean apart from $expected findings of the held scan_en"
 } else {
   puts "check: check_setup clean"
+}
+
+# Every register on an active clock edge
+set unclocked [unclocked_registers]
+puts "check: [llength $unclocked] of [llength [all_registers -cells]] registers unclocked"
+if {[llength $unclocked]} {
+  puts "check: unclocked registers include [join [lrange $unclocked 0 9] {, }]"
+  incr failures
 }
 
 # Macros inside the core, on the grid and apart

@@ -95,6 +95,7 @@ fi
 
 # Place the partition and hold it to the floorplan and scan targets
 step bank_global make ci-flow
+step bank_unclocked_reject make check-unclocked-fault
 step bank_place make build/s2ac_bank/4_place.odb
 step bank_targets make check-floorplan LEVEL=s2ac_bank
 step bank_targets_reject make check-floorplan-fault
