@@ -3,11 +3,10 @@
 # Read a mode's constraints, in shift mode with scan_en held at the scan flops
 # OpenSTA passes no rising clock edge through an ICG whose SE is held at 1, so
 # a case analysis on the scan_en port leaves every register behind a clock
-# gate untimed. In shift mode the SDC's value goes instead to the SE pin of
-# every other cell and to the scan_en pin of every partition copy, before the
-# SDC measures its clock arrival, and the gates' SE pins stay free.
-# S2AC_SHIFT_CASE_PORT=1 keeps the value on the port, for the fault test of
-# the unclocked-register check.
+# gate untimed. In shift mode the SDC's value is moved, before the SDC
+# measures its clock arrival, to every SE or scan_en pin that the port holds
+# at that value except the gates' own. S2AC_SHIFT_CASE_PORT=1 leaves it on
+# the port, for the fault test of the unclocked-register check.
 proc with_shift_case {mode script} {
   if {$mode ne "shift"} {
     return [uplevel 1 $script]
@@ -19,15 +18,17 @@ proc with_shift_case {mode script} {
   set ::shift_case_pins 0
   rename ::set_case_analysis ::set_case_analysis_sdc
   proc ::set_case_analysis {value objects} {
+    ::set_case_analysis_sdc $value $objects
     if {[llength $objects] != 1 || [catch {get_full_name $objects} name] || $name ne "scan_en"} {
-      ::set_case_analysis_sdc $value $objects
       return
     }
+
+    # Find the pins that the port holds
     set pins {}
     set gates 0
     foreach pattern {*/SE */scan_en} {
       foreach pin [get_pins -quiet -hierarchical $pattern] {
-        if {[get_property $pin is_hierarchical]} continue
+        if {[get_property $pin is_hierarchical] || [sta::pin_sim_logic_value $pin] ne $value} continue
         if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
           incr gates
           continue
@@ -36,8 +37,11 @@ proc with_shift_case {mode script} {
       }
     }
     if {![llength $pins]} {
-      error "shift: scan_en reaches no scan enable pin"
+      error "shift: scan_en holds no scan enable pin"
     }
+
+    # Move the value from the port to them
+    unset_case_analysis $objects
     ::set_case_analysis_sdc $value $pins
     set ::shift_case_pins [llength $pins]
     puts "shift: scan_en held at $value on [llength $pins] scan enable pins, $gates clock gate SE pins left free"
