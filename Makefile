@@ -53,7 +53,7 @@ $(call stamp,$(1),cts,flow/cts.tcl flow/clock_pad.tcl flow/clock_gates.tcl flow/
 $(call stamp,$(1),route,flow/route.tcl flow/routing_layers.tcl flow/hold.tcl flow/repair.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/5_1_cts.odb)
 $(call stamp,$(1),eco,flow/eco.tcl flow/routing_layers.tcl flow/repair.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/5_2_route.odb)
 $(call stamp,$(1),finish,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/$(ROUTED_$(1)))
-$(call stamp,$(1),report,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef)
+$(call stamp,$(1),report,flow/finish.tcl flow/shift_case.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef)
 $(call stamp,$(1),gds,$(BUILD)/$(1)/6_final.def $(PARTITION_GDS_$(1)) $(PARTITION_VIEWS_$(1)))
 $(call stamp,$(1),abstract,flow/abstract.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef)
 $(call stamp,$(1),check,flow/check.tcl flow/shift_case.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/4_1_global.odb)
@@ -259,7 +259,7 @@ run_eco_openroad = S2AC_LEVEL=$(1) S2AC_BUILD=$(ECO_DIR)/$(1) S2AC_ECO_BUILD=1 $
 define eco_level
 $(call stamp,eco/$(1),eco,flow/eco.tcl flow/routing_layers.tcl flow/repair.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(ECO_SCRIPT_$(1)) $(ECO_INPUTS_$(1)) $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(ECO_VIEWS_$(1)))
 $(call stamp,eco/$(1),finish,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(ECO_DIR)/$(1)/5_3_eco.odb)
-$(call stamp,eco/$(1),report,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(ECO_DIR)/$(1)/6_final.odb $(ECO_DIR)/$(1)/6_final.spef)
+$(call stamp,eco/$(1),report,flow/finish.tcl flow/shift_case.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(ECO_DIR)/$(1)/6_final.odb $(ECO_DIR)/$(1)/6_final.spef)
 $(call stamp,eco/$(1),gds,$(ECO_DIR)/$(1)/6_final.def $(ECO_PARTITION_GDS_$(1)) $(ECO_VIEWS_$(1)))
 
 $(ECO_DIR)/$(1)/5_3_eco.odb: $(ECO_DIR)/$(1)/stamps/eco.sum

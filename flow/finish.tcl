@@ -1,6 +1,7 @@
 # Finish
 
 source flow/common.tcl
+source flow/shift_case.tcl
 set step $::env(S2AC_STEP)
 set rcx_rules $platform_dir/rcx_patterns.rules
 set spef $build_dir/6_final.spef
@@ -58,7 +59,7 @@ if {$step eq "report"} {
   foreach corner {ss ff} {
     read_spef -corner $corner $spef
   }
-  read_sdc [set ${mode}_sdc]
+  with_shift_case $mode {read_sdc [set ${mode}_sdc]}
   set report $build_dir/reports/final_timing_$mode.txt
   report_checks -path_delay max -corner ss -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 1 > $report
   report_checks -path_delay min -corner ff -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} -digits 1 >> $report
@@ -75,6 +76,13 @@ if {$step eq "report"} {
       lassign $summary least most mean count
       puts [format "final: %s core_clk %s latency %.1f to %.1f ps, mean %.1f, spread %.1f" $mode $corner $least $most $mean [expr {$most - $least}]]
     }
+  }
+
+  # Fail on a register that no active clock edge reaches
+  set unclocked [unclocked_registers]
+  puts "final: $mode unclocked registers [llength $unclocked] of [llength [all_registers -cells]]"
+  if {[llength $unclocked]} {
+    error "final: unclocked registers include [join [lrange $unclocked 0 9] {, }]"
   }
   exit
 }
