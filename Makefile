@@ -411,21 +411,23 @@ check-flat: $(BUILD)/s2ac_bank/6_final.spef $(BUILD)/s2ac_top/6_final.spef
 		grep '^flat: ' $(BUILD)/checks/flat_$$run.log; \
 	done; exit $$status
 
-# The flat check must fail on a period that the layout can't meet
+# Run the flat check on a bad input: settings, log, the input, the failure it must show
+define flat_fault
+	@if $(1) S2AC_FLAT_OUT=$(BUILD)/checks/flat_timing_fault \
+		sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/checks/$(2).log 2>&1; then \
+		echo "the flat check passed $(3)"; exit 1; fi
+	@grep '^flat: ' $(BUILD)/checks/$(2).log
+	@grep -q '$(4)' $(BUILD)/checks/$(2).log
+	@echo "the flat check rejects $(3)"
+endef
+
+# The flat check must fail on a period that the layout can't meet, a copy
+# without parasitics, and registers that no clock edge reaches
 check-flat-fault: $(BUILD)/s2ac_bank/6_final.spef $(BUILD)/s2ac_top/6_final.spef
 	@mkdir -p $(BUILD)/checks
-	@if S2AC_MODE=func S2AC_CORNER=ss S2AC_FLAT_PERIOD=600 S2AC_FLAT_OUT=$(BUILD)/checks/flat_timing_fault \
-		sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/checks/flat_fault.log 2>&1; then \
-		echo "the flat check passed a 600 ps period"; exit 1; fi
-	@grep '^flat: ' $(BUILD)/checks/flat_fault.log
-	@grep -q 'FAIL negative setup slack' $(BUILD)/checks/flat_fault.log
-	@echo "the flat check rejects a 600 ps period"
-	@if S2AC_MODE=func S2AC_CORNER=ff S2AC_FLAT_DROP_SPEF=u_bank2 S2AC_FLAT_OUT=$(BUILD)/checks/flat_timing_fault \
-		sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/checks/flat_fault_spef.log 2>&1; then \
-		echo "the flat check passed a partition copy without parasitics"; exit 1; fi
-	@grep '^flat: ' $(BUILD)/checks/flat_fault_spef.log
-	@grep -q 'FAIL [0-9]* nets without parasitics' $(BUILD)/checks/flat_fault_spef.log
-	@echo "the flat check rejects a partition copy without parasitics"
+	$(call flat_fault,S2AC_MODE=func S2AC_CORNER=ss S2AC_FLAT_PERIOD=600,flat_fault,a 600 ps period,FAIL negative setup slack)
+	$(call flat_fault,S2AC_MODE=func S2AC_CORNER=ff S2AC_FLAT_DROP_SPEF=u_bank2,flat_fault_spef,a partition copy without parasitics,FAIL [0-9]* nets without parasitics)
+	$(call flat_fault,S2AC_MODE=shift S2AC_CORNER=ff S2AC_SHIFT_CASE_PORT=1,flat_fault_case,registers behind clock gates held by scan_en,FAIL [1-9][0-9]* of [0-9]* registers unclocked)
 
 # First global-route pass of a level's tree stage, with its congestion map
 report-global-route: $(BUILD)/$(LEVEL)/5_1_cts.odb

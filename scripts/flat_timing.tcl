@@ -79,7 +79,8 @@ if {[info exists ::env(S2AC_FLAT_PERIOD)]} {
   puts "flat: core_clk period set to $::env(S2AC_FLAT_PERIOD) ps"
 }
 set ::clock_tree_built 1
-read_sdc $sdc_run
+source flow/shift_case.tcl
+with_shift_case $mode {read_sdc $sdc_run}
 
 # Clock insertion delay and skew across the hierarchy
 # Register clock pins are grouped by level, SRAM clock pins apart, from the
@@ -201,7 +202,10 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-puts [format "flat: %s %s setup_wns_ps %.1f hold_wns_ps %.1f unannotated_nets %d partly_annotated_nets %d" $mode $corner $setup $hold $unannotated $partial]
+set unclocked [unclocked_registers]
+set registers [llength [all_registers -cells]]
+puts [format "flat: %s %s setup_wns_ps %.1f hold_wns_ps %.1f unannotated_nets %d partly_annotated_nets %d unclocked_registers %d of %d" \
+  $mode $corner $setup $hold $unannotated $partial [llength $unclocked] $registers]
 
 set failures 0
 if {$setup < 0} {
@@ -222,6 +226,10 @@ if {$partial > 0} {
 }
 if {$unannotated > 0} {
   puts "flat: FAIL $unannotated nets without parasitics, see $out_dir/${mode}_${corner}_annotation.txt"
+  incr failures
+}
+if {[llength $unclocked]} {
+  puts "flat: FAIL [llength $unclocked] of $registers registers unclocked, among them [join [lrange $unclocked 0 9] {, }]"
   incr failures
 }
 if {$failures} {
