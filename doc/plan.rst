@@ -250,7 +250,10 @@ Clocking
      - AHB-Lite slave and its end of the handshake
 
 The modes are ``func`` and ``shift``. In ``shift`` the constraints hold
-``scan_en`` at 1 by case analysis, and in ``func`` at 0. Timing is signed off
+``scan_en`` at 1 by case analysis, and in ``func`` at 0. OpenSTA passes no
+rising clock edge through a clock gate whose SE pin is held at 1, so the
+project's own timing scripts put that value on the SE pins of the scan flops
+instead and leave the gates' SE pins free. Timing is signed off
 at SS (0.63 V, 100 C) with maximum RC for setup and at FF with minimum RC for
 hold, with 5% on-chip variation on cells and nets. The SRAMs have a typical
 view only, so they are derated by 10% and their figures are estimates.

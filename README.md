@@ -159,8 +159,10 @@ a core limit it took 21 minutes on 13666ce (`runs/ci_eco.rst`). Later
 commits change the top's placement and padding settings, the target
 check's landing-flop walk (now in `scripts/scan_nets.tcl`) and add the
 target check's top fault test (`make check-landing-fault`, which the
-sign-off target runs and CI does not). The project's CI service ran
-`.ci/run` on commit c9fd854 and passed in 1,051 s; its log is not kept in
+sign-off target runs and CI does not). CI also runs the placement check on
+a placement whose registers behind clock gates get no clock edge
+(`make check-unclocked-fault`), which no whole CI run has yet included.
+The project's CI service ran `.ci/run` on commit c9fd854 and passed in 1,051 s; its log is not kept in
 the repository, so its counts are not given here.
 
 The figures below come from the runs in `runs/index.rst`. Bench, coverage
@@ -188,7 +190,7 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | DRC and LVS | partition clean in sign-off of 4f37eda (the deck ran on 36 of 110 windows); top 15 of 18 rules failing and 1,331 shorts | sign-off runs of both levels | open |
 | Static IR drop at most 1.5% per level, 3% in all | partition passes sign-off's IR check (second pass) and the own check (0.72%); top 9.73% on VSS in sign-off (run of 1cf83c0), 2.09% in the own check of the top of cfead5d, 1.17% (VDD and VSS) in the own check of the routed top of e4acca1, 1.53% at its partition pins with the partition's own | sign-off runs; own IR check | open at the top |
 | Sign-off of both levels | partition SIGNOFF PASS, 29 passed (4f37eda), its ECO A revision SIGNOFF PASS, 30 passed (b582e20); top SIGNOFF FAIL, 19 passed (1cf83c0) | whole runs with `--record` | open |
-| Flat timing in both modes at SS and FF | func -443.8 ps setup and -116.9 ps hold at SS, -92.9 ps hold at FF; shift -56.6 ps hold at SS; skew over every level 139.3 ps | flat timing of the top of cfead5d on the second pass's partition | open |
+| Flat timing in both modes at SS and FF | func -443.8 ps setup and -116.9 ps hold at SS, -92.9 ps hold at FF; shift -56.6 ps hold at SS, with the registers behind clock gates then untimed; skew over every level 139.3 ps | flat timing of the top of cfead5d on the second pass's partition | open |
 
 Closed: the specification and its protocol model check, the full-size RTL of
 every unit, the self-checking bench (twelve runs, all passing, with directed
