@@ -53,10 +53,10 @@ $(call stamp,$(1),cts,flow/cts.tcl flow/clock_pad.tcl flow/clock_gates.tcl flow/
 $(call stamp,$(1),route,flow/route.tcl flow/routing_layers.tcl flow/hold.tcl flow/repair.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/5_1_cts.odb)
 $(call stamp,$(1),eco,flow/eco.tcl flow/routing_layers.tcl flow/repair.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/5_2_route.odb)
 $(call stamp,$(1),finish,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/$(ROUTED_$(1)))
-$(call stamp,$(1),report,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef)
+$(call stamp,$(1),report,flow/finish.tcl flow/shift_case.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef)
 $(call stamp,$(1),gds,$(BUILD)/$(1)/6_final.def $(PARTITION_GDS_$(1)) $(PARTITION_VIEWS_$(1)))
 $(call stamp,$(1),abstract,flow/abstract.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef)
-$(call stamp,$(1),check,flow/check.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/4_1_global.odb)
+$(call stamp,$(1),check,flow/check.tcl flow/shift_case.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/4_1_global.odb)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_stamps,$(level))))
 
@@ -156,6 +156,21 @@ flow: s2ac_bank s2ac_top
 # CI: the partition through global placement, with its checks
 ci-flow: $(BUILD)/s2ac_bank/reports/check.txt
 
+# The placement check must fail on registers that no clock edge reaches
+# With scan_en held at the port, every register behind a clock gate is left
+# without a rising edge. The run reads the partition's placement from a folder
+# of its own, so that its reports stay apart.
+UNCLOCKED_FAULT := $(BUILD)/checks/unclocked
+check-unclocked-fault: $(BUILD)/s2ac_bank/4_1_global.odb
+	@mkdir -p $(UNCLOCKED_FAULT)
+	@ln -sf $(abspath $(BUILD)/s2ac_bank/4_1_global.odb) $(UNCLOCKED_FAULT)/4_1_global.odb
+	@if S2AC_LEVEL=s2ac_bank S2AC_BUILD=$(UNCLOCKED_FAULT) S2AC_MODE=shift S2AC_SHIFT_CASE_PORT=1 \
+		$(OPENROAD) -no_init -exit flow/check.tcl > $(UNCLOCKED_FAULT)/check.log 2>&1; then \
+		echo "the placement check passed registers behind clock gates held by scan_en"; exit 1; fi
+	@grep -E '^(shift|check): ' $(UNCLOCKED_FAULT)/check.log
+	@grep -q '^check: [1-9][0-9]* of [0-9]* registers unclocked' $(UNCLOCKED_FAULT)/check.log
+	@echo "the placement check rejects unclocked registers"
+
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) eco)
 
@@ -244,7 +259,7 @@ run_eco_openroad = S2AC_LEVEL=$(1) S2AC_BUILD=$(ECO_DIR)/$(1) S2AC_ECO_BUILD=1 $
 define eco_level
 $(call stamp,eco/$(1),eco,flow/eco.tcl flow/routing_layers.tcl flow/repair.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(ECO_SCRIPT_$(1)) $(ECO_INPUTS_$(1)) $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(ECO_VIEWS_$(1)))
 $(call stamp,eco/$(1),finish,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(ECO_DIR)/$(1)/5_3_eco.odb)
-$(call stamp,eco/$(1),report,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(ECO_DIR)/$(1)/6_final.odb $(ECO_DIR)/$(1)/6_final.spef)
+$(call stamp,eco/$(1),report,flow/finish.tcl flow/shift_case.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(ECO_DIR)/$(1)/6_final.odb $(ECO_DIR)/$(1)/6_final.spef)
 $(call stamp,eco/$(1),gds,$(ECO_DIR)/$(1)/6_final.def $(ECO_PARTITION_GDS_$(1)) $(ECO_VIEWS_$(1)))
 
 $(ECO_DIR)/$(1)/5_3_eco.odb: $(ECO_DIR)/$(1)/stamps/eco.sum
@@ -422,21 +437,23 @@ check-flat: $(BUILD)/s2ac_bank/6_final.spef $(BUILD)/s2ac_top/6_final.spef
 		grep '^flat: ' $(BUILD)/checks/flat_$$run.log; \
 	done; exit $$status
 
-# The flat check must fail on a period that the layout can't meet
+# Run the flat check on a bad input: settings, log, the input, the failure it must show
+define flat_fault
+	@if $(1) S2AC_FLAT_OUT=$(BUILD)/checks/flat_timing_fault \
+		sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/checks/$(2).log 2>&1; then \
+		echo "the flat check passed $(3)"; exit 1; fi
+	@grep '^flat: ' $(BUILD)/checks/$(2).log
+	@grep -q '$(4)' $(BUILD)/checks/$(2).log
+	@echo "the flat check rejects $(3)"
+endef
+
+# The flat check must fail on a period that the layout can't meet, a copy
+# without parasitics, and registers that no clock edge reaches
 check-flat-fault: $(BUILD)/s2ac_bank/6_final.spef $(BUILD)/s2ac_top/6_final.spef
 	@mkdir -p $(BUILD)/checks
-	@if S2AC_MODE=func S2AC_CORNER=ss S2AC_FLAT_PERIOD=600 S2AC_FLAT_OUT=$(BUILD)/checks/flat_timing_fault \
-		sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/checks/flat_fault.log 2>&1; then \
-		echo "the flat check passed a 600 ps period"; exit 1; fi
-	@grep '^flat: ' $(BUILD)/checks/flat_fault.log
-	@grep -q 'FAIL negative setup slack' $(BUILD)/checks/flat_fault.log
-	@echo "the flat check rejects a 600 ps period"
-	@if S2AC_MODE=func S2AC_CORNER=ff S2AC_FLAT_DROP_SPEF=u_bank2 S2AC_FLAT_OUT=$(BUILD)/checks/flat_timing_fault \
-		sta -no_init -exit scripts/flat_timing.tcl > $(BUILD)/checks/flat_fault_spef.log 2>&1; then \
-		echo "the flat check passed a partition copy without parasitics"; exit 1; fi
-	@grep '^flat: ' $(BUILD)/checks/flat_fault_spef.log
-	@grep -q 'FAIL [0-9]* nets without parasitics' $(BUILD)/checks/flat_fault_spef.log
-	@echo "the flat check rejects a partition copy without parasitics"
+	$(call flat_fault,S2AC_MODE=func S2AC_CORNER=ss S2AC_FLAT_PERIOD=600,flat_fault,a 600 ps period,FAIL negative setup slack)
+	$(call flat_fault,S2AC_MODE=func S2AC_CORNER=ff S2AC_FLAT_DROP_SPEF=u_bank2,flat_fault_spef,a partition copy without parasitics,FAIL [0-9]* nets without parasitics)
+	$(call flat_fault,S2AC_MODE=shift S2AC_CORNER=ff S2AC_SHIFT_CASE_PORT=1,flat_fault_case,registers behind clock gates held by scan_en,FAIL [1-9][0-9]* of [0-9]* registers unclocked)
 
 # First global-route pass of a level's tree stage, with its congestion map
 report-global-route: $(BUILD)/$(LEVEL)/5_1_cts.odb
@@ -525,7 +542,7 @@ check-handoff-fault:
 SIGNOFF_JOBS ?= 6
 TOP_SIGNOFF_JOBS ?= 8
 ECO_THREADS ?= 6
-BANK_CHECKS := check-floorplan-bank check-floorplan-fault check-utilization-fault check-reset check-reset-fault check-power-up check-power-up-fault check-reset-retime-fault check-scan-fault check-slvt-fault
+BANK_CHECKS := check-floorplan-bank check-floorplan-fault check-unclocked-fault check-utilization-fault check-reset check-reset-fault check-power-up check-power-up-fault check-reset-retime-fault check-scan-fault check-slvt-fault
 TOP_CHECKS := check-floorplan-top check-landing-fault check-reset-retime-final check-ir check-ir-fault \
 	check-scan-final check-slvt-final check-flat check-flat-fault
 ECO_CHECKS := check-eco-floorplan-bank check-eco-floorplan-top check-eco-floorplan-fault check-scan-eco check-power-up-eco
@@ -607,4 +624,4 @@ ci test:
 .PHONY: check-reset-retime check-reset-retime-fault check-reset-retime-final
 .PHONY: check-power-up check-power-up-eco check-power-up-fault
 .PHONY: check-floorplan check-floorplan-fault check-landing-fault check-utilization-fault check-reset check-reset-fault check-scan check-scan-fault check-slvt check-slvt-fault ci test
-.PHONY: check-ir check-ir-fault report-global-route
+.PHONY: check-ir check-ir-fault report-global-route check-unclocked-fault
