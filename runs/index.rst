@@ -1021,3 +1021,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 20,475 after the first iteration (29.5 minutes, 33.9 GB peak), 2,389 shorts on M6 and M7
      - 
      - :doc:`top_loop_logic`
+   * - power-up and walk request order mends
+     - 345c33e
+     - s2ac_top
+     - RTL: bench, power-up check, four-state reset check on a netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 16 of 16 in both revisions; power-up 16 of 16 trials (0 before)
+     - :doc:`power_up_order`

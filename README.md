@@ -109,7 +109,7 @@ listed in `signoff/pending` with its figure.
 RTL freeze is declared at commit 1afcbd9, which retimes every reset
 synchronizer's output through two plain flops (review finding R19). Later RTL
 changes need a reason from a report, a review finding or a failing test.
-Four have been made since, all for the top's timing. Two offer
+Four have been made since for the top's timing, and two bug fixes. Two offer
 registers for each miss queue inside the miss-merge table take the queues'
 pops out of the table's one-cycle loop (commits 09001d6 and aa409c2, review
 findings R20 and R21, record Offer stage in front of the miss-merge table).
@@ -124,7 +124,14 @@ miss-merge table), because setup repair after the top's tree stopped on the
 entry gates' enables, which the loop decided late. A take register in each
 offer stage pops the taken head at the next edge (commit 5a11da1), because
 the offer gates' enables then stood at the loop's end; a bank's misses are
-taken at most every other cycle since. The pipeline model of the protocol
+taken at most every other cycle since. The two bug fixes came with tests that fail
+before them (commit 345c33e, record Register slave after power-up and
+order on walk_req): the register slave's reset kept a deferred access by
+its own value, so a power-up state held `ahb_hreadyout` low through both
+resets and then performed an access from unreset fields, and the walk
+request buffer let a walk request in behind the presented one, ahead of
+acknowledgements that became due. A deferral is now bounded to three reset
+edges, and a walk request enters only as the presented word. The pipeline model of the protocol
 takes a head in one cycle and pops it in the next since commit 8eda9aa, and
 all seven model runs pass with it (1,490,664 states for the pipeline model,
 8,530,704 with three credits in 108 s, `doc/protocol.rst`). The bench's
@@ -137,7 +144,10 @@ and one more phase (commit a2146ba) puts four replays of one bank into its
 replay buffer against fills, so the last slot of the distributor's replay
 buffers is loaded again under the take register's spacing. The top's line
 coverage is back at 99.61% (1,024 of 1,028 lines, branches 99.49%) in a
-design, bench and coverage run of a2146ba, against 99.42% before it.
+design, bench and coverage run of a2146ba, against 99.42% before it, and
+reads 99.61% (1,027 of 1,031) and 99.49% with the bug fixes (run of
+345c33e at 4 jobs, mutants 27 of 30 and 19 of 20 with the same four
+survivors).
 
 The ECO revision (revision A1 in the partition, B0 at the top) is kept as
 patches in `eco/` and built from a copy by `make eco-src`. Its bench patches
@@ -201,8 +211,8 @@ aligned to the partition's own insertion delay, global routing without
 overflow at both levels, GDS and hand-off views (LEF, one Liberty per corner,
 each written in a session of its own), whole sign-off runs of both levels,
 flat timing, and the project's own checks (floorplan and scan targets,
-four-state reset, reset retiming, scan shift, SLVT share, IR split, flat
-timing), each shown to fail on a bad input.
+four-state reset, power-up, reset retiming, scan shift, SLVT share, IR
+split, flat timing), each shown to fail on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -390,6 +400,10 @@ every OpenROAD session (8 unless set).
 | `make handoff-abstracts` | the partition abstracts of both revisions copied into `handoff/`, where sign-off compares them with the rebuilt ones |
 | `make check-reset` | the four-state reset check on a gate-level netlist of the top (below) |
 | `make check-reset-fault` | the same check on two faulty copies of the RTL, each of which it must fail |
+| `make check-power-up` | the register slave powered up in its deferred state with drawn held fields, both resets held for their minimum length, the slave unselected; HREADYOUT, HRESP and every register's reset value checked over 16 trials, with the bus's ready and with the slave's own ready looped back (Icarus, RTL) |
+| `make check-power-up-eco` | the same on the ECO revision's sources |
+| `make check-power-up-fault` | the same on a slave whose reset keeps the deferred state, which it must fail |
+| `make check-unclocked-fault` | the partition's placement check in shift mode with the case analysis left on the `scan_en` port, which must fail on the registers behind clock gates |
 | `make signoff` | every level and ECO layout from a clean checkout to GDS, then the sign-off command at each level and ECO level and the own checks (outside CI; takes hours, not yet run to the end) |
 
 ### Four-state reset check
