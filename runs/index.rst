@@ -1032,3 +1032,47 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 
      - bench 16 of 16 in both revisions; power-up 16 of 16 trials (0 before)
      - :doc:`power_up_order`
+   * - top with the bug fixes
+     - b1ba66c
+     - s2ac_top
+     - tree stage (8 threads); the route stage's global routing and repair (scratch, 4 threads)
+     - +1.4 placed, -33.8 after the tree, -35.6 on global routes, -31.5 after ``repair_design``
+     - -704 after the tree, -979 on global routes
+     - +5.5 after the tree, -9.1 on global routes
+     - 0
+     - not routed
+     - 50,549 placed, 71,097 instances after the tree
+     - :doc:`top_mended`
+   * - loop branch, first form
+     - b1ba66c
+     - s2ac_top
+     - tree stage (4 threads)
+     - -53.7
+     - -825
+     - +3.1
+     - 
+     - not routed
+     - 
+     - :doc:`top_mended`
+   * - loop branch with its gates
+     - b1ba66c
+     - s2ac_top
+     - tree stage (6 threads)
+     - -41.8
+     - -1,138
+     - +5.6
+     - 
+     - not routed
+     - 
+     - :doc:`top_mended`
+   * - port entry gates hung late
+     - b1ba66c
+     - s2ac_top
+     - tree stage (5 threads)
+     - -59.6
+     - -4,307
+     - +6.5
+     - 
+     - not routed
+     - 
+     - :doc:`top_mended`

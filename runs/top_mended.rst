@@ -1,0 +1,130 @@
+Top with the bug fixes, and two tree variants
+=============================================
+
+The top was laid out again from synthesis with the RTL of commit 345c33e
+(the register slave's bounded deferral and the walk request buffer's
+admission), on the partition rebuilt from a clean build folder, whose
+figures and four views came out byte for byte as before. Flow of b1ba66c,
+8 threads, through the tree stage; the route stage's global routing and
+its repair ran as a scratch session of the same commands at 4 threads.
+Detailed routing was not started, because the global routes miss setup.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Kept flow on 506e812 (record Top: the table's allocation logic, restructured and remapped)
+     - Flow of b1ba66c with the bug fixes
+   * - placement
+     - -0.1 ps, 50,528 cells
+     - +1.4 ps, 50,549 cells (SLVT 12.8%)
+   * - tree stage
+     - -31.9 ps, TNS -492 ps, hold +3.8 ps
+     - -33.8 ps, TNS -704 ps, hold +5.5 ps; 71,097 instances, registers
+       at 432.1 to 567.5 ps at SS, 11 to 17 levels
+   * - route stage's global routes
+     - -31.9 ps, TNS -922 ps, hold -7.2 ps, no overflow
+     - -35.6 ps, TNS -979 ps, hold -9.1 ps, no overflow (835,760 um)
+   * - after ``repair_design`` on them
+     - -35.9 ps, TNS -1,002 ps, hold -8.2 ps
+     - -31.5 ps, TNS -1,000 ps, hold -10.3 ps
+
+Worst endpoints on the global routes::
+
+  -35.6 req2_data[24]                 u_distributor.g_port[2].entry[72]_reg
+  -28.8 req2_data[25]                 u_distributor.g_port[2].entry[73]_reg
+  -25.7 u_ahb_regs.hit_landed[0]_reg  u_ahb_regs.counter[29]_reg
+  -25.2 u_miss_merge.staged_key[7]_reg u_miss_merge.state[9]_reg
+
+The request ports now lead. Their 500 ps input budget counts from the
+registers' mean clock arrival (the reference register at 600.0 ps late at
+SS), while the port entry registers sit behind entry gates hung early by
+half their subtree and are clocked at 504.1 ps early, so the path loses
+96 ps to the tree before its four XNOR gates. The table's loop is at
+-25.2 ps. Worst slack by register group after the tree (placement
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - b1ba66c
+     - loop branch, first
+     - loop branch with its gates
+     - port gates hung late
+   * - ``state``
+     - -21.5
+     - -32.1
+     - -24.7
+     - not read
+   * - ``staged_*``
+     - -16.0
+     - +1.2
+     - -14.3
+     - not read
+   * - ``parked``
+     - -0.5
+     - -10.1
+     - -21.6
+     - not read
+   * - offer registers
+     - -31.5
+     - -35.2
+     - +8.9
+     - not read
+   * - ``walk_req_data``
+     - -13.1
+     - -65.7
+     - -23.1
+     - -70.3
+   * - port entries
+     - -10.0
+     - -59.1
+     - -16.2
+     - not read
+   * - tree stage WNS, TNS
+     - -33.8, -704
+     - -53.7, -825
+     - -41.8, -1,138
+     - -59.6, -4,307
+
+Loop branch, not kept
+---------------------
+
+The loop's paths start and end at registers whose clock branches part near
+the root, and on-chip variation on the unshared branches cost the worst
+loop path 55.6 ps on the tree of 506e812. The variant gave the loop's
+ungated registers (``staged_*``, ``state``, ``parked``, ``pending``,
+``known``, ``half_in_use``, ``owed``, ``marker``; 136 of them were on the
+root net) a BUFx12 root of their own at their centre, let the tree builder
+build its subtree, and hung it on the register tree like a clock gate,
+early by its whole subtree. The staging registers gained, but the state
+registers lost, because their worst paths come from the offer registers,
+which sit behind gates hung elsewhere. A second form hung the table's 24
+entry and offer gates inside the loop's branch too: the branch is too
+shallow to give them their early arrival (largest error 46.4 ps against a
+tolerance of 10 ps), the offer registers gained 40 ps, and the moved mean
+arrival cost the ports and the AHB-Lite counters more. Neither form is in
+the flow.
+
+Port entry gates hung late, not kept
+------------------------------------
+
+Hanging the distributor's port entry gates at their registers' time instead
+of early by half their subtree should give the request ports the time that
+the entry registers' own paths (+71.1 ps from them) can spare. It moved the
+mean arrival that every input budget counts from, so the walk request and
+response ports lost instead (``walk_req_ready`` to ``walk_req_data``
+-70.3 ps, ``walk_rsp_data[0]`` to ``walk_rsp_ready`` -65.7 ps). Not in the
+flow.
+
+Not run
+-------
+
+Detailed routing, extraction, the ECO stage, the final report, flat timing
+with the new shift-mode case, and the sign-off run of the top: no routed
+top exists for the RTL of 345c33e. The ECO B script needs a routed base and
+has not been applied to the mended base.

@@ -95,7 +95,15 @@ and not kept: the distributor mapped for 450 ps, which placed at +1.7 ps,
 the first placement on the closed partition's views to meet timing, but
 whose tree ended at -82.7 ps; and hanging the partition feeds again on
 their measured arrival, which took that tree to -51.5 ps but its global
-routes from -83.3 to -89.7 ps (`runs/top_tree_rules.rst`). The partition
+routes from -83.3 to -89.7 ps (`runs/top_tree_rules.rst`). With the two
+bug fixes of 345c33e the top was laid out again from synthesis (flow of
+b1ba66c, `runs/top_mended.rst`): it places at +1.4 ps, its tree ends at
+-33.8 ps (TNS -704 ps) and the route stage's global routes at -35.6 ps
+(TNS -979 ps, hold -9.1 ps) without overflow. The request ports now lead:
+their input budget counts from the registers' mean clock arrival, and the
+port entry registers sit behind gates hung early. A clock branch of its own
+for the loop's registers, in two forms, and the port entry gates hung at
+their registers' time were tried at the tree and not kept. The partition
 clock pins end the tree stage 120 to 210 ps after their wanted arrival,
 because the hang counts neither the feed wire nor the buffers that the
 clock net repair puts on it. The routed top of
