@@ -37,7 +37,9 @@ FLOW_COMMON := flow/libs.tcl flow/common.tcl
 BANK_VIEWS := $(addprefix $(BUILD)/s2ac_bank/s2ac_bank,.lef _slow.lib _fast.lib _typical.lib)
 PARTITION_VIEWS_s2ac_top := $(BANK_VIEWS)
 PARTITION_GDS_s2ac_top := $(BUILD)/s2ac_bank/6_final.gds
-PARTITION_REPORT_s2ac_top := flow/partition.tcl $(BUILD)/s2ac_bank/reports/final.txt
+# The top reads only the partition's SS clock latency from its final report,
+# so its stages follow that line and not the rest of the report
+PARTITION_REPORT_s2ac_top := flow/partition.tcl $(BUILD)/s2ac_bank/reports/partition_latency.txt
 
 # A level whose settings turn on the ECO stage finishes the ECO database
 $(foreach level,$(LEVELS),$(eval ROUTED_$(level) := $(if $(shell grep -s '^set eco_stage 1' flow/$(level).settings.tcl),5_3_eco.odb,5_2_route.odb)))
@@ -108,6 +110,10 @@ $(BUILD)/%/reports/final.txt: $(BUILD)/%/stamps/report.sum
 	@$(call run_openroad,$*,finish,S2AC_STEP=report S2AC_MODE=func,_report_func)
 	@$(call run_openroad,$*,finish,S2AC_STEP=report S2AC_MODE=shift,_report_shift)
 	@cat $(BUILD)/$*/logs/finish_report_func.log $(BUILD)/$*/logs/finish_report_shift.log | grep '^final: ' > $@
+
+$(BUILD)/%/reports/partition_latency.txt: $(BUILD)/%/reports/final.txt
+	@grep '^final: func core_clk ss latency' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # GDS
 # The cells stay instances of the kit's layouts. The SRAM models have no
