@@ -177,9 +177,12 @@ a core limit it took 21 minutes on 13666ce (`runs/ci_eco.rst`). Later
 commits change the top's placement and padding settings, the target
 check's landing-flop walk (now in `scripts/scan_nets.tcl`) and add the
 target check's top fault test (`make check-landing-fault`, which the
-sign-off target runs and CI does not). CI also runs the placement check on
-a placement whose registers behind clock gates get no clock edge
-(`make check-unclocked-fault`), which no whole CI run has yet included.
+sign-off target runs and CI does not). CI also runs the power-up check in
+both revisions with its fault test, the reset check on a netlist, and the
+placement check on a placement whose registers behind clock gates get no
+clock edge (`make check-unclocked-fault`): on a clean clone of cd41b99 with
+an empty HOME it ended with 24 passed and 0 failed in 37 minutes held to
+four cores, while a route run used the rest of the machine.
 The project's CI service ran `.ci/run` on commit c9fd854 and passed in 1,051 s; its log is not kept in
 the repository, so its counts are not given here.
 
@@ -271,6 +274,18 @@ Open, each listed in `signoff/pending` with its figure:
   AND-OR selects in the RTL, mapping for the loop's own delay, padding the
   offer registers early, hold chains off the long paths, and restructuring
   before the mapping; the loop has not met timing on any global route.
+  With the bug fixes (flow of b1ba66c) the global routes read -35.6 ps,
+  led by the request ports, whose input budget counts from the registers'
+  mean clock arrival while the port entry registers sit behind gates hung
+  early; the loop reads -25.2 ps there. A clock branch of its own for the
+  loop's registers, with and without the loop's gates, and the port entry
+  gates hung late were tried at the tree and not kept
+  (`runs/top_mended.rst`).
+- The top has not been laid out and signed off with the bug fixes of
+  345c33e: its layout reached global routing, so its routed timing, flat
+  timing in both modes with the registers behind clock gates now timed in
+  shift mode, its sign-off run, and the ECO B script on a routed base of
+  that RTL are open.
 - The top's IR drop (VSS 9.73% in sign-off, run of 1cf83c0). Its cause was
   found: the partition grid's 1.0 um halo left the channels' top-row rail
   without a via stack to the straps. The grid halo is now 0.5 um, and the
