@@ -182,7 +182,7 @@ both revisions with its fault test, the reset check on a netlist, and the
 placement check on a placement whose registers behind clock gates get no
 clock edge (`make check-unclocked-fault`): on a clean clone of cd41b99 with
 an empty HOME it ended with 24 passed and 0 failed in 37 minutes held to
-four cores, while a route run used the rest of the machine.
+four cores, the last eleven minutes beside a route run.
 The project's CI service ran `.ci/run` on commit c9fd854 and passed in 1,051 s; its log is not kept in
 the repository, so its counts are not given here.
 
