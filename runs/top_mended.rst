@@ -32,6 +32,12 @@ Results
      - -35.9 ps, TNS -1,002 ps, hold -8.2 ps
      - -31.5 ps, TNS -1,000 ps, hold -10.3 ps
 
+The placement passes the target check (``scripts/check_targets.tcl``, 26
+of 26: SRAM places, every flop a scan flop, chains of 1,401 to 1,402 flops)
+and the SLVT share check (8.91% of the 107,241 cells of the top with its
+four partitions placed, against 32%). The route stage itself, run by make
+at 11 threads, repeated the scratch session's global-route figures exactly.
+
 Worst endpoints on the global routes::
 
   -35.6 req2_data[24]                 u_distributor.g_port[2].entry[72]_reg
