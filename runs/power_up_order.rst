@@ -101,6 +101,11 @@ Results
      - lines 99.61% (1,027 of 1,031), branches 99.49%; mutants 27 of 30
        and 19 of 20, the same four survivors as before
 
+The signoff command's gate-level simulation (``--only gatesim -j 2``) of
+the synthesized netlist of this RTL passes all 12 runs from three random
+start states and from all ones; its final netlist does not exist yet, so
+that item of the check ends in an error.
+
 Times on this machine: the netlist reset check takes about 29 s of
 synthesis, 11 s of compiling and 5 s of simulation; the power-up check
 about 12 s for 16 trials.
