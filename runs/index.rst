@@ -1076,3 +1076,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - not routed
      - 
      - :doc:`top_mended`
+   * - route stage of the top with the bug fixes
+     - 9b67dc9
+     - s2ac_top
+     - detailed routing, 16 iterations (11 threads, alone)
+     - -35.6 on global routes, -73.2 extracted
+     - -979 on global routes, -10,878 extracted
+     - -9.1 on global routes, -23.7 extracted
+     - 0
+     - 4 (M5 spacing to the straps); 20,571 after the first iteration
+     - 
+     - :doc:`top_mended`

@@ -127,10 +127,47 @@ response ports lost instead (``walk_req_ready`` to ``walk_req_data``
 -70.3 ps, ``walk_rsp_data[0]`` to ``walk_rsp_ready`` -65.7 ps). Not in the
 flow.
 
+Route stage
+-----------
+
+The route stage then ran by make, alone on the machine at 11 threads
+(flow of 9b67dc9, the same route settings as b1ba66c), and wrote the routed
+database: global routes as above, then sixteen iterations of detailed
+routing in 79 minutes, peak 37.0 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6 to 15
+   * - Markers
+     - 20,571
+     - 1,930
+     - 1,061
+     - 45
+     - 25
+     - 25
+     - 4
+
+The first iteration took 25 minutes, the second 31, the third 12, and the
+thirteen others 11 together. The four markers left are M5 spacing between
+signal wires and the supply straps, two of them at pins on the die edge
+(``scan_out[4]``, ``walk_req_data[17]``). Extracted, the routed database
+reads -73.2 ps of setup (TNS -10,878 ps) and -23.7 ps of hold at the start
+of the ECO stage, against -35.6 ps on the global routes.
+
+.. image:: s2ac_top_mended_route.png
+
 Not run
 -------
 
-Detailed routing, extraction, the ECO stage, the final report, flat timing
-with the new shift-mode case, and the sign-off run of the top: no routed
-top exists for the RTL of 345c33e. The ECO B script needs a routed base and
-has not been applied to the mended base.
+At this record's commit the ECO stage was running on the routed database;
+its result, the final report, flat timing with the new shift-mode case and
+the sign-off run of the top are not recorded here. The ECO B script needs
+a routed base and has not been applied to the mended base.
