@@ -103,7 +103,11 @@ b1ba66c, `runs/top_mended.rst`): it places at +1.4 ps, its tree ends at
 their input budget counts from the registers' mean clock arrival, and the
 port entry registers sit behind gates hung early. A clock branch of its own
 for the loop's registers, in two forms, and the port entry gates hung at
-their registers' time were tried at the tree and not kept. The partition
+their registers' time were tried at the tree and not kept. Its route stage, run
+alone at 11 threads, routed it to 4 markers in sixteen iterations and 79
+minutes of detailed routing (20,571 after the first), and the extracted
+database reads -73.2 ps of setup and -23.7 ps of hold before the ECO
+stage. The partition
 clock pins end the tree stage 120 to 210 ps after their wanted arrival,
 because the hang counts neither the feed wire nor the buffers that the
 clock net repair puts on it. The routed top of
@@ -207,7 +211,7 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top +1.4 ps on the closed partition's views (b1ba66c, with the bug fixes; -0.1 ps on 506e812) | placements of both levels | met |
 | Setup and hold after routing, every mode and corner | partition +17.4 ps setup at SS, +7.3 ps hold (sign-off of 4f37eda); top -625.7 ps and -292.2 ps (sign-off), -443.8 ps and -87.2 ps at FF in the flow's final report of cfead5d | sign-off runs of both levels; top run of cfead5d | open |
 | Clock slew and port register skew | partition met (sign-off of 4f37eda); top skew 147.5 ps (limit 47.15) | sign-off runs of both levels | open |
-| Detailed routing without violations | partition none after seven iterations and the timing ECO (4f37eda); top 67 after sixteen iterations, all on M4 and M5, no database written | second pass; top placement spread in its regions (route stage of f94eec4) | open |
+| Detailed routing without violations | partition none after seven iterations and the timing ECO (4f37eda); top 4 after sixteen iterations (M5 spacing to the supply straps), database written | second pass; route stage of the top with the bug fixes (9b67dc9, `runs/top_mended.rst`) | open at the top |
 | DRC and LVS | partition clean in sign-off of 4f37eda (the deck ran on 36 of 110 windows); top 15 of 18 rules failing and 1,331 shorts | sign-off runs of both levels | open |
 | Static IR drop at most 1.5% per level, 3% in all | partition passes sign-off's IR check (second pass) and the own check (0.72%); top 9.73% on VSS in sign-off (run of 1cf83c0), 2.09% in the own check of the top of cfead5d, 1.17% (VDD and VSS) in the own check of the routed top of e4acca1, 1.53% at its partition pins with the partition's own | sign-off runs; own IR check | open at the top |
 | Sign-off of both levels | partition SIGNOFF PASS, 29 passed (4f37eda), its ECO A revision SIGNOFF PASS, 30 passed (b582e20); top SIGNOFF FAIL, 19 passed (1cf83c0) | whole runs with `--record` | open |
