@@ -103,8 +103,8 @@ b1ba66c, `runs/top_mended.rst`): it places at +1.4 ps, its tree ends at
 their input budget counts from the registers' mean clock arrival, and the
 port entry registers sit behind gates hung early. A clock branch of its own
 for the loop's registers, in two forms, and the port entry gates hung at
-their registers' time were tried at the tree and not kept. Its route stage, run
-alone at 11 threads, routed it to 4 markers in sixteen iterations and 79
+their registers' time were tried at the tree and not kept. The top's route
+stage, run alone at 11 threads, routed it to 4 markers in sixteen iterations and 79
 minutes of detailed routing (20,571 after the first), and the extracted
 database reads -73.2 ps of setup and -23.7 ps of hold before the ECO
 stage. The partition
@@ -285,11 +285,12 @@ Open, each listed in `signoff/pending` with its figure:
   loop's registers, with and without the loop's gates, and the port entry
   gates hung late were tried at the tree and not kept
   (`runs/top_mended.rst`).
-- The top has not been laid out and signed off with the bug fixes of
-  345c33e: its layout reached global routing, so its routed timing, flat
-  timing in both modes with the registers behind clock gates now timed in
-  shift mode, its sign-off run, and the ECO B script on a routed base of
-  that RTL are open.
+- The top has not been signed off with the bug fixes of 345c33e: its
+  route stage wrote a routed database with 4 markers, which reads -73.2 ps
+  of setup and -23.7 ps of hold extracted; its ECO stage, final report,
+  flat timing in both modes (with the registers behind clock gates now
+  timed in shift mode), its sign-off run and the ECO B script on a routed
+  base of that RTL are open.
 - The top's IR drop (VSS 9.73% in sign-off, run of 1cf83c0). Its cause was
   found: the partition grid's 1.0 um halo left the channels' top-row rail
   without a via stack to the straps. The grid halo is now 0.5 um, and the
