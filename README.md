@@ -107,7 +107,8 @@ their registers' time were tried at the tree and not kept. The top's route
 stage, run alone at 11 threads, routed it to 4 markers in sixteen iterations and 79
 minutes of detailed routing (20,571 after the first), and the extracted
 database reads -73.2 ps of setup and -23.7 ps of hold before the ECO
-stage. The partition
+stage, whose sizing and 420 hold buffers take it to -11.6 ps and +8.0 ps
+before it routes the changed nets. The partition
 clock pins end the tree stage 120 to 210 ps after their wanted arrival,
 because the hang counts neither the feed wire nor the buffers that the
 clock net repair puts on it. The routed top of
@@ -287,7 +288,9 @@ Open, each listed in `signoff/pending` with its figure:
   (`runs/top_mended.rst`).
 - The top has not been signed off with the bug fixes of 345c33e: its
   route stage wrote a routed database with 4 markers, which reads -73.2 ps
-  of setup and -23.7 ps of hold extracted; its ECO stage, final report,
+  of setup and -23.7 ps of hold extracted, and its ECO stage repairs that
+  to -11.6 ps and +8.0 ps before routing; the ECO stage's routed result,
+  its final report,
   flat timing in both modes (with the registers behind clock gates now
   timed in shift mode), its sign-off run and the ECO B script on a routed
   base of that RTL are open.
