@@ -184,10 +184,66 @@ Setup repair took the worst path from -73.2 ps (a parking SRAM's address
 pin, then the table's state registers) to -27.6 ps in 290 iterations and
 ended on a port entry register of the distributor.
 
+The ECO stage's detailed routing then stopped at its third iteration
+(5,657 markers after the first, 1,147 after the second) on a pin without an
+access point, on a net that the stage had not changed, and wrote no
+database::
+
+  [ERROR DRT-1231] Pin u_distributor.fill_head_data\[213\]_reg/SI does not have access point
+  Error: eco.tcl, 237 DRT-1231
+
+The known remedy, not yet in ``flow/eco.tcl``, is to destroy the named
+net's wires too and route again.
+
+Flat timing of the routed database
+----------------------------------
+
+``scripts/flat_timing.tcl`` ran on the route stage's database before its
+ECO stage: its netlist written from ``5_2_route.odb`` and the ECO stage's
+extraction of it, with the closed partition's final netlist and SPEF, in a
+scratch build folder (``S2AC_FLAT_BUILD``). It is the first run of the
+check with the shift-mode case on the scan flops, and every register is
+clocked in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Unclocked registers
+   * - func SS
+     - -73.2
+     - -28.6
+     - 0 of 25,028
+   * - func FF
+     - +193.0
+     - -24.0
+     - 0 of 25,028
+   * - shift SS
+     - +1,858.4
+     - -28.6
+     - 0 of 25,028
+   * - shift FF
+     - +2,101.5
+     - -24.0
+     - 0 of 25,028
+   * - shift SS, case left on the ``scan_en`` port (fault test)
+     - +1,885.3
+     - -5.1
+     - 14,460 of 25,028, check fails
+
+In shift mode the case went to 24,997 scan enable pins and left the 252
+clock gates' SE pins free. With the case on the port, shift hold read
+-5.1 ps on the 10,568 registers that it still timed, against -28.6 ps on all
+of them. The skew over every level is 200.9 ps at SS and 102.9 ps at FF;
+the four partition copies' mean arrivals lie 80.8 ps apart at SS
+(449.7 to 530.5 ps). No net with a load lacks parasitics.
+
 Not run
 -------
 
-At this record's commit the ECO stage was routing its 3,772 changed nets;
-its routed result, the final report, flat timing with the new shift-mode
-case and the sign-off run of the top are not recorded here. The ECO B script needs
+The ECO stage's routed result, the final report and the sign-off run of
+the top. The ECO B script needs a routed base and has not been applied to
+the mended base. The ECO B script needs
 a routed base and has not been applied to the mended base.
