@@ -186,7 +186,7 @@ ended on a port entry register of the distributor.
 
 The ECO stage's detailed routing then stopped at its third iteration
 (5,657 markers after the first, 1,147 after the second) on a pin without an
-access point, on a net that the stage had not changed, and wrote no
+access point, the scan input of a distributor register, and wrote no
 database::
 
   [ERROR DRT-1231] Pin u_distributor.fill_head_data\[213\]_reg/SI does not have access point

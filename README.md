@@ -108,7 +108,8 @@ stage, run alone at 11 threads, routed it to 4 markers in sixteen iterations and
 minutes of detailed routing (20,571 after the first), and the extracted
 database reads -73.2 ps of setup and -23.7 ps of hold before the ECO
 stage, whose sizing and 420 hold buffers take it to -11.6 ps and +8.0 ps
-before it routes the changed nets. The partition
+before it routes the changed nets; that routing stopped on a pin without
+an access point (DRT-1231) and wrote no database. The partition
 clock pins end the tree stage 120 to 210 ps after their wanted arrival,
 because the hang counts neither the feed wire nor the buffers that the
 clock net repair puts on it. The routed top of
@@ -216,7 +217,7 @@ does not trace (scan chains, the IR split between levels, flat timing).
 | DRC and LVS | partition clean in sign-off of 4f37eda (the deck ran on 36 of 110 windows); top 15 of 18 rules failing and 1,331 shorts | sign-off runs of both levels | open |
 | Static IR drop at most 1.5% per level, 3% in all | partition passes sign-off's IR check (second pass) and the own check (0.72%); top 9.73% on VSS in sign-off (run of 1cf83c0), 2.09% in the own check of the top of cfead5d, 1.17% (VDD and VSS) in the own check of the routed top of e4acca1, 1.53% at its partition pins with the partition's own | sign-off runs; own IR check | open at the top |
 | Sign-off of both levels | partition SIGNOFF PASS, 29 passed (4f37eda), its ECO A revision SIGNOFF PASS, 30 passed (b582e20); top SIGNOFF FAIL, 19 passed (1cf83c0) | whole runs with `--record` | open |
-| Flat timing in both modes at SS and FF | func -443.8 ps setup and -116.9 ps hold at SS, -92.9 ps hold at FF; shift -56.6 ps hold at SS, with the registers behind clock gates then untimed; skew over every level 139.3 ps | flat timing of the top of cfead5d on the second pass's partition | open |
+| Flat timing in both modes at SS and FF | func -73.2 ps setup and -28.6 ps hold at SS, -24.0 ps hold at FF; shift -28.6 ps hold at SS and -24.0 ps at FF, every one of 25,028 registers clocked; skew over every level 200.9 ps at SS | flat timing of the routed top with the bug fixes before its ECO stage (route stage of 9b67dc9, `runs/top_mended.rst`) | open |
 
 Closed: the specification and its protocol model check, the full-size RTL of
 every unit, the self-checking bench (twelve runs, all passing, with directed
@@ -289,7 +290,11 @@ Open, each listed in `signoff/pending` with its figure:
 - The top has not been signed off with the bug fixes of 345c33e: its
   route stage wrote a routed database with 4 markers, which reads -73.2 ps
   of setup and -23.7 ps of hold extracted, and its ECO stage repairs that
-  to -11.6 ps and +8.0 ps before routing; the ECO stage's routed result,
+  to -11.6 ps and +8.0 ps before routing, but its detailed routing stopped
+  at its third iteration on a pin without an access point (DRT-1231) and
+  wrote no database. Flat timing of the route stage's database clocks all
+  25,028 registers in both modes and reads -73.2 ps setup and -28.6 ps hold
+  at SS. The ECO stage's routed result,
   its final report,
   flat timing in both modes (with the registers behind clock gates now
   timed in shift mode), its sign-off run and the ECO B script on a routed
