@@ -1087,3 +1087,25 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 4 (M5 spacing to the straps); 20,571 after the first iteration
      - 
      - :doc:`top_mended`
+   * - ECO stage of the routed top with the bug fixes
+     - 9b67dc9
+     - s2ac_top
+     - extraction, sizing and hold repair, detailed routing of 3,772 nets stopped by DRT-1231 at its third iteration; no database
+     - -73.2 extracted, -11.6 after repair (estimated)
+     - -10,878 extracted, -29.4 after repair
+     - -23.7 extracted, +8.0 after repair
+     - 
+     - 1,147 after the second iteration
+     - 1,293 cells added, 505 resized
+     - :doc:`top_mended`
+   * - flat timing of the routed top with the bug fixes
+     - 9b67dc9
+     - s2ac_top with four partitions
+     - route stage's database, extracted, before the ECO stage
+     - -73.2 func SS
+     - 
+     - -28.6 func and shift SS, -24.0 FF
+     - 
+     - 4 (route stage)
+     - 25,028 registers, all clocked in both modes
+     - :doc:`top_mended`
