@@ -125,14 +125,25 @@ if {[info exists repair_chain_min_length]} {
 # Setup is repaired by sizing, pin swaps and Vt only, so that no net of the
 # routed database is split by a new buffer. Hold repair adds delay buffers.
 # A level may bound the setup repair's iterations and the share of failing
-# endpoints that it works on (in percent; by default all of them).
+# endpoints that it works on (in percent; by default all of them), and give
+# it a margin of its own.
 if {![info exists eco_setup_repair_args]} {
   set eco_setup_repair_args {}
 }
 if {![info exists eco_setup_repair_tns]} {
   set eco_setup_repair_tns 100
 }
-repair_timing -setup -setup_margin $setup_margin -repair_tns $eco_setup_repair_tns -sequence "sizeup,swap,vt_swap" {*}$eco_setup_repair_args
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin $setup_margin
+}
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_repair_tns -sequence "sizeup,swap,vt_swap" {*}$eco_setup_repair_args
+# A level that routes every net again (below) may also buffer and clone for
+# what sizing left: no wire of the routed database is then kept.
+if {[info exists eco_full_reroute] && $eco_full_reroute && [info exists eco_setup_rebuffer_args]} {
+  report_slack sized
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_repair_tns \
+    -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split" {*}$eco_setup_rebuffer_args
+}
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 report_slack repaired
 
@@ -212,6 +223,25 @@ if {[info exists eco_reroute_marker_nets] && $eco_reroute_marker_nets && [file t
   puts "eco: $rerouted nets with markers of the route stage routed again, $unruled of them off the wide rule"
 }
 
+# Route every net again, on its global route
+# On the top, the changed nets' detailed routing took the router's first two
+# iterations across the whole die as a full routing does (23 and 22 minutes
+# against 25 and 31), and then stopped on a pin without access point
+# (DRT-1231). A level may have every signal wire taken off, so that the
+# router starts from the guides as the route stage did.
+if {[info exists eco_full_reroute] && $eco_full_reroute} {
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+  puts "eco: every signal net to route again, $unwired wires taken off"
+}
+
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -234,7 +264,42 @@ if {![info exists eco_droute_end_iter]} {
 if {[info exists ::env(S2AC_ECO_END_ITER)]} {
   set eco_droute_end_iter $::env(S2AC_ECO_END_ITER)
 }
-detailed_route -output_drc $drc_report -droute_end_iter $eco_droute_end_iter -verbose 1
+# A pin without access point (DRT-1231) stops the router, also on a net that
+# was not touched. The net of each such pin loses its wires too, and the
+# router starts again, a bounded number of times.
+if {![info exists eco_access_retries]} {
+  set eco_access_retries 3
+}
+proc eco_detailed_route {} {
+  upvar #0 drc_report drc_report eco_droute_end_iter eco_droute_end_iter
+  detailed_route -output_drc $drc_report -droute_end_iter $eco_droute_end_iter -verbose 1
+}
+for {set attempt 0} {1} {incr attempt} {
+  set router_output ""
+  if {![catch {tee -variable router_output eco_detailed_route} message]} break
+  if {$message ne "DRT-1231" || $attempt >= $eco_access_retries} {
+    error "eco: detailed routing stopped: $message"
+  }
+  if {![regexp {Pin (\S+) does not have access point} $router_output -> pin_name]} {
+    error "eco: DRT-1231 without a pin name in the router's output"
+  }
+  set pin_name [string map {\\ {}} $pin_name]
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  set iterm NULL
+  if {$inst ne "NULL"} {
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  }
+  if {$iterm eq "NULL"} {
+    error "eco: DRT-1231 pin $pin_name is not in the database"
+  }
+  set net [$iterm getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "eco: pin $pin_name had no access point, net [$net getName] routed again (attempt [expr {$attempt + 2}])"
+}
 puts "eco: detailed route violations [count_router_markers $drc_report]"
 puts "eco: placement and routing took [expr {[clock seconds] - $started}] s"
 

@@ -274,7 +274,17 @@ set droute_end_iter 15
 
 # Timing ECO on the routed database
 set eco_stage 1
-set eco_droute_end_iter 12
+# On the routed top of 345c33e the ECO stage's detailed routing of its 3,772
+# changed nets took 23 and 22 minutes for its first two iterations, as long
+# as a full routing's, and then stopped on DRT-1231. The stage now takes
+# every signal wire off and routes from the global routes, with the route
+# stage's iteration limit, and may then also buffer for setup. Sizing alone
+# took setup from -73.2 to -11.6 ps there; the margin allows for the new
+# wires, which differ from the extracted ones.
+set eco_full_reroute 1
+set eco_droute_end_iter $droute_end_iter
+set eco_setup_margin 5
+set eco_setup_rebuffer_args {-max_iterations 150 -verbose}
 # The top's routed database starts with hundreds of endpoints that miss
 # setup, so the ECO stage's setup repair was to be bounded like the one after
 # the tree (setup repair arguments). The bound does not hold there: on the
