@@ -280,8 +280,9 @@ set eco_stage 1
 # every signal wire off and routes from the global routes, with the route
 # stage's iteration limit, and may then also buffer for setup. Sizing alone
 # took setup from -73.2 to -11.6 ps there; the margin allows for the new
-# wires, which differ from the extracted ones.
-set eco_full_reroute 1
+# wires, which differ from the extracted ones. A functional ECO (an edit
+# script) keeps the wires of the nets that it does not touch.
+set eco_full_reroute [expr {![info exists ::env(S2AC_ECO_EDIT)]}]
 set eco_droute_end_iter $droute_end_iter
 set eco_setup_margin 5
 set eco_setup_rebuffer_args {-max_iterations 150 -verbose}
