@@ -74,6 +74,109 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Move port pins off the supply straps
+# The floorplan places the ports before the grid exists, and the top's M5
+# straps reach the die edge, where 15 of its M5 pins overlapped a strap and
+# 13 more stood closer than the wide-metal spacing (route stage of 9b67dc9).
+# Each such pin moves along its edge by whole tracks to the nearest place
+# clear of every strap and other pin, and its net loses its wires.
+proc supply_shapes {block layer} {
+  set shapes {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] eq $layer} {
+          lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+proc box_gap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {max($bx0 - $ax1, $ax0 - $bx1, $by0 - $ay1, $ay0 - $by1)}]
+}
+proc pin_clearance {box shapes pins strap_spacing pin_spacing} {
+  foreach shape $shapes {
+    if {[box_gap $box $shape] < $strap_spacing} {
+      return 0
+    }
+  }
+  foreach other $pins {
+    if {[box_gap $box $other] < $pin_spacing} {
+      return 0
+    }
+  }
+  return 1
+}
+set moved_pin_nets {}
+set dbu [$block getDbUnitsPerMicron]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] isSpecial]} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+          lappend pins [list $bterm [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        }
+      }
+    }
+  }
+  if {![llength $pins]} continue
+  set shapes [supply_shapes $block $layer]
+  set pitch [$layer getPitch]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  foreach entry $pins {
+    lassign $entry bterm box
+    lassign $box x0 y0 x1 y1
+    set strap_spacing [$layer getSpacing [expr {max($x1 - $x0, $y1 - $y0)}] 0]
+    set strap_spacing [expr {max($strap_spacing, [$layer getSpacing [expr {10 * $pitch}] [expr {10 * $pitch}]])}]
+    set pin_spacing [expr {2 * [$layer getSpacing]}]
+    set others {}
+    foreach other $pins {
+      if {[lindex $other 0] ne $bterm} {
+        lappend others [lindex $other 1]
+      }
+    }
+    if {[pin_clearance $box $shapes $others $strap_spacing $pin_spacing]} continue
+    set placed 0
+    for {set step 1} {$step <= 20 && !$placed} {incr step} {
+      foreach sign {1 -1} {
+        set shift [expr {$sign * $step * $pitch}]
+        if {$vertical} {
+          set candidate [list [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1]
+        } else {
+          set candidate [list $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]
+        }
+        if {![pin_clearance $candidate $shapes $others $strap_spacing $pin_spacing]} continue
+        lassign $candidate cx0 cy0 cx1 cy1
+        place_pin -pin_name [$bterm getName] -layer [$layer getName] \
+          -location [list [expr {($cx0 + $cx1) / 2.0 / $dbu}] [expr {($cy0 + $cy1) / 2.0 / $dbu}]] \
+          -pin_size [list [expr {($cx1 - $cx0) / double($dbu)}] [expr {($cy1 - $cy0) / double($dbu)}]]
+        set net [$bterm getNet]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+        lappend moved_pin_nets [$net getName]
+        set index [lsearch -exact -index 0 $pins $bterm]
+        lset pins $index 1 $candidate
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      error "eco: no clear place within 20 tracks for pin [$bterm getName] on [$layer getName]"
+    }
+  }
+}
+puts "eco: [llength $moved_pin_nets] port pins moved off the supply straps"
+
 # Start incremental global routing
 # The routed database keeps no guides, so the start routes every net once.
 # Nets that keep their wires are left alone by the detailed router.
@@ -166,9 +269,10 @@ global_connect
 
 # Take the wires off each net whose pins changed or moved
 set after [net_signatures $block]
-set changed {}
+set changed $moved_pin_nets
 dict for {name signature} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $signature} continue
+  if {$name in $moved_pin_nets} continue
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
