@@ -23,7 +23,7 @@ s2ac_bank_eco,excepted_endpoints,0
 s2ac_bank_eco,exceptions,2
 s2ac_bank_eco,hold_slack_ns,0.007885
 s2ac_bank_eco,period_ns,0.943
-s2ac_bank_eco,power_mw,42.468
+s2ac_bank_eco,power_mw,42.4575
 s2ac_bank_eco,setup_slack_ns,0.01755
 s2ac_bank_eco,synth_cells,13717
 s2ac_bank_eco,timed_endpoints,15912
