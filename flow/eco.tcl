@@ -78,8 +78,9 @@ foreach inst [$block getInsts] {
 # The floorplan places the ports before the grid exists, and the top's M5
 # straps reach the die edge, where 15 of its M5 pins overlapped a strap and
 # 13 more stood closer than the wide-metal spacing (route stage of 9b67dc9).
-# Each such pin moves along its edge by whole tracks to the nearest place
-# clear of every strap and other pin, and its net loses its wires.
+# On a level that asks for it, each such pin moves along its edge by whole
+# tracks to the nearest place clear of every strap and other pin, and its net
+# loses its wires.
 proc supply_shapes {block layer} {
   set shapes {}
   foreach net [$block getNets] {
@@ -114,7 +115,11 @@ proc pin_clearance {box shapes pins strap_spacing pin_spacing} {
 }
 set moved_pin_nets {}
 set dbu [$block getDbUnitsPerMicron]
-foreach layer [[ord::get_db_tech] getLayers] {
+set pin_layers {}
+if {[info exists eco_move_pins] && $eco_move_pins} {
+  set pin_layers [[ord::get_db_tech] getLayers]
+}
+foreach layer $pin_layers {
   if {[$layer getType] ne "ROUTING"} continue
   set pins {}
   foreach bterm [$block getBTerms] {

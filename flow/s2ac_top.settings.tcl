@@ -283,6 +283,9 @@ set eco_stage 1
 # wires, which differ from the extracted ones. A functional ECO (an edit
 # script) keeps the wires of the nets that it does not touch.
 set eco_full_reroute [expr {![info exists ::env(S2AC_ECO_EDIT)]}]
+# The top's M5 straps reach the die edge, where 28 port pins touched or
+# crowded them, so the ECO stage moves those pins to clear tracks.
+set eco_move_pins 1
 set eco_droute_end_iter $droute_end_iter
 set eco_setup_margin 5
 set eco_setup_rebuffer_args {-max_iterations 150 -verbose}
