@@ -42,7 +42,7 @@ PARTITION_GDS_s2ac_top := $(BUILD)/s2ac_bank/6_final.gds
 PARTITION_REPORT_s2ac_top := flow/partition.tcl $(BUILD)/s2ac_bank/reports/partition_latency.txt
 
 # A level whose settings turn on the ECO stage finishes the ECO database
-$(foreach level,$(LEVELS),$(eval ROUTED_$(level) := $(if $(shell grep -s '^set eco_stage 1' flow/$(level).settings.tcl),5_3_eco.odb,5_2_route.odb)))
+$(foreach level,$(LEVELS),$(eval ROUTED_$(level) := $(if $(shell grep -s '^set eco_stage 1' flow/$(level).settings.tcl),$(if $(shell grep -s '^set eco_rounds 2' flow/$(level).settings.tcl),5_4_eco.odb,5_3_eco.odb),5_2_route.odb)))
 
 # Stage inputs
 define level_stamps
@@ -54,6 +54,7 @@ $(call stamp,$(1),place,flow/place.tcl flow/scan.tcl $(FLOW_COMMON) flow/$(1).se
 $(call stamp,$(1),cts,flow/cts.tcl flow/clock_pad.tcl flow/clock_gates.tcl flow/hold.tcl flow/repair.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/4_place.odb $(PARTITION_REPORT_$(1)))
 $(call stamp,$(1),route,flow/route.tcl flow/routing_layers.tcl flow/hold.tcl flow/repair.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/5_1_cts.odb)
 $(call stamp,$(1),eco,flow/eco.tcl flow/routing_layers.tcl flow/repair.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/5_2_route.odb)
+$(call stamp,$(1),eco2,flow/eco.tcl flow/routing_layers.tcl flow/repair.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/5_3_eco.odb)
 $(call stamp,$(1),finish,flow/finish.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc $(BUILD)/$(1)/$(ROUTED_$(1)))
 $(call stamp,$(1),report,flow/finish.tcl flow/shift_case.tcl $(FLOW_COMMON) flow/$(1).settings.tcl constraints/$(1).func.sdc constraints/$(1).shift.sdc $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef)
 $(call stamp,$(1),gds,$(BUILD)/$(1)/6_final.def $(PARTITION_GDS_$(1)) $(PARTITION_VIEWS_$(1)))
@@ -98,6 +99,13 @@ $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/stamps/eco.sum
 	@echo "eco: $*"
 	@$(call run_openroad,$*,eco,S2AC_STEP=extract,_extract)
 	@$(call run_openroad,$*,eco)
+
+# A second ECO round starts from the first one's database and routes only
+# what it changes
+$(BUILD)/%/5_4_eco.odb: $(BUILD)/%/stamps/eco2.sum
+	@echo "eco, second round: $*"
+	@$(call run_openroad,$*,eco,S2AC_STEP=extract S2AC_ECO_START=$(BUILD)/$*/5_3_eco.odb,_round2_extract)
+	@$(call run_openroad,$*,eco,S2AC_ECO_START=$(BUILD)/$*/5_3_eco.odb S2AC_ECO_OUTPUT=5_4_eco,_round2)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/finish.sum
 	@echo "finish: $*"

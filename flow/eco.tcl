@@ -8,6 +8,10 @@ if {[info exists ::env(S2AC_ECO_START)]} {
   set start $::env(S2AC_ECO_START)
 }
 set start_spef [file rootname $start].spef
+set output 5_3_eco
+if {[info exists ::env(S2AC_ECO_OUTPUT)]} {
+  set output $::env(S2AC_ECO_OUTPUT)
+}
 if {[info exists ::env(S2AC_ECO_SPEF)]} {
   set start_spef $::env(S2AC_ECO_SPEF)
 }
@@ -241,18 +245,31 @@ if {![info exists eco_setup_repair_args]} {
 if {![info exists eco_setup_repair_tns]} {
   set eco_setup_repair_tns 100
 }
+# Only a round on the route stage's database routes every net again. A
+# later round keeps the wires and repairs at margins of its own, so that it
+# changes few nets.
+set full_reroute [expr {[info exists eco_full_reroute] && $eco_full_reroute && [file tail $start] eq "5_2_route.odb"}]
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin $setup_margin
+}
+set eco_hold_margin $hold_margin
+if {!$full_reroute && [file tail $start] eq "5_3_eco.odb"} {
+  if {[info exists eco_round_setup_margin]} {
+    set eco_setup_margin $eco_round_setup_margin
+  }
+  if {[info exists eco_round_hold_margin]} {
+    set eco_hold_margin $eco_round_hold_margin
+  }
 }
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_repair_tns -sequence "sizeup,swap,vt_swap" {*}$eco_setup_repair_args
 # A level that routes every net again (below) may also buffer and clone for
 # what sizing left: no wire of the routed database is then kept.
-if {[info exists eco_full_reroute] && $eco_full_reroute && [info exists eco_setup_rebuffer_args]} {
+if {$full_reroute && [info exists eco_setup_rebuffer_args]} {
   report_slack sized
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_repair_tns \
     -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split" {*}$eco_setup_rebuffer_args
 }
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 report_slack repaired
 
 # Legalize new and resized cells only
@@ -338,7 +355,7 @@ if {[info exists eco_reroute_marker_nets] && $eco_reroute_marker_nets && [file t
 # against 25 and 31), and then stopped on a pin without access point
 # (DRT-1231). A level may have every signal wire taken off, so that the
 # router starts from the guides as the route stage did.
-if {[info exists eco_full_reroute] && $eco_full_reroute} {
+if {$full_reroute} {
   set unwired 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -415,14 +432,14 @@ puts "eco: placement and routing took [expr {[clock seconds] - $started}] s"
 # Fill again
 filler_placement $filler_masters
 global_connect
-save_stage 5_3_eco.odb
+save_stage $output.odb
 
 # Slack on the new wires
 # The database is saved first, because extraction rewrites the wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/5_3_eco.spef
+write_spef $build_dir/$output.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/5_3_eco.spef
+  read_spef -corner $corner $build_dir/$output.spef
 }
 report_slack routed

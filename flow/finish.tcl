@@ -9,8 +9,10 @@ set spef $build_dir/6_final.spef
 # Fill, final views and parasitics
 if {$step eq "fill"} {
   # A level with the ECO stage, and every ECO build, finishes its ECO database
-  if {([info exists eco_stage] && $eco_stage) || [info exists ::env(S2AC_ECO_BUILD)]} {
+  if {[info exists ::env(S2AC_ECO_BUILD)]} {
     load_stage 5_3_eco.odb
+  } elseif {[info exists eco_stage] && $eco_stage} {
+    load_stage [expr {[info exists eco_rounds] && $eco_rounds == 2 ? "5_4_eco.odb" : "5_3_eco.odb"}]
   } else {
     load_stage 5_2_route.odb
   }

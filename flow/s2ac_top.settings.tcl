@@ -281,14 +281,22 @@ set eco_stage 1
 # stage's iteration limit, and may then also buffer for setup. Sizing alone
 # took setup from -73.2 to -11.6 ps there; the margin allows for the new
 # wires, which differ from the extracted ones. A functional ECO (an edit
-# script) keeps the wires of the nets that it does not touch.
-set eco_full_reroute [expr {![info exists ::env(S2AC_ECO_EDIT)]}]
+# script) and a second round keep the wires of the nets that they do not
+# touch.
+set eco_full_reroute 1
 # The top's M5 straps reach the die edge, where 28 port pins touched or
 # crowded them, so the ECO stage moves those pins to clear tracks.
 set eco_move_pins 1
 set eco_droute_end_iter $droute_end_iter
 set eco_setup_margin 5
 set eco_setup_rebuffer_args {-max_iterations 150 -verbose}
+# After the full routing, the final report read -1.4 ps of setup and -2.5 ps
+# of hold at FF on 20 walk response inputs (ECO stage of 5ce6f33). A second
+# round on the routed database repairs those at small margins and routes
+# only what it changes.
+set eco_rounds 2
+set eco_round_setup_margin 1
+set eco_round_hold_margin 3
 # The top's routed database starts with hundreds of endpoints that miss
 # setup, so the ECO stage's setup repair was to be bounded like the one after
 # the tree (setup repair arguments). The bound does not hold there: on the
