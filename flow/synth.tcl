@@ -42,7 +42,10 @@ foreach module [split [string trim [tee -q -s result.string select -list-mod s2a
 }
 
 # Map generic logic
-synth -flatten -top $design -run :fine
+# State machines keep their RTL encoding. Recoded one-hot, the register
+# slave's three state bits became five, which sign-off's RTL match reads as
+# 78 registers whose next states differ from the RTL.
+synth -flatten -top $design -nofsm -run :fine
 synth -top $design -run fine:check
 opt -purge
 
