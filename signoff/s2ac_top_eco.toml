@@ -78,6 +78,15 @@ lef = "$build/eco/s2ac_bank/s2ac_bank.lef"
 gds = "$build/eco/s2ac_bank/6_final.gds"
 lib = { slow = "$build/eco/s2ac_bank/s2ac_bank_slow.lib", fast = "$build/eco/s2ac_bank/s2ac_bank_fast.lib", typical = "$build/eco/s2ac_bank/s2ac_bank_typical.lib" }
 
+[[retimed]]
+registers = [
+  "u_distributor.g_port[1].entry[66]", "u_distributor.g_port[1].entry[140]",
+  "u_distributor.g_port[2].entry[67]", "u_distributor.g_port[2].entry[141]",
+  "u_distributor.g_port[3].entry[66]", "u_distributor.g_port[3].entry[67]",
+  "u_distributor.g_port[3].entry[140]", "u_distributor.g_port[3].entry[141]",
+]
+reason = "the port number bits of a port buffer's two entries that are 1; every write stores the port's own number, so synthesis replaces each of these registers with the constant 1"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
