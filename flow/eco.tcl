@@ -12,6 +12,7 @@ set output 5_3_eco
 if {[info exists ::env(S2AC_ECO_OUTPUT)]} {
   set output $::env(S2AC_ECO_OUTPUT)
 }
+set later_round [expr {[file tail $start] eq "5_3_eco.odb"}]
 if {[info exists ::env(S2AC_ECO_SPEF)]} {
   set start_spef $::env(S2AC_ECO_SPEF)
 }
@@ -226,6 +227,74 @@ foreach inst $constant_buffers {
 }
 puts "eco: [llength $constant_buffers] buffers on constant nets removed"
 
+# Give each load of a shared tie net a tie cell of its own
+# On the top one tie cell drove 166 constant pins across the die (fill
+# landing bits and parking SRAM write data), whose slew sign-off read as
+# 1.83 ns. A later round may put a tie cell beside each load instead.
+if {$later_round && [info exists eco_round_split_tie_nets] && $eco_round_split_tie_nets} {
+  set shared {}
+  foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend shared [list $inst $iterm]
+      }
+    }
+  }
+  set ties 0
+  foreach entry $shared {
+    lassign $entry tie output
+    set net [$output getNet]
+    set loads [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      dict lappend loads [[$iterm getInst] getName] $iterm
+    }
+    if {[dict size $loads] < 2} continue
+    set master [$tie getMaster]
+    set pin [[$output getMTerm] getName]
+    dict for {name iterms} $loads {
+      set new_tie [odb::dbInst_create $block $master eco_tie_$ties]
+      set new_net [odb::dbNet_create $block eco_tie_net_$ties]
+      [$new_tie findITerm $pin] connect $new_net
+      set box [[lindex $iterms 0] getBBox]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      $new_tie setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $new_tie setPlacementStatus PLACED
+      incr ties
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+  puts "eco: $ties tie cells placed beside the loads of shared tie nets"
+}
+
+# Buffer clock ports that drive their registers directly
+# Sign-off wants a buffer at each switching port. The tree stage builds no
+# tree for fabric_clk, whose port net reached its 93 registers unbuffered.
+if {$later_round && [info exists eco_round_port_buffers]} {
+  foreach {port master_name} $eco_round_port_buffers {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] eco_port_buffer_$port]
+    set buffered [odb::dbNet_create $block ${port}_buffered]
+    $buffered setSigType [$net getSigType]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "eco: $port buffered by $master_name"
+  }
+}
+
 # Remove chains of setup repair's buffers
 # Their merged nets have no parasitics until extraction after routing.
 if {[info exists repair_chain_min_length]} {
@@ -253,7 +322,7 @@ if {![info exists eco_setup_margin]} {
   set eco_setup_margin $setup_margin
 }
 set eco_hold_margin $hold_margin
-if {!$full_reroute && [file tail $start] eq "5_3_eco.odb"} {
+if {$later_round} {
   if {[info exists eco_round_setup_margin]} {
     set eco_setup_margin $eco_round_setup_margin
   }

@@ -292,11 +292,16 @@ set eco_setup_margin 5
 set eco_setup_rebuffer_args {-max_iterations 150 -verbose}
 # After the full routing, the final report read -1.4 ps of setup and -2.5 ps
 # of hold at FF on 20 walk response inputs (ECO stage of 5ce6f33). A second
-# round on the routed database repairs those at small margins and routes
-# only what it changes.
+# round on the routed database repairs those at margins of its own and
+# routes only what it changes.
 set eco_rounds 2
-set eco_round_setup_margin 1
-set eco_round_hold_margin 3
+# Sign-off of that database read output setup -3.6 ps, hold -3.5 ps at FF
+# and 96 pins over the slew limit on one tie net, and the fabric_clk port
+# drove its registers unbuffered.
+set eco_round_setup_margin 5
+set eco_round_hold_margin 6
+set eco_round_split_tie_nets 1
+set eco_round_port_buffers {fabric_clk BUFx12_ASAP7_75t_L}
 # The top's routed database starts with hundreds of endpoints that miss
 # setup, so the ECO stage's setup repair was to be bounded like the one after
 # the tree (setup repair arguments). The bound does not hold there: on the
