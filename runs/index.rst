@@ -1109,3 +1109,47 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 4 (route stage)
      - 25,028 registers, all clocked in both modes
      - :doc:`top_mended`
+   * - ECO stage of the top, first round (full routing)
+     - 5ce6f33
+     - s2ac_top
+     - 28 pins moved, sizing, buffering, 1,401 hold buffers, every net routed again, 16 iterations (11 threads, alone)
+     - -73.2 extracted at the start; -1.4 in the final report
+     - -1.4 in the final report
+     - -2.5 at FF in the final report
+     - 
+     - 2 (M5 spacing at the partition pin scan_in[3]); 20,494 after the first iteration
+     - 1,401 cells added, 573 resized
+     - :doc:`top_eco_signoff`
+   * - sign-off of the top's first ECO round
+     - 5ce6f33
+     - s2ac_top
+     - whole run, ended by the out-of-memory killer after 62 minutes
+     - -3.6 (output setup)
+     - 
+     - -3.5 at FF
+     - 
+     - M5.S.1: 2
+     - 22 checks passed before the stop
+     - :doc:`top_eco_signoff`
+   * - sign-off of the partition, rebuilt
+     - 58dc4ad
+     - s2ac_bank
+     - whole run with --record
+     - +17.4
+     - 0
+     - +7.3
+     - 
+     - 0 on the sample of windows
+     - SIGNOFF PASS, 29 passed
+     - :doc:`bank_floorplan`
+   * - sign-off of ECO A, rebuilt
+     - e1940a4
+     - s2ac_bank_eco
+     - whole run with --record
+     - +17.6
+     - 0
+     - +7.9
+     - 
+     - 0 on the sample of windows
+     - SIGNOFF PASS, 30 passed
+     - :doc:`eco_revision`
