@@ -478,7 +478,7 @@ for {set attempt 0} {1} {incr attempt} {
   if {![regexp {Pin (\S+) does not have access point} $router_output -> pin_name]} {
     error "eco: DRT-1231 without a pin name in the router's output"
   }
-  set pin_name [string map {\\ {}} $pin_name]
+  # The router prints the database's names, whose brackets keep their escapes
   set slash [string last / $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
   set iterm NULL
