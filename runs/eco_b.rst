@@ -326,3 +326,24 @@ chains, core chains of 1,402 and 1,403 flops. On that database and netlist:
 This is the edit alone: the stage's incremental routing, repair and fill
 did not run, so the scan check of the ECO level's final netlist
 (``make check-scan-eco``) is still to run on the ECO stage's own result.
+
+On the routed top with the bug fixes
+------------------------------------
+
+The edit alone ran again on the finished database of the first ECO round
+of the top with the bug fixes (flow of 5ce6f33, RTL of 345c33e), with the
+ECO revision's synthesis of the same RTL and flow, one thread, in a scratch
+session that legalizes the new cells with every other cell locked, as the
+stage does::
+
+  eco: all 10805 points of the ECO revision agree with the database in simulation
+  eco: 7 registers moved between chains
+  eco: core_clk chains 16,17,18,19,20,21,22 now hold 1403,1403,1402,1402,1402,1402,1402 flops
+  eco: B added 65 cells and 8 flops, moved 37 loads, removed 25 cells
+
+The target check (``scripts/check_targets.tcl``) on the edited database
+passes 26 of 26, and the scan shift simulation of its netlist with ECO A's
+final partition netlist in its four copies ends ``SCAN SHIFT PASS``: 24
+chains deliver the pattern after exactly their length (393 s). The stage's
+repair, routing and fill have not run on it, so the ECO level still has no
+layout.

@@ -165,4 +165,58 @@ for setup and 6 ps for hold, which the flow's own extraction reads 2 to
   eco: 31 cells added, 2 removed, 13 resized, 71 nets to route again
 
 A first start of it at 6 threads was ended by the out-of-memory killer
-beside the sign-off run. The second start, at 8 threads, ROUND2_RESULT
+beside the sign-off run. The second start, at 8 threads, routed for
+45 minutes (1,093 markers after its first iteration, 982 after its second)
+and then stopped on a pin without access point::
+
+  [ERROR DRT-1231] Pin u_distributor.g_channel\[0\].fill_entry\[199\]_reg/D does not have access point
+  Error: eco.tcl, 497 eco: DRT-1231 pin u_distributor.g_channel[0].fill_entry[199]_reg/D is not in the database
+
+The retry had stripped the escapes from the printed name, and the
+database keeps them, so it found no such pin and ended the round. Its test
+had used a name without brackets. The lookup now takes the printed name as
+it stands, tested on an escaped one (commit fc62e58). The round has not run
+again, so no ``5_4_eco.odb`` exists, and the finished top below is the
+first round's.
+
+.. image:: s2ac_top_eco_route.png
+
+Own checks of the first round's top
+-----------------------------------
+
+Flat timing (``make check-flat``) with the closed partition's final
+netlist and SPEF in its four copies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Unclocked registers
+     - Skew over every level (ps)
+   * - func SS
+     - -16.1
+     - +4.5
+     - 0 of 25,028
+     - 199.2
+   * - func FF
+     - +196.8
+     - -1.4
+     - 0 of 25,028
+     - 104.2
+   * - shift SS
+     - +1,860.8
+     - +4.5
+     - 0 of 25,028
+     - 199.2
+   * - shift FF
+     - +2,103.8
+     - -1.4
+     - 0 of 25,028
+     - 104.2
+
+The worst setup paths are the ``walk_req_data`` outputs (-16.1 ps at bit
+4, -8.8 and -7.8 ps at bits 15, 59 and 34). Sign-off of the top alone
+reads -3.6 ps at bit 4; the cause of the difference was not looked into. The SLVT share of the top with its partitions is 10.09% of 121,714
+cells (``make check-slvt-final``).

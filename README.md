@@ -61,9 +61,12 @@ pass all twelve runs with coverage and mutants at both levels. ECO A is one
 script on the closed partition (above). ECO B (`eco/s2ac_top_eco_b.tcl`)
 adds the eight count flops and a view of each fill buffer's head for the
 arbitration and copies the logic that then still differs from the ECO
-revision's synthesis. It was proved equivalent to that synthesis and passed
-the scan shift on the routed top of e4acca1 (`runs/eco_b.rst`). Its stage
-has not run on the current top.
+revision's synthesis. On the first ECO round's routed top, the edit alone (a scratch session
+without the stage's repair and routing) agrees with the ECO revision's
+synthesis at all 10,805 points, adds 65 cells and 8 flops, and passes the
+target check with core chains of 1,402 to 1,403 flops and the scan shift
+simulation (`runs/eco_b.rst`).
+Its stage, repair and routing have not run on the current top.
 
 The test command, `make ci`, runs the bench, coverage and mutants of both
 revisions at both levels, the partition through placement with its checks,
@@ -89,7 +92,7 @@ trace (scan chains, the IR split between levels, flat timing).
 | Port budgets (500, 380, 350/380, 1,100 ps) | constraints pass the early check at both levels | CI early checks | met in constraints |
 | Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
 | Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 1.69 (die 274.48 x 463.59 um) | placement of 3356e77 | met |
-| SLVT at most 32% of cells | bank 7.60% routed, top 6.18% of the routed top with its partitions | second pass; own SLVT check on the routed top | met |
+| SLVT at most 32% of cells | bank 7.60% routed; the routed top with its four partitions 10.09% of 121,714 cells | second pass; own SLVT check on the top's first ECO round (5ce6f33) | met |
 | Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top +1.4 ps on the closed partition's views (b1ba66c, with the bug fixes; -0.1 ps on 506e812) | placements of both levels | met |
 | Setup and hold after routing, every mode and corner | partition +17.4 ps setup at SS, +7.3 ps hold (sign-off of 4f37eda); top after the first ECO round: output setup -3.6 ps at SS, hold -3.5 ps at FF (sign-off), -1.4 ps and -2.5 ps in the flow's final report | sign-off runs; first ECO round of 5ce6f33 (`runs/top_eco_signoff.rst`) | open at the top |
 | Clock slew and port register skew | partition met (sign-off of 4f37eda); top not judged since the run of 1cf83c0 | sign-off runs | open at the top |
@@ -97,7 +100,7 @@ trace (scan chains, the IR split between levels, flat timing).
 | DRC and LVS | partition passes sign-off of 4f37eda on its sample of windows, but has an M5.S.1 error at its pin `scan_in[3]`, which the top's run found; top LVS passes, DRC fails M5.S.1 twice at the partition pin `scan_in[3]` of `u_bank1` (264 of 1,316 windows) | sign-off runs; first ECO round of 5ce6f33 | open |
 | Static IR drop at most 1.5% per level, 3% in all | partition passes sign-off's IR check and the own check (0.72%); top passes sign-off's IR check | sign-off runs of the second pass (partition) and of the top's first ECO round | met |
 | Sign-off of both levels | partition SIGNOFF PASS, 29 passed (4f37eda, and again on its rebuild), ECO A SIGNOFF PASS, 30 passed (e1940a4); top not signed off | whole runs with `--record` | open at the top |
-| Flat timing in both modes at SS and FF | func -73.2 ps setup and -28.6 ps hold at SS, -24.0 ps hold at FF; shift -28.6 ps hold at SS and -24.0 ps at FF, every one of 25,028 registers clocked; skew over every level 200.9 ps at SS | flat timing of the routed top with the bug fixes before its ECO stage (route stage of 9b67dc9, `runs/top_mended.rst`) | open |
+| Flat timing in both modes at SS and FF | func -16.1 ps setup at SS (walk_req_data outputs) and -1.4 ps hold at FF; shift -1.4 ps hold at FF; every one of 25,028 registers clocked; skew over every level 199.2 ps at SS | flat timing of the top's first ECO round (5ce6f33) with the closed partition | open |
 
 Closed: the specification and its protocol model check, the full-size RTL of
 every unit, the self-checking bench (twelve runs, all passing, with directed
