@@ -219,4 +219,9 @@ netlist and SPEF in its four copies:
 The worst setup paths are the ``walk_req_data`` outputs (-16.1 ps at bit
 4, -8.8 and -7.8 ps at bits 15, 59 and 34). Sign-off of the top alone
 reads -3.6 ps at bit 4; the cause of the difference was not looked into. The SLVT share of the top with its partitions is 10.09% of 121,714
-cells (``make check-slvt-final``).
+cells (``make check-slvt-final``). The project's IR split check passes: the
+top drops 7.48 mV on VDD (1.07%) and 8.16 mV on VSS (1.17%) against its
+1.5% share, and 1.53% at the partition pins with the partition's own drop,
+against 3.0%. The scan shift simulation of the final netlists passes on the
+partition (4 chains) and on the top with the partition netlist in its
+copies (24 chains, each after exactly its length).

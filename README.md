@@ -98,7 +98,7 @@ trace (scan chains, the IR split between levels, flat timing).
 | Clock slew and port register skew | partition met (sign-off of 4f37eda); top not judged since the run of 1cf83c0 | sign-off runs | open at the top |
 | Detailed routing without violations | partition none (4f37eda); top 2 markers, both at the partition pin `scan_in[3]` of `u_bank0`, which crowds the partition's own M5 straps | first ECO round of 5ce6f33 (`runs/top_eco_signoff.rst`) | open at the top |
 | DRC and LVS | partition passes sign-off of 4f37eda on its sample of windows, but has an M5.S.1 error at its pin `scan_in[3]`, which the top's run found; top LVS passes, DRC fails M5.S.1 twice at the partition pin `scan_in[3]` of `u_bank1` (264 of 1,316 windows) | sign-off runs; first ECO round of 5ce6f33 | open |
-| Static IR drop at most 1.5% per level, 3% in all | partition passes sign-off's IR check and the own check (0.72%); top passes sign-off's IR check | sign-off runs of the second pass (partition) and of the top's first ECO round | met |
+| Static IR drop at most 1.5% per level, 3% in all | partition 0.37% (own check), passes sign-off's IR check; top 1.17% on VSS (own check) and passes sign-off's IR check; 1.53% at the partition pins with the partition's own | own IR check and sign-off runs of the top's first ECO round (5ce6f33) | met |
 | Sign-off of both levels | partition SIGNOFF PASS, 29 passed (4f37eda, and again on its rebuild), ECO A SIGNOFF PASS, 30 passed (e1940a4); top not signed off | whole runs with `--record` | open at the top |
 | Flat timing in both modes at SS and FF | func -16.1 ps setup at SS (walk_req_data outputs) and -1.4 ps hold at FF; shift -1.4 ps hold at FF; every one of 25,028 registers clocked; skew over every level 199.2 ps at SS | flat timing of the top's first ECO round (5ce6f33) with the closed partition | open |
 
