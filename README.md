@@ -71,9 +71,9 @@ Its stage, repair and routing have not run on the current top.
 The test command, `make ci`, runs the bench, coverage and mutants of both
 revisions at both levels, the partition through placement with its checks,
 the early constraint checks and the project's own checks with their bad
-inputs. On a clean clone of cd41b99 with an empty HOME it ended with 24
-passed and 0 failed in 37 minutes held to four cores, which misses its
-20-minute aim (21 minutes without a core limit, `runs/ci_eco.rst`).
+inputs. On a clean clone of 96ef9e5 with an empty HOME it ended with 24
+passed and 0 failed in 26 minutes held to four cores beside a sign-off run
+of the top, which misses its 20-minute aim (`runs/ci_eco.rst`).
 
 The figures below come from the runs in `runs/index.rst`. Bench, coverage
 and mutant figures are from the CI of f724904, and for the top with the bug
