@@ -34,8 +34,13 @@ views (`runs/top_mended.rst`, `runs/top_eco_signoff.rst`). It places at
 it to 4 markers, which read -73.2 ps of setup and -23.7 ps of hold
 extracted. The ECO stage then moves 28 port pins off the supply straps,
 repairs setup by sizing and buffering and hold by 1,401 buffers, and routes
-every net again from the global routes, to 2 markers. A second round on
-that database mends what its sign-off run found. Sign-off of the first round passed LVS, IR drop, gate-level simulation and 19 other checks, and found output setup -3.6 ps, hold -3.5 ps at FF, 96 pins over the slew limit on one tie net and an unbuffered clock port, which the second round repairs; its run is in progress.
+every net again from the global routes, to 2 markers (flow of 5ce6f33).
+Its whole sign-off run (`--record`) SIGNOFF_LINE. LVS, IR drop, gate-level
+simulation (24 of 24), placement, grid, crossings and mutants pass. It
+misses output setup by 3.6 ps and hold at FF by 3.5 ps, and one tie net of
+166 pins breaks the slew limit. A second ECO round that mends those stopped
+on a pin without access point before it wrote its database, so the top as
+laid out is the first round's.
 
 The top's netlist is not yet final. Synthesis recoded the register slave's
 state machine one-hot, which sign-off's RTL match reads as 78 registers
@@ -95,7 +100,7 @@ trace (scan chains, the IR split between levels, flat timing).
 | SLVT at most 32% of cells | bank 7.60% routed; the routed top with its four partitions 10.09% of 121,714 cells | second pass; own SLVT check on the top's first ECO round (5ce6f33) | met |
 | Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top +1.4 ps on the closed partition's views (b1ba66c, with the bug fixes; -0.1 ps on 506e812) | placements of both levels | met |
 | Setup and hold after routing, every mode and corner | partition +17.4 ps setup at SS, +7.3 ps hold (sign-off of 4f37eda); top after the first ECO round: output setup -3.6 ps at SS, hold -3.5 ps at FF (sign-off), -1.4 ps and -2.5 ps in the flow's final report | sign-off runs; first ECO round of 5ce6f33 (`runs/top_eco_signoff.rst`) | open at the top |
-| Clock slew and port register skew | partition met (sign-off of 4f37eda); top not judged since the run of 1cf83c0 | sign-off runs | open at the top |
+| Clock slew and port register skew | partition met (sign-off of 4f37eda); top port register skew met, core_clk slew met, fabric_clk 187.35 ps at TT (limit 60) without a tree | sign-off runs; top's first ECO round (5ce6f33) | open at the top |
 | Detailed routing without violations | partition none (4f37eda); top 2 markers, both at the partition pin `scan_in[3]` of `u_bank0`, which crowds the partition's own M5 straps | first ECO round of 5ce6f33 (`runs/top_eco_signoff.rst`) | open at the top |
 | DRC and LVS | partition passes sign-off of 4f37eda on its sample of windows, but has an M5.S.1 error at its pin `scan_in[3]`, which the top's run found; top LVS passes, DRC fails M5.S.1 twice at the partition pin `scan_in[3]` of `u_bank1` (264 of 1,316 windows) | sign-off runs; first ECO round of 5ce6f33 | open |
 | Static IR drop at most 1.5% per level, 3% in all | partition 0.37% (own check), passes sign-off's IR check; top 1.17% on VSS (own check) and passes sign-off's IR check; 1.53% at the partition pins with the partition's own | own IR check and sign-off runs of the top's first ECO round (5ce6f33) | met |
@@ -116,7 +121,7 @@ share, IR split, flat timing), each shown to fail on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's setup. After the ECO stage's first round the final report reads -1.4 ps of setup at SS and -2.5 ps of hold at FF, and the second round's result is not yet in. Before the ECO stage, the table's loop and the request ports' input paths limited it. Attempts on the table's loop, each
+- The top's setup. After the ECO stage's first round the final report reads -1.4 ps of setup at SS and -2.5 ps of hold at FF, and sign-off -3.6 ps (an output) and -3.5 ps; the second round, which repairs them, has not finished. Before the ECO stage, the table's loop and the request ports' input paths limited it. Attempts on the table's loop, each
   with its record: the offer stage, allocation staging, parallel match and
   AND-OR selects in the RTL (above); mapping the table for its own delay
   and after restructuring (`runs/top_loop_mapping.rst`,
@@ -125,7 +130,19 @@ Open, each listed in `signoff/pending` with its figure:
   `runs/top_tree_rules.rst`); a clock branch of its own for the loop's
   registers, in two forms, and the port entry gates hung late
   (`runs/top_mended.rst`). None met timing on global routes.
-- The top's routing, sign-off and flat timing. The partition pin `scan_in[3]` crowds its own M5 straps, which leaves 2 router markers at the top and fails M5.S.1; its mend is the ECO stage's pin move on the partition, then its views and the top again. The top is not yet laid out from the synthesis that keeps state encodings, so the RTL match fails on the register slave. Equivalence and the RTL match compare the partitions' scan inputs, which `[[inserted]]` can't name (a `tool:` row). Clock skew at the port registers and flat timing have not been judged on the ECO stage's database.
+- The top's routing, sign-off and flat timing. The partition pin
+  `scan_in[3]` crowds its own M5 straps, which leaves 2 router markers at
+  the top and fails M5.S.1. Its mend is the ECO stage's pin move on the
+  partition, then its views and the top again. The top is not yet laid out
+  from the synthesis that keeps state encodings, so the RTL match fails on
+  the register slave. Equivalence and the RTL match compare the partitions'
+  scan inputs, which `[[inserted]]` can't name (a `tool:` row, with the
+  scan shift simulation in its place). Flat timing reads -16.1 ps of setup
+  at SS on the `walk_req_data` outputs and -1.4 ps of hold at FF
+  (`runs/top_eco_signoff.rst`). The port registers' clock skew passes, but
+  fabric_clk has no tree: the tree stage leaves its net out of the clock
+  nets that it names to the tree builder, so 93 register clock pins see
+  187.35 ps of slew at TT against 60 ps.
 - ECO B's layout on the current base. Its stage has not run on the current base, so the ECO revision of the top has no layout and no sign-off run.
 - `make signoff` has not been run from a clean checkout to its end. In a
   fresh clone it repeated the partition's second pass exactly through three
