@@ -1153,3 +1153,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 0 on the sample of windows
      - SIGNOFF PASS, 30 passed
      - :doc:`eco_revision`
+   * - sign-off of the top's first ECO round, whole run again
+     - 3456bf7
+     - s2ac_top
+     - whole run with --record, 12 jobs; IR, macros and routing still running when recorded
+     - -3.6 (output setup)
+     - 
+     - -3.5 at FF
+     - 
+     - M5.S.1: 2
+     - clocks: fabric_clk without a tree, 187.35 ps clock slew at TT
+     - :doc:`top_eco_signoff`

@@ -225,3 +225,25 @@ top drops 7.48 mV on VDD (1.07%) and 8.16 mV on VSS (1.17%) against its
 against 3.0%. The scan shift simulation of the final netlists passes on the
 partition (4 chains) and on the top with the partition netlist in its
 copies (24 chains, each after exactly its length).
+
+Whole sign-off run of the first round
+-------------------------------------
+
+The sign-off run was started again on the same database, alone but for CI
+on four cores, with 12 jobs, the pending rows above and the retimed
+registers in the configuration. Equivalence, RTL match and DRC now end
+OPEN on their rows, LVS passes, and the clock check shows the rest of the
+top's clock faults::
+
+  OPEN  clocks       12 of 16 items passed, 3670 s
+        fail tree/func: fabric_clk: drives 93 registers with no tree between
+        fail slew/func/TT: 187.35 ps (at most 60), u_ahb_regs.held_wdata[15]_reg/CLK; 94 of 9921 pins over
+
+The port registers' skew and core_clk's clock slew pass. The tree stage
+names its clock nets to the tree builder, core_clk's and the clock gates',
+and leaves fabric_clk's out, so that clock has no tree. Electrical and slack
+fail as in the first run, with no pending rows when the run started.
+When this record was written the run had reported its other checks as
+above and was still running IR, macros and routing, so it gives no
+verdict here and recorded no figures. It cannot pass: electrical and slack
+fail.

@@ -35,8 +35,10 @@ it to 4 markers, which read -73.2 ps of setup and -23.7 ps of hold
 extracted. The ECO stage then moves 28 port pins off the supply straps,
 repairs setup by sizing and buffering and hold by 1,401 buffers, and routes
 every net again from the global routes, to 2 markers (flow of 5ce6f33).
-Its whole sign-off run (`--record`) SIGNOFF_LINE. LVS, IR drop, gate-level
-simulation (24 of 24), placement, grid, crossings and mutants pass. It
+Its sign-off runs (`runs/top_eco_signoff.rst`) show LVS, IR drop, gate-level
+simulation (24 of 24), placement, grid, crossings, mutants and the port
+registers' clock skew passing; the second whole run had not ended when
+this was written. It
 misses output setup by 3.6 ps and hold at FF by 3.5 ps, and one tie net of
 166 pins breaks the slew limit. A second ECO round that mends those stopped
 on a pin without access point before it wrote its database, so the top as
