@@ -116,6 +116,18 @@ if {[llength $gate_clocks]} {
     if {[lindex $gate 2] in $direct_nets} continue
     lappend clock_nets [[lindex $gate 2] getName]
   }
+  # With a net list the tree builder builds only the nets named, so every
+  # other clock's port net is named too (fabric_clk at the top).
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL"} continue
+      set net [$bterm getNet]
+      if {$net ne "NULL" && [$net getName] ni $clock_nets} {
+        lappend clock_nets [$net getName]
+      }
+    }
+  }
   lappend cts_extra_args -clk_nets [join $clock_nets " "]
 }
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$cts_extra_args

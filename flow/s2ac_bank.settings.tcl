@@ -118,6 +118,10 @@ set droute_end_iter 12
 # markers in four iterations, so the router may now run to its own end.
 set eco_stage 1
 set eco_droute_end_iter 12
+# The pin scan_in[3] stood 20 nm from the partition's own VSS strap on M5,
+# where the spacing rule M5.S.1 asks 24 nm; the stage moves such pins to
+# clear tracks.
+set eco_move_pins 1
 
 # Finish
 # The placer fills a gap only with the Vt flavor of its neighbours, so every

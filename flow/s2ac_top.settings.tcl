@@ -7,6 +7,10 @@ set clock_period 943
 set vt_flavors {RVT LVT SLVT}
 set slvt_share_limit 0.32
 set synth_blackboxes {s2ac_bank}
+# One tie cell drove 166 constant pins across the die (fill landing bits and
+# parking SRAM write data) at 1.83 ns of slew; each constant bit gets its
+# own tie cell, which placement puts beside its load.
+set tie_cell_per_bit 1
 # The table loop's units are mapped for delays of their own (flow/synth.tcl):
 # the key compare is mapped for 100 ps and the table's logic for 450 ps.
 set synth_delay_targets {s2ac_key_match* 100 s2ac_miss_merge* 450}
@@ -290,18 +294,15 @@ set eco_move_pins 1
 set eco_droute_end_iter $droute_end_iter
 set eco_setup_margin 5
 set eco_setup_rebuffer_args {-max_iterations 150 -verbose}
-# After the full routing, the final report read -1.4 ps of setup and -2.5 ps
-# of hold at FF on 20 walk response inputs (ECO stage of 5ce6f33). A second
-# round on the routed database repairs those at margins of its own and
-# routes only what it changes.
+# After the full routing the last few picoseconds of setup and hold are
+# left (final report -1.4 ps and -2.5 ps at FF, ECO stage of 5ce6f33). A
+# second round on the routed database repairs them at margins of its own
+# and routes only what it changes.
 set eco_rounds 2
-# Sign-off of that database read output setup -3.6 ps, hold -3.5 ps at FF
-# and 96 pins over the slew limit on one tie net, and the fabric_clk port
-# drove its registers unbuffered.
 set eco_round_setup_margin 5
 set eco_round_hold_margin 6
+# A tie net shared by several cells gets a tie cell beside each load.
 set eco_round_split_tie_nets 1
-set eco_round_port_buffers {fabric_clk BUFx12_ASAP7_75t_L}
 # The top's routed database starts with hundreds of endpoints that miss
 # setup, so the ECO stage's setup repair was to be bounded like the one after
 # the tree (setup repair arguments). The bound does not hold there: on the

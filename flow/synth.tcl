@@ -118,7 +118,13 @@ setattr -mod -unset keep_hierarchy *
 flatten
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+# One tie cell serves the whole netlist unless the level asks for one a
+# constant bit (tie_cell_per_bit), so that placement puts each beside its load.
+set tie_args {-singleton}
+if {[info exists tie_cell_per_bit] && $tie_cell_per_bit} {
+  set tie_args {}
+}
+hilomap {*}$tie_args -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 insbuf -buf BUFx2_ASAP7_75t_R A Y
 
 # Check and report
