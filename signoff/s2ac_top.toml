@@ -79,10 +79,10 @@ registers = [
 reason = "the port number bits of a port buffer's two entries that are 1; every write stores the port's own number, so synthesis replaces each of these registers with the constant 1"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement; the partition copies' scan inputs, which the top's chains feed after stitching, reach only the scan data pins of their chains' first registers (through hold buffers), so with scan_en = 0 they are held at 0"
 
 # Clock-domain crossings of the AHB-Lite register handshake
 [[crossing]]
