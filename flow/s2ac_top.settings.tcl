@@ -272,26 +272,31 @@ set repair_timing_on_global_routes 0
 # On the spread placement the router took the markers from 25,219 to 123 in
 # eight iterations, then to 110 in three more, all on M4 and M5 (87
 # rectangle-only, 23 spacing), at 3 to 4 minutes an iteration, where its
-# own limit is 64 iterations (route stage of f94eec4). The stage ends after
-# its sixteenth, so that it writes its database and the markers' places.
-set droute_end_iter 15
+# own limit is 64 iterations (route stage of f94eec4). The ECO stage's first
+# round takes every signal wire off and routes again, so the route stage's
+# wires serve only the extraction that the round repairs on. The stage ends
+# after its second iteration: on the route stage of 9b67dc9 the first two
+# left 1,930 markers in 56 minutes, and the fourteen after them took 24
+# minutes more to 4 markers.
+set droute_end_iter 1
 
 # Timing ECO on the routed database
 set eco_stage 1
 # On the routed top of 345c33e the ECO stage's detailed routing of its 3,772
 # changed nets took 23 and 22 minutes for its first two iterations, as long
 # as a full routing's, and then stopped on DRT-1231. The stage now takes
-# every signal wire off and routes from the global routes, with the route
-# stage's iteration limit, and may then also buffer for setup. Sizing alone
-# took setup from -73.2 to -11.6 ps there; the margin allows for the new
-# wires, which differ from the extracted ones. A functional ECO (an edit
-# script) and a second round keep the wires of the nets that they do not
-# touch.
+# every signal wire off and routes from the global routes, and may then
+# also buffer for setup. Sizing alone took setup from -73.2 to -11.6 ps
+# there; the margin allows for the new wires, which differ from the
+# extracted ones. A functional ECO (an edit script) and a second round keep
+# the wires of the nets that they do not touch.
 set eco_full_reroute 1
 # The top's M5 straps reach the die edge, where 28 port pins touched or
 # crowded them, so the ECO stage moves those pins to clear tracks.
 set eco_move_pins 1
-set eco_droute_end_iter $droute_end_iter
+# The first round's routing ends after its sixteenth iteration, so that it
+# writes its database and the markers' places.
+set eco_droute_end_iter 15
 set eco_setup_margin 5
 set eco_setup_rebuffer_args {-max_iterations 150 -verbose}
 # After the full routing the last few picoseconds of setup and hold are
@@ -313,9 +318,9 @@ set eco_round_split_tie_nets 1
 # at the top now does the same. Not yet run on a routed top.
 set eco_setup_repair_tns 0
 set eco_setup_repair_args {-max_iterations 300 -verbose}
-# The route stage's markers lay on wide-rule clock nets (flow/eco.tcl), which
-# the ECO stage routes again on the default rule.
-set eco_reroute_marker_nets 1
+# The first round routes every net again, so the route stage's markers need
+# no handling of their own; the wide rule stays on every clock net.
+set eco_reroute_marker_nets 0
 
 # Finish
 # The placer fills a gap only with the Vt flavor of its neighbours, so every
