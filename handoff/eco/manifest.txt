@@ -1,12 +1,12 @@
 # S2AC partition abstract, eco revision
 # Written by scripts/handoff. Each line after the header is one file:
 # path, bytes, sha256, modified, source, use
-build /var/cache/wt-build/lead-eco-a
-build_commit b582e20
-checkout_commit 0a6823c59e7c
-collected 2026-12-25T01:25:05Z
+build /var/cache/s2ac-build
+build_commit 97d347073cbc
+checkout_commit 97d347073cbc-dirty
+collected 2026-12-27T22:03:56Z
 
-s2ac_bank/s2ac_bank.lef 29819 70996537879cff21bb09218919b3fac7ba895668bf383fcd35ae62389ce68831 2026-12-25T01:15:08Z /var/cache/wt-build/lead-eco-a/eco/s2ac_bank/s2ac_bank.lef abstract
-s2ac_bank/s2ac_bank_slow.lib 136262 7b8b6a02f6fe3ef53c78600a2a2483cf634f9ca904fae2db672a67540b7e4aaf 2026-12-25T01:15:05Z /var/cache/wt-build/lead-eco-a/eco/s2ac_bank/s2ac_bank_slow.lib corner=ss
-s2ac_bank/s2ac_bank_fast.lib 135924 4b4ef4f64ea635eef4ab730e7b1243619231ce118bf6ffbb79388fa080dc9adb 2026-12-25T01:15:33Z /var/cache/wt-build/lead-eco-a/eco/s2ac_bank/s2ac_bank_fast.lib corner=ff
-s2ac_bank/s2ac_bank_typical.lib 136017 84c09ab89a6068ee6f2bddf36ad88ca78e84d2cd39994c8fd7192fb5e5ea8058 2026-12-25T01:15:55Z /var/cache/wt-build/lead-eco-a/eco/s2ac_bank/s2ac_bank_typical.lib corner=tt
+s2ac_bank/s2ac_bank.lef 29820 61ce7c93d8b37a8f97e4be09d685692096dae0f71ed70e6a707d8e991a55abeb 2026-12-27T22:02:13Z /var/cache/s2ac-build/eco/s2ac_bank/s2ac_bank.lef abstract
+s2ac_bank/s2ac_bank_slow.lib 136262 53d21ef2ff64f4ee5845d19360fe0a734734848ae70937a910d10090d4b13091 2026-12-27T22:02:11Z /var/cache/s2ac-build/eco/s2ac_bank/s2ac_bank_slow.lib corner=ss
+s2ac_bank/s2ac_bank_fast.lib 135924 eebd4448c030b2b0bd6572bb59c30c2d66600bd334280bdf8e777baedf10ccd0 2026-12-27T22:02:24Z /var/cache/s2ac-build/eco/s2ac_bank/s2ac_bank_fast.lib corner=ff
+s2ac_bank/s2ac_bank_typical.lib 136017 63a995ad7bacc50fa58ea2c8da844e151957ec268f632b548c5bd8582a168526 2026-12-27T22:02:36Z /var/cache/s2ac-build/eco/s2ac_bank/s2ac_bank_typical.lib corner=tt

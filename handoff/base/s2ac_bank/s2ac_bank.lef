@@ -1270,7 +1270,7 @@ MACRO s2ac_bank
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  51.84 0 51.864 0.084 ;
+        RECT  52.224 0 52.248 0.084 ;
     END
   END scan_in[3]
   PIN scan_out[0]
