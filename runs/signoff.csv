@@ -6,13 +6,13 @@ s2ac_bank,core_area_um2,9361.23
 s2ac_bank,die_area_um2,10216.2
 s2ac_bank,excepted_endpoints,0
 s2ac_bank,exceptions,2
-s2ac_bank,hold_slack_ns,0.007287
+s2ac_bank,hold_slack_ns,0.007286
 s2ac_bank,period_ns,0.943
-s2ac_bank,power_mw,42.4208
-s2ac_bank,setup_slack_ns,0.017435
+s2ac_bank,power_mw,42.4207
+s2ac_bank,setup_slack_ns,0.017419
 s2ac_bank,synth_cells,13724
 s2ac_bank,timed_endpoints,15912
-s2ac_bank,wire_length_um,121456
+s2ac_bank,wire_length_um,121453
 s2ac_bank_eco,bench_hit_latency_cycles,8
 s2ac_bank_eco,bench_lookups_per_cycle,4
 s2ac_bank_eco,cell_area_um2,2669.82
@@ -23,11 +23,11 @@ s2ac_bank_eco,excepted_endpoints,0
 s2ac_bank_eco,exceptions,2
 s2ac_bank_eco,hold_slack_ns,0.007885
 s2ac_bank_eco,period_ns,0.943
-s2ac_bank_eco,power_mw,42.4575
-s2ac_bank_eco,setup_slack_ns,0.01755
+s2ac_bank_eco,power_mw,42.4574
+s2ac_bank_eco,setup_slack_ns,0.017533
 s2ac_bank_eco,synth_cells,13717
 s2ac_bank_eco,timed_endpoints,15912
-s2ac_bank_eco,wire_length_um,121525
+s2ac_bank_eco,wire_length_um,121522
 s2ac_top,bench_hit_latency_cycles,8
 s2ac_top,bench_lookups_per_cycle,4
 s2ac_top,cell_area_um2,7448.78
