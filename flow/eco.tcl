@@ -321,7 +321,9 @@ set full_reroute [expr {[info exists eco_full_reroute] && $eco_full_reroute && [
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin $setup_margin
 }
-set eco_hold_margin $hold_margin
+if {![info exists eco_hold_margin]} {
+  set eco_hold_margin $hold_margin
+}
 if {$later_round} {
   if {[info exists eco_round_setup_margin]} {
     set eco_setup_margin $eco_round_setup_margin

@@ -297,13 +297,18 @@ set eco_move_pins 1
 # The first round's routing ends after its sixteenth iteration, so that it
 # writes its database and the markers' places.
 set eco_droute_end_iter 15
-set eco_setup_margin 5
+# On the first round of 5ce6f33, repaired at margins of 5 ps (setup) and
+# 8 ps (hold) before routing, sign-off read -3.6 ps of setup on an output
+# and -3.5 ps of hold at FF: the new wires and sign-off's own extraction
+# took 10.2 ps and 11.5 ps off the repaired figures. The first round
+# therefore repairs at 12 ps and 14 ps, about 2 ps over those losses.
+set eco_setup_margin 12
+set eco_hold_margin 14
 set eco_setup_rebuffer_args {-max_iterations 150 -verbose}
-# After the full routing the last few picoseconds of setup and hold are
-# left (final report -1.4 ps and -2.5 ps at FF, ECO stage of 5ce6f33). A
-# second round on the routed database repairs them at margins of its own
-# and routes only what it changes.
-set eco_rounds 2
+# A second round (eco_rounds 2) on the routed database repairs at margins of
+# its own and routes only what it changes. Its detailed routing costs 20 to
+# 25 minutes an iteration over the whole die, so the top runs one round.
+set eco_rounds 1
 set eco_round_setup_margin 5
 set eco_round_hold_margin 6
 # A tie net shared by several cells gets a tie cell beside each load.
