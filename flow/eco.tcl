@@ -303,8 +303,8 @@ if {[info exists repair_chain_min_length]} {
 }
 
 # Repair setup and hold
-# Setup is repaired by sizing, pin swaps and Vt only, so that no net of the
-# routed database is split by a new buffer. Hold repair adds delay buffers.
+# Setup is repaired by sizing, pin swaps and Vt first, which splits no net of
+# the routed database. Hold repair adds delay buffers.
 # A level may bound the setup repair's iterations and the share of failing
 # endpoints that it works on (in percent; by default all of them), and give
 # it a margin of its own.
@@ -332,6 +332,13 @@ if {$later_round} {
     set eco_hold_margin $eco_round_hold_margin
   }
 }
+# A later round may repair slew and capacitance on the extracted wires first
+# (eco_round_repair_design_args), where the first round judged them on the
+# global routes; a net that a new buffer splits is routed again.
+if {$later_round && [info exists eco_round_repair_design_args]} {
+  repair_design {*}$eco_round_repair_design_args
+  report_slack "slew repaired"
+}
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_repair_tns -sequence "sizeup,swap,vt_swap" {*}$eco_setup_repair_args
 # A level that routes every net again (below) may also buffer and clone for
 # what sizing left: no wire of the routed database is then kept.
@@ -339,6 +346,13 @@ if {$full_reroute && [info exists eco_setup_rebuffer_args]} {
   report_slack sized
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_repair_tns \
     -sequence "unbuffer,sizeup,swap,buffer,vt_swap,clone,split" {*}$eco_setup_rebuffer_args
+}
+# A later round may buffer what sizing left (eco_round_rebuffer); each net
+# that a new buffer splits loses its wires below and is routed again.
+if {$later_round && [info exists eco_round_rebuffer] && $eco_round_rebuffer && [info exists eco_setup_rebuffer_args]} {
+  report_slack sized
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_repair_tns \
+    -sequence "sizeup,swap,buffer,vt_swap" {*}$eco_setup_rebuffer_args
 }
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 10
 report_slack repaired

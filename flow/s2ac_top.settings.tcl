@@ -305,10 +305,17 @@ set eco_droute_end_iter 15
 set eco_setup_margin 12
 set eco_hold_margin 14
 set eco_setup_rebuffer_args {-max_iterations 150 -verbose}
-# A second round (eco_rounds 2) on the routed database repairs at margins of
-# its own and routes only what it changes. Its detailed routing costs 20 to
-# 25 minutes an iteration over the whole die, so the top runs one round.
-set eco_rounds 1
+# The first round of c09ef51 routed clean, but it had judged the new wires
+# on their global routes: sign-off read -50.6 ps of setup from walk_req_ready
+# to u_miss_merge.walk_req_data[36]_reg (a 136 um wire behind one BUFx6f,
+# 289.7 ps of slew at the D pin) and 33 pins over the 320 ps slew limit at
+# SS, worst 381.9 ps. A second round on the routed database repairs on the
+# extracted wires, slew and capacitance first, then setup with buffers
+# allowed after sizing, and hold, at margins of its own, and routes only
+# the nets that it changes.
+set eco_rounds 2
+set eco_round_repair_design_args {-slew_margin 10 -cap_margin 10}
+set eco_round_rebuffer 1
 set eco_round_setup_margin 5
 set eco_round_hold_margin 6
 # A tie net shared by several cells gets a tie cell beside each load.
