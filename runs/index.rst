@@ -1164,3 +1164,47 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - M5.S.1: 2
      - clocks: fabric_clk without a tree, 187.35 ps clock slew at TT
      - :doc:`top_eco_signoff`
+   * - partition pin moved off its strap, sign-off
+     - 97d3470
+     - s2ac_bank
+     - whole run with --record
+     - +17.4
+     - 0
+     - +7.3
+     - 
+     - 0 on the sample of windows
+     - SIGNOFF PASS, 29 passed
+     - :doc:`top_relayout`
+   * - ECO A on the moved pin, sign-off
+     - 97d3470
+     - s2ac_bank_eco
+     - whole run with --record
+     - +17.5
+     - 0
+     - +7.9
+     - 
+     - 0 on the sample of windows
+     - SIGNOFF PASS, 30 passed
+     - :doc:`top_relayout`
+   * - top from synthesis, first ECO round at margins of 12 and 14 ps
+     - c09ef51
+     - s2ac_top
+     - final report
+     - -51.6
+     - -65.0
+     - +8.5 at FF
+     - none
+     - 0 markers
+     - 61,544 (123,168 with the partitions)
+     - :doc:`top_relayout`
+   * - sign-off of that top
+     - c09ef51
+     - s2ac_top
+     - whole run with --record, 12 jobs
+     - -50.6
+     - -62.9
+     - +8.6
+     - 
+     - 0 on 264 of 1,316 windows
+     - SIGNOFF FAIL, 23 passed; slack and electrical open, four checks failing only on old pending rows
+     - :doc:`top_relayout`

@@ -29,7 +29,8 @@ Mends (commits ce5bd3d to c09ef51)
 - The ECO stage's first round repairs at 12 ps of setup margin and 14 ps of
   hold margin. On the first round of 5ce6f33 (margins 5 and 8 ps) the new
   wires and sign-off's extraction had taken 10.2 ps of setup and 11.5 ps of
-  hold off the repaired figures. The second round is off.
+  hold off the repaired figures. The second round was off for this run
+  (c09ef51) and is on again since fc6def2 (below).
 - Sign-off's ``[[inserted]]`` entry of the top holds the partition copies'
   scan inputs at 0 with ``scan_en`` at 0. They reach only the scan data
   pins of their chains' first registers, through hold buffers, in the
@@ -218,3 +219,60 @@ length). The SLVT share of the top with its four partitions is 10.00% of
 drops 9.34 mV on VDD (1.33%) and 8.16 mV on VSS (1.17%) against its 1.5%
 share, the partition 2.48 and 2.58 mV, and 1.53% at the partition pins
 with the partition's own drop, against 3.0%.
+
+Sign-off of the first round
+---------------------------
+
+The whole sign-off run (``--record``, 12 jobs, 85 minutes) on the first
+round's finished database, beside the own checks above, with the pending
+rows of the earlier top still listed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, equiv, structure, bench, coverage, gatesim (24 of 24), mutants, grid, power, lvs, crossings, macros, placement, parasitics, corners, ir, constrained, exceptions, sdc, levels, goals
+     - pass
+   * - rtl (7 of 8 items), drc (3 of 4, 264 of 1,316 windows), clocks (16 of 17), routing (6 of 7)
+     - every item passes but the pending row's: "nothing fails under the pending row: remove the row"
+   * - slack
+     - open: setup -50.6 ps at SS, ``walk_req_ready`` to ``u_miss_merge.walk_req_data[36]_reg/D``, 5 of 20,325 endpoints, 62.9 ps in all; hold passes
+   * - electrical
+     - open: 33 pins over the 320 ps slew limit at SS in both modes, worst 381.9 ps at ``u_miss_merge.cell_6948/C``
+
+The verdict is SIGNOFF FAIL, 23 passed. The four rows that no longer
+fail (``s2ac_top:rtl:registers``, ``s2ac_top:drc``, ``s2ac_top:clocks``,
+``s2ac_top:routing``) and the project's rows of the mended faults
+(``route_s2ac_top``, ``bank_pin_spacing``) are removed, and the slack,
+electrical and flat timing rows carry this run's figures. No whole run has
+been made since. The run recorded its figures (setup -0.050569 ns, hold
++0.008598 ns, 204.2 mW, 736,460 um of wire).
+
+Second round
+------------
+
+Both misses come from wires that the first round judged on their global
+routes. The ECO stage's later round now repairs slew and capacitance on the
+extracted wires (``repair_design`` at 10% margins), then setup by sizing and,
+where sizing leaves a miss, by buffering, then hold, at margins of 5 ps and
+6 ps, and routes only the nets that it changes (commit fc6def2). Its first
+start, on the first round's database beside the sign-off run::
+
+  eco: start setup wns_ps -42.8 tns_ps -48.1
+  eco: start hold wns_ps 3.5 tns_ps 0.0
+  eco: slew repaired setup wns_ps -42.8 tns_ps -48.1
+  eco: sized setup wns_ps 6.6 tns_ps 0.0
+  eco: repaired setup wns_ps 6.6 tns_ps 0.0
+  eco: repaired hold wns_ps 6.3 tns_ps 0.0
+  eco: 64 cells added, 0 removed, 29 resized, 211 nets to route again
+
+Sizing alone took the walk_req_ready path from -42.8 ps to +6.6 ps in the
+flow's view. Three minutes into detailed routing, at 328 markers, the
+out-of-memory killer ended it (33 GB beside the sign-off run's 15 GB). It
+was started again alone once the sign-off run had ended.
+
+.. image:: s2ac_top_relayout_route.png
+
+The routed top of the first round (``scripts/layout_picture.tcl`` at
+0.5 um a pixel, supplies hidden, reduced to 64 colours).

@@ -18,38 +18,43 @@ with 23 SRAM macros.
 S2AC is not signed off. The partition is, the top is not.
 
 The partition `s2ac_bank` ends its whole `signoff` run with `--record` in
-SIGNOFF PASS, 29 checks passed (flow of 4f37eda, `runs/bank_floorplan.rst`):
-setup +17.4 ps at SS, hold +7.3 ps, routed utilization 46.4% and a die of
-10,216 um2. Rebuilt from an empty build folder (flow of 58dc4ad), it repeats
-those figures and its four views byte for byte. Its ECO revision (ECO A)
-signs off with 30 checks passed (ECO stage of e1940a4 on that partition,
-`runs/eco_revision.rst`). One fault of its layout was found only at the
-top: its pin `scan_in[3]` stands 20 nm from its own VSS strap on M5, which
-breaks rule M5.S.1 (24 nm). The partition's sign-off ran the deck on a
-sample of windows that missed it.
+SIGNOFF PASS, 29 checks passed: setup +17.4 ps at SS, hold +7.3 ps, routed
+utilization 46.4% and a die of 10,216 um2 (ECO stage of 97d3470 on its
+route stage, `runs/top_relayout.rst`). That stage moved its pin
+`scan_in[3]`, which had stood 20 nm from its own VSS strap on M5 (rule
+M5.S.1 asks 24 nm), 8 tracks clear; the top's DRC had found the fault, and
+the partition's own sample of windows had missed it. Its ECO revision
+(ECO A) signs off with 30 checks passed on that partition. The partition
+was rebuilt from an empty build folder before the pin move (flow of
+58dc4ad, figures and views byte for byte), not since.
 
-The top `s2ac_top` is laid out with the RTL of 345c33e on the partition's
-views (`runs/top_mended.rst`, `runs/top_eco_signoff.rst`). It places at
-+1.4 ps, its clock tree stage ends at -33.8 ps, and the route stage routes
-it to 4 markers, which read -73.2 ps of setup and -23.7 ps of hold
-extracted. The ECO stage then moves 28 port pins off the supply straps,
-repairs setup by sizing and buffering and hold by 1,401 buffers, and routes
-every net again from the global routes, to 2 markers (flow of 5ce6f33).
-Its sign-off runs (`runs/top_eco_signoff.rst`) show LVS, IR drop, gate-level
-simulation (24 of 24), placement, grid, crossings, mutants and the port
-registers' clock skew passing; the second whole run had not ended when
-this was written. It
-misses output setup by 3.6 ps and hold at FF by 3.5 ps, and one tie net of
-166 pins breaks the slew limit. A second ECO round that mends those stopped
-on a pin without access point before it wrote its database, so the top as
-laid out is the first round's.
+The top `s2ac_top` is laid out again from synthesis on those views, with the
+RTL of 345c33e (flow of c09ef51, `runs/top_relayout.rst`): synthesis keeps
+the register slave's state encoding and gives each constant bit a tie cell,
+and the tree stage now builds fabric_clk's tree (91 registers within 2.8 ps
+at SS). It places at +2.4 ps and the tree stage ends at -61.9 ps. The route
+stage stops after two iterations of detailed routing, which serve the
+extraction (-54.1 ps of setup); the ECO stage's first round moves 28 port
+pins off the supply straps, repairs at margins of 12 ps (setup) and 14 ps
+(hold) with 456 cells sized and 2,683 added, and routes every net again to 0
+markers. Its final report reads -51.6 ps of setup at SS and +8.5 ps of hold
+at FF.
 
-The top's netlist is not yet final. Synthesis recoded the register slave's
-state machine one-hot, which sign-off's RTL match reads as 78 registers
-that differ from the RTL. Synthesis now keeps the RTL encoding (commit
-eba8f6d, the partition's netlist unchanged byte for byte), and with the
-eight constant port-number registers listed as retimed the RTL match of
-the new synthesized netlist passes. That netlist is not laid out yet.
+Its whole sign-off run (`--record`, 12 jobs) passes equivalence, the RTL
+match, DRC on its sample of 264 of 1,316 windows, LVS, IR, gate-level
+simulation (24 of 24), crossings, macros, placement, grid, power and
+corners; the RTL match and DRC end as FAIL only because their old pending
+rows no longer fail. The clock check (fabric_clk's tree, clock slew, the
+port registers' skew) and the routing checker pass every item too, and end
+as FAIL the same way. The run's verdict is SIGNOFF FAIL, 23 passed, with
+slack and electrical open on their rows; the four old rows are removed
+since, and no whole run has been made without them. It misses setup by 50.6
+ps on one wire of 136 um from the input `walk_req_ready` (5 endpoints miss,
+by 62.9 ps in all), and 33 pins are over the 320 ps slew limit at SS (worst
+381.9 ps); hold passes in every mode and corner. A second ECO round, which
+repairs slew, setup and hold on the extracted wires, sized the miss away
+(+6.6 ps, hold +6.3 ps, 211 nets to route) before its routing was ended by
+the out-of-memory killer beside the sign-off run; it has not run again.
 
 RTL freeze is declared at commit 1afcbd9. Later RTL changes need a reason
 from a report, a review finding or a failing test, and there are six.
@@ -68,23 +73,24 @@ pass all twelve runs with coverage and mutants at both levels. ECO A is one
 script on the closed partition (above). ECO B (`eco/s2ac_top_eco_b.tcl`)
 adds the eight count flops and a view of each fill buffer's head for the
 arbitration and copies the logic that then still differs from the ECO
-revision's synthesis. On the first ECO round's routed top, the edit alone (a scratch session
-without the stage's repair and routing) agrees with the ECO revision's
-synthesis at all 10,805 points, adds 65 cells and 8 flops, and passes the
-target check with core chains of 1,402 to 1,403 flops and the scan shift
-simulation (`runs/eco_b.rst`).
-Its stage, repair and routing have not run on the current top.
+revision's synthesis. On the earlier top's routed database (first ECO round
+of 5ce6f33), the edit alone (a scratch session without the stage's repair
+and routing) agrees with the ECO revision's synthesis at all 10,805 points,
+adds 65 cells and 8 flops, and passes the target check with core chains of
+1,402 to 1,403 flops and the scan shift simulation (`runs/eco_b.rst`). It
+has not run on the top laid out since, and its stage's repair and routing
+have not run at all.
 
 The test command, `make ci`, runs the bench, coverage and mutants of both
 revisions at both levels, the partition through placement with its checks,
 the early constraint checks and the project's own checks with their bad
-inputs. On a clean clone of 96ef9e5 with an empty HOME it ended with 24
-passed and 0 failed in 26 minutes held to four cores beside a sign-off run
-of the top, which misses its 20-minute aim (`runs/ci_eco.rst`).
+inputs. On a clean clone of c09ef51 with an empty HOME it ended with 24
+passed and 0 failed in 26 minutes held to four cores beside the top's ECO
+stage, which misses its 20-minute aim (`runs/ci_eco.rst`).
 
 The figures below come from the runs in `runs/index.rst`. Bench, coverage
-and mutant figures are from the CI of f724904, and for the top with the bug
-fixes from the runs of 345c33e. The SRAMs have typical views only, derated
+and mutant figures are from the CI of f724904, and the layout figures from
+the runs of the flow of 97d3470 (partition) and c09ef51 (top). The SRAMs have typical views only, derated
 by 10%, so every timing figure that involves them is an estimate. `signoff`
 judges both levels, and the project's own checks cover what it does not
 trace (scan chains, the IR split between levels, flat timing).
@@ -93,21 +99,21 @@ trace (scan chains, the IR split between levels, flat timing).
 |---|---|---|---|
 | Hit latency at most 9 core cycles | 8 cycles (`bench_hit_latency_cycles`) | bench, workload run; sign-off runs of both levels | met on RTL |
 | Four lookups a cycle on hits spread over the banks | 4.0 (`bench_lookups_per_cycle`) | bench, workload run | met on RTL |
-| Gate-level simulation from random start states | partition: 24 of 24 runs pass on both netlists; top: 24 of 24 on its final netlist with the bug fixes | sign-off runs of 4f37eda (partition) and of the top's first ECO round (5ce6f33) | met |
+| Gate-level simulation from random start states | partition: 24 of 24 runs pass on both netlists; top: 24 of 24 on its final netlist | sign-off runs of the partition (97d3470) and of the top's first ECO round (c09ef51) | met |
 | Line and branch coverage at 90% | bank 100% and 98.75% in both revisions; top 99.61% and 99.48% (base), 99.61% and 99.49% (ECO revision) | coverage, both levels and revisions (CI of f724904) | met |
 | Mutants (85% and 70%) | bank 93.3% and 95.0%; top 90.0% and 90.0%, in both revisions | CI of f724904 | met |
 | Port budgets (500, 380, 350/380, 1,100 ps) | constraints pass the early check at both levels | CI early checks | met in constraints |
 | Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
 | Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 1.69 (die 274.48 x 463.59 um) | placement of 3356e77 | met |
-| SLVT at most 32% of cells | bank 7.60% routed; the routed top with its four partitions 10.09% of 121,714 cells | second pass; own SLVT check on the top's first ECO round (5ce6f33) | met |
-| Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top +1.4 ps on the closed partition's views (b1ba66c, with the bug fixes; -0.1 ps on 506e812) | placements of both levels | met |
-| Setup and hold after routing, every mode and corner | partition +17.4 ps setup at SS, +7.3 ps hold (sign-off of 4f37eda); top after the first ECO round: output setup -3.6 ps at SS, hold -3.5 ps at FF (sign-off), -1.4 ps and -2.5 ps in the flow's final report | sign-off runs; first ECO round of 5ce6f33 (`runs/top_eco_signoff.rst`) | open at the top |
-| Clock slew and port register skew | partition met (sign-off of 4f37eda); top port register skew met, core_clk slew met, fabric_clk 187.35 ps at TT (limit 60) without a tree | sign-off runs; top's first ECO round (5ce6f33) | open at the top |
-| Detailed routing without violations | partition none (4f37eda); top 2 markers, both at the partition pin `scan_in[3]` of `u_bank0`, which crowds the partition's own M5 straps | first ECO round of 5ce6f33 (`runs/top_eco_signoff.rst`) | open at the top |
-| DRC and LVS | partition passes sign-off of 4f37eda on its sample of windows, but has an M5.S.1 error at its pin `scan_in[3]`, which the top's run found; top LVS passes, DRC fails M5.S.1 twice at the partition pin `scan_in[3]` of `u_bank1` (264 of 1,316 windows) | sign-off runs; first ECO round of 5ce6f33 | open |
-| Static IR drop at most 1.5% per level, 3% in all | partition 0.37% (own check), passes sign-off's IR check; top 1.17% on VSS (own check) and passes sign-off's IR check; 1.53% at the partition pins with the partition's own | own IR check and sign-off runs of the top's first ECO round (5ce6f33) | met |
-| Sign-off of both levels | partition SIGNOFF PASS, 29 passed (4f37eda, and again on its rebuild), ECO A SIGNOFF PASS, 30 passed (e1940a4); top not signed off | whole runs with `--record` | open at the top |
-| Flat timing in both modes at SS and FF | func -16.1 ps setup at SS (walk_req_data outputs) and -1.4 ps hold at FF; shift -1.4 ps hold at FF; every one of 25,028 registers clocked; skew over every level 199.2 ps at SS | flat timing of the top's first ECO round (5ce6f33) with the closed partition | open |
+| SLVT at most 32% of cells | bank 7.61% routed; the routed top with its four partitions 10.00% of 123,168 cells | own SLVT check on the top's first ECO round (c09ef51) | met |
+| Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top +2.4 ps on the partition's views (c09ef51) | placements of both levels | met |
+| Setup and hold after routing, every mode and corner | partition +17.4 ps setup at SS, +7.3 ps hold (sign-off of 97d3470); top setup -50.6 ps at SS on one input path (5 endpoints), hold met in every mode and corner (sign-off); -51.6 ps and +8.5 ps in the flow's final report | sign-off runs; first ECO round of c09ef51 (`runs/top_relayout.rst`) | open at the top |
+| Clock slew and port register skew | partition met (sign-off of 97d3470); top met: fabric_clk has a tree (91 registers), and clock slew and the port registers' skew pass every item | sign-off runs; top's first ECO round (c09ef51) | met |
+| Detailed routing without violations | partition none (97d3470); top 0 markers | first ECO round of c09ef51 (`runs/top_relayout.rst`) | met |
+| DRC and LVS | partition passes sign-off (97d3470) on 36 of its 110 windows, its pin `scan_in[3]` moved off its VSS strap; top passes DRC on 264 of 1,316 windows and LVS | sign-off runs; first ECO round of c09ef51 | met on the deck's samples |
+| Static IR drop at most 1.5% per level, 3% in all | partition 0.37% (own check), passes sign-off's IR check; top 1.33% on VDD (own check) and passes sign-off's IR check; 1.53% at the partition pins with the partition's own | own IR check and sign-off runs of the top's first ECO round (c09ef51) | met |
+| Sign-off of both levels | partition SIGNOFF PASS, 29 passed, ECO A SIGNOFF PASS, 30 passed (both 97d3470); top SIGNOFF FAIL, 23 passed: RTL match, DRC, clocks and routing fail only on old pending rows, slack and electrical open (c09ef51) | whole runs with `--record` | open at the top |
+| Flat timing in both modes at SS and FF | func -42.9 ps setup at SS (the `walk_req_ready` path) and +2.7 ps hold at FF; shift passes at SS and FF; every one of 25,026 registers clocked; skew over every level 116.1 ps at SS | flat timing of the top's first ECO round (c09ef51) | open |
 
 Closed: the specification and its protocol model check, the full-size RTL of
 every unit, the self-checking bench (twelve runs, all passing, with directed
@@ -115,37 +121,43 @@ phases for every case of the second plan review), coverage and mutants in
 CI, the constraints of both levels and modes, scan stitched by placement with
 a buffered scan enable, clock trees at both levels with the partition pins
 aligned to the partition's own insertion delay, global routing without
-overflow at both levels, GDS and hand-off views (LEF, one Liberty per corner,
-each written in a session of its own), the partition's sign-off in both
-revisions, and the project's own checks (floorplan and scan targets,
+overflow at both levels, detailed routing without markers at both levels,
+GDS and hand-off views (LEF, one Liberty per corner, each written in a
+session of its own), the partition's sign-off in both revisions, the top's
+equivalence, RTL match, DRC on its sample of windows, LVS, IR, clocks and
+routing checks, and the project's own checks (floorplan and scan targets,
 four-state reset on a netlist, power-up, reset retiming, scan shift, SLVT
 share, IR split, flat timing), each shown to fail on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's setup. After the ECO stage's first round the final report reads -1.4 ps of setup at SS and -2.5 ps of hold at FF, and sign-off -3.6 ps (an output) and -3.5 ps; the second round, which repairs them, has not finished. Before the ECO stage, the table's loop and the request ports' input paths limited it. Attempts on the table's loop, each
-  with its record: the offer stage, allocation staging, parallel match and
-  AND-OR selects in the RTL (above); mapping the table for its own delay
-  and after restructuring (`runs/top_loop_mapping.rst`,
+- The top's setup and slew. After the ECO stage's first round sign-off
+  reads -50.6 ps of setup on one input path (`walk_req_ready` to
+  `u_miss_merge.walk_req_data[36]_reg`, a 136 um wire behind one BUFx6f)
+  and 33 pins over the slew limit at SS; both come from wires that the
+  round judged on their global routes. The second ECO round repairs them on
+  the extracted wires; its one start sized the path to +6.6 ps before the
+  out-of-memory killer ended its routing. Before the ECO stage, the table's
+  loop and the request ports' input paths limited setup. Attempts on the
+  table's loop, each with its record: the offer stage, allocation staging,
+  parallel match and AND-OR selects in the RTL (above); mapping the table
+  for its own delay and after restructuring (`runs/top_loop_mapping.rst`,
   `runs/top_loop_logic.rst`); padding the offer registers early and hold
   chains off the long paths (`runs/top_density.rst`,
   `runs/top_tree_rules.rst`); a clock branch of its own for the loop's
   registers, in two forms, and the port entry gates hung late
   (`runs/top_mended.rst`). None met timing on global routes.
-- The top's routing, sign-off and flat timing. The partition pin
-  `scan_in[3]` crowds its own M5 straps, which leaves 2 router markers at
-  the top and fails M5.S.1. Its mend is the ECO stage's pin move on the
-  partition, then its views and the top again. The top is not yet laid out
-  from the synthesis that keeps state encodings, so the RTL match fails on
-  the register slave. Equivalence and the RTL match compare the partitions'
-  scan inputs, which `[[inserted]]` can't name (a `tool:` row, with the
-  scan shift simulation in its place). Flat timing reads -16.1 ps of setup
-  at SS on the `walk_req_data` outputs and -1.4 ps of hold at FF
-  (`runs/top_eco_signoff.rst`). The port registers' clock skew passes, but
-  fabric_clk has no tree: the tree stage leaves its net out of the clock
-  nets that it names to the tree builder, so 93 register clock pins see
-  187.35 ps of slew at TT against 60 ps.
-- ECO B's layout on the current base. Its stage has not run on the current base, so the ECO revision of the top has no layout and no sign-off run.
+- The top's sign-off and flat timing. The whole sign-off run of the first
+  round ends SIGNOFF FAIL: four checks failed only on old pending rows that
+  no longer fail (removed since), and slack and electrical are open on their
+  rows. Flat timing reads -42.9 ps of setup at SS on the same input path and
+  +2.7 ps of hold at FF (`runs/top_relayout.rst`); its budgets count from a
+  reference register that it picks over every register of the flat design,
+  the partitions' too, so its port paths differ from sign-off's by the two
+  references' arrival (12.5 ps on the earlier top).
+- ECO B's layout on the current base. Its stage has not run on the top as
+  laid out now, so the ECO revision of the top has no layout and no
+  sign-off run.
 - `make signoff` has not been run from a clean checkout to its end. In a
   fresh clone it repeated the partition's second pass exactly through three
   iterations of detailed routing and was stopped for lack of time; the
