@@ -248,14 +248,14 @@ the partition and 300 at the top.
      - Run
    * - ``s2ac_bank``
      - SIGNOFF PASS, 29 checks passed
-     - flow of 4f37eda, record Bank floorplan with the SRAMs in one row
+     - flow of 97d3470, record Partition pin, clock and tie mends, and the
+       top laid out again
    * - ``s2ac_top``
-     - SIGNOFF FAIL, 19 checks passed
-     - configuration of 1cf83c0, record Top on the routed partition, and the
-       partition's second pass
+     - SIGNOFF FAIL, 23 checks passed; slack and electrical open
+     - flow of c09ef51, same record
    * - ``s2ac_bank_eco``
      - SIGNOFF PASS, 30 checks passed
-     - flow of b582e20, records ECO revision RTL and Equivalence results
+     - flow of 97d3470, same record
    * - ``s2ac_top_eco``
      - not yet run
      - 
@@ -267,14 +267,14 @@ the partition and 300 at the top.
      - Result
      - Run
    * - ``s2ac_bank``, base
-     - passed, 3,771 registers and 75 outputs proved equal
-     - flow of 4f37eda, whole sign-off run
+     - passed, 6 of 6 items
+     - flow of 97d3470, whole sign-off run
    * - ``s2ac_top``, base
-     - passed
-     - configuration of 1cf83c0, whole sign-off run
+     - passed, 6 of 6 items
+     - flow of c09ef51, whole sign-off run
    * - ``s2ac_bank``, ECO A
-     - passed, 6 of 6 items, 3,771 registers and 75 outputs proved equal
-     - flow of b582e20, whole sign-off run
+     - passed, 6 of 6 items
+     - flow of 97d3470, whole sign-off run
    * - ``s2ac_top``, ECO B
      - not yet run
      - 
@@ -289,7 +289,7 @@ the partition and 300 at the top.
    * - A, partition master
      - 150
      - 4 (4 added)
-     - flow of b582e20, whole sign-off run
+     - flow of 97d3470, whole sign-off run
    * - B, top
      - 300
      - not yet run
