@@ -270,7 +270,13 @@ start, on the first round's database beside the sign-off run::
 Sizing alone took the walk_req_ready path from -42.8 ps to +6.6 ps in the
 flow's view. Three minutes into detailed routing, at 328 markers, the
 out-of-memory killer ended it (33 GB beside the sign-off run's 15 GB). It
-was started again alone once the sign-off run had ended.
+was started again alone at 12 threads once the sign-off run had ended. Its
+repair is the same as above: ``repair_design`` found 63 slew violations
+and inserted 55 buffers in 46 nets and resized 21 cells, sizing cleared 7
+setup endpoints, and hold repair 9. Its detailed routing of the 211 nets
+left 2,469 markers after iteration 0 (14.6 minutes, peak 39.3 GB) and about
+1,350 at 90% of iteration 1, when this record was written. It has not
+ended, and no ``5_4_eco.odb`` exists yet.
 
 .. image:: s2ac_top_relayout_route.png
 

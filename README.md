@@ -53,8 +53,11 @@ ps on one wire of 136 um from the input `walk_req_ready` (5 endpoints miss,
 by 62.9 ps in all), and 33 pins are over the 320 ps slew limit at SS (worst
 381.9 ps); hold passes in every mode and corner. A second ECO round, which
 repairs slew, setup and hold on the extracted wires, sized the miss away
-(+6.6 ps, hold +6.3 ps, 211 nets to route) before its routing was ended by
-the out-of-memory killer beside the sign-off run; it has not run again.
+(+6.6 ps in the flow's view, hold +6.3 ps, 63 slew violations repaired, 211
+nets to route). Its first start was ended by the out-of-memory killer
+beside the sign-off run; its second, alone, was still routing when this was
+written (2,469 markers after its first iteration), so the top as laid out is
+the first round's.
 
 RTL freeze is declared at commit 1afcbd9. Later RTL changes need a reason
 from a report, a review finding or a failing test, and there are six.
@@ -136,8 +139,8 @@ Open, each listed in `signoff/pending` with its figure:
   `u_miss_merge.walk_req_data[36]_reg`, a 136 um wire behind one BUFx6f)
   and 33 pins over the slew limit at SS; both come from wires that the
   round judged on their global routes. The second ECO round repairs them on
-  the extracted wires; its one start sized the path to +6.6 ps before the
-  out-of-memory killer ended its routing. Before the ECO stage, the table's
+  the extracted wires and sized the path to +6.6 ps in the flow's view; its
+  routing has not ended. Before the ECO stage, the table's
   loop and the request ports' input paths limited setup. Attempts on the
   table's loop, each with its record: the offer stage, allocation staging,
   parallel match and AND-OR selects in the RTL (above); mapping the table
