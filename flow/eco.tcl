@@ -243,8 +243,8 @@ if {$later_round && [info exists eco_round_split_tie_nets] && $eco_round_split_t
   }
   set ties 0
   foreach entry $shared {
-    lassign $entry tie output
-    set net [$output getNet]
+    lassign $entry tie tie_pin
+    set net [$tie_pin getNet]
     set loads [dict create]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
@@ -252,7 +252,7 @@ if {$later_round && [info exists eco_round_split_tie_nets] && $eco_round_split_t
     }
     if {[dict size $loads] < 2} continue
     set master [$tie getMaster]
-    set pin [[$output getMTerm] getName]
+    set pin [[$tie_pin getMTerm] getName]
     dict for {name iterms} $loads {
       set new_tie [odb::dbInst_create $block $master eco_tie_$ties]
       set new_net [odb::dbNet_create $block eco_tie_net_$ties]
