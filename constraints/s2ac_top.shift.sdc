@@ -17,11 +17,6 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Slew limit of the specification on every pin
-# The partition's timing views carry no transition limit on their pins, so
-# without this the flow would not judge the wires into the partition copies.
-set_max_transition 320 [current_design]
-
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -324,7 +324,9 @@ if {![info exists eco_setup_margin]} {
 if {![info exists eco_hold_margin]} {
   set eco_hold_margin $hold_margin
 }
-if {$later_round} {
+# A functional ECO repairs at the later rounds' margins too, so that its
+# repair adds no buffers where the base already met its own.
+if {$later_round || [info exists ::env(S2AC_ECO_EDIT)]} {
   if {[info exists eco_round_setup_margin]} {
     set eco_setup_margin $eco_round_setup_margin
   }

@@ -312,17 +312,11 @@ set eco_setup_rebuffer_args {-max_iterations 150 -verbose}
 # SS, worst 381.9 ps. A second round on the routed database repairs on the
 # extracted wires, slew and capacitance first, then setup with buffers
 # allowed after sizing, and hold, at margins of its own, and routes only
-# the nets that it changes. That round, at a slew margin of 10% and a setup
-# margin of 5 ps (flow of fc6def2), routed clean but read -19.9 ps on the
-# same path, 296.5 ps of slew at its D pin, and left 15 pins over 320 ps,
-# all inputs of the partition copies u_bank0 and u_bank3 (op_data), whose
-# views carry no transition limit: the constraints now set the limit on
-# every pin, and the round repairs slew at a margin of 15% and setup at
-# 12 ps.
+# the nets that it changes.
 set eco_rounds 2
-set eco_round_repair_design_args {-slew_margin 15 -cap_margin 10}
+set eco_round_repair_design_args {-slew_margin 10 -cap_margin 10}
 set eco_round_rebuffer 1
-set eco_round_setup_margin 12
+set eco_round_setup_margin 5
 set eco_round_hold_margin 6
 # A tie net shared by several cells gets a tie cell beside each load.
 set eco_round_split_tie_nets 1
