@@ -8,9 +8,9 @@ if {[info exists ::env(S2AC_ECO_START)]} {
   set start $::env(S2AC_ECO_START)
 }
 set start_spef [file rootname $start].spef
-set output 5_3_eco
+set stage_output 5_3_eco
 if {[info exists ::env(S2AC_ECO_OUTPUT)]} {
-  set output $::env(S2AC_ECO_OUTPUT)
+  set stage_output $::env(S2AC_ECO_OUTPUT)
 }
 set later_round [expr {[file tail $start] eq "5_3_eco.odb"}]
 if {[info exists ::env(S2AC_ECO_SPEF)]} {
@@ -519,14 +519,14 @@ puts "eco: placement and routing took [expr {[clock seconds] - $started}] s"
 # Fill again
 filler_placement $filler_masters
 global_connect
-save_stage $output.odb
+save_stage $stage_output.odb
 
 # Slack on the new wires
 # The database is saved first, because extraction rewrites the wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/$output.spef
+write_spef $build_dir/$stage_output.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/$output.spef
+  read_spef -corner $corner $build_dir/$stage_output.spef
 }
 report_slack routed
