@@ -251,8 +251,9 @@ the partition and 300 at the top.
      - flow of 97d3470, record Partition pin, clock and tie mends, and the
        top laid out again
    * - ``s2ac_top``
-     - SIGNOFF FAIL, 23 checks passed; slack and electrical open
-     - flow of c09ef51, same record
+     - SIGNOFF OPEN (not signed off), 27 checks passed; slack and
+       electrical open
+     - flow of 9d13a22 (second ECO round), same record
    * - ``s2ac_bank_eco``
      - SIGNOFF PASS, 30 checks passed
      - flow of 97d3470, same record
@@ -271,7 +272,7 @@ the partition and 300 at the top.
      - flow of 97d3470, whole sign-off run
    * - ``s2ac_top``, base
      - passed, 6 of 6 items
-     - flow of c09ef51, whole sign-off run
+     - flow of 9d13a22, whole sign-off run
    * - ``s2ac_bank``, ECO A
      - passed, 6 of 6 items
      - flow of 97d3470, whole sign-off run

@@ -347,3 +347,79 @@ final partition netlist in its four copies ends ``SCAN SHIFT PASS``: 24
 chains deliver the pattern after exactly their length (393 s). The stage's
 repair, routing and fill have not run on it, so the ECO level still has no
 layout.
+
+On the top laid out from synthesis
+----------------------------------
+
+The ECO revision's top was synthesized again with the flow of 9d13a22
+(a tie cell for each constant bit, as the base). The edit alone then ran on
+the finished database of the base's first ECO round (flow of c09ef51), in a
+scratch session as above, two threads::
+
+  eco: 2484 points of the ECO revision differ from the database
+  eco: 41 loads on the new views, 24 points differ
+  eco: all 10803 points of the ECO revision agree with the database in simulation
+  eco: 8 registers moved between chains
+  eco: core_clk chains 16,17,18,19,20,21,22 now hold 1403,1403,1402,1402,1402,1402,1402 flops
+  eco: B added 67 cells and 8 flops, moved 41 loads, removed 24 cells
+
+The stage (``make eco-s2ac_top``, 12 threads) then ran on the finished
+database of the base's second ECO round (flow of 9d13a22). A functional ECO
+now repairs at the later rounds' margins (5 ps setup, 6 ps hold), where the
+first round's 12 and 14 ps would have added hold buffers to every endpoint
+that the base had left between 6 and 14 ps. The edit gave the same lines
+as above, and the stage's own::
+
+  eco: start setup wns_ps -19.9 tns_ps -19.9
+  eco: start hold wns_ps 1.2 tns_ps 0.0
+  eco: repaired setup wns_ps 6.0 tns_ps 0.0
+  eco: repaired hold wns_ps 6.3 tns_ps 0.0
+  eco: 89 cells added, 24 removed, 74 resized, 441 nets to route again
+
+Detailed routing of the 441 nets stood at 2,324 markers after its first
+iteration and 825 after its second, 14.5 minutes each, and then stopped on a
+scan pin without access point (DRT-1231 at
+``u_distributor.g_port[3].entry[72]_reg/SI``); the stage took that net's
+wires off and started the router again, as it does up to three times.
+
+The second start ended after its sixteenth iteration with 762 markers, the
+same 762 from its fifth iteration on (78 minutes of placement and routing
+in all)::
+
+  eco: detailed route violations 762
+  eco: placement and routing took 4669 s
+  eco: routed setup wns_ps -62.0 tns_ps -9625.1
+  eco: routed hold wns_ps 6.4 tns_ps 0.0
+
+The stage saved its database under the name of a net handle, because ECO
+B's script sets a variable ``output`` that the stage also used for its
+own output name (mended in commit 790356e); the files were renamed to
+``5_3_eco.odb`` and ``5_3_eco.spef`` in the ECO build folder, and the
+finish stage has not run on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Markers after the last iteration
+     - Count
+   * - metal spacing (M1 and M2), most between a clock net (gated clock
+       roots ``clknet_0_*`` and clock pad nets) and a rail
+     - 720
+   * - shorts
+     - 21
+   * - end-of-line keep-out and spacing, cut spacing, recheck
+     - 21
+
+The setup miss lies on the ECO's own logic. The worst path (a scratch STA
+session on the stage's database and SPEF, SS) runs from the new count flop
+``u_distributor.fill_run[6]_reg`` through the new NOR2 and OR2 of the fill
+head view (61.3 ps and 61.0 ps, both RVT at the smallest drive) into the
+slot arbitration and ends at the enable of the port 2 entry 1 clock gate,
+-62.0 ps. 30 endpoints of the distributor miss by 38 to 62 ps. The stage's
+repair read +6.0 ps before routing because the nets that the script
+creates have no parasitics in the base's SPEF, so they were timed without
+wire. The new nets need estimated parasitics before the repair, and the
+router's markers on clock nets need a cause, before the stage can serve.
+
+Not run on this result: finish, final report, GDS, views, the scan and
+target checks, and every sign-off check of the ECO level.

@@ -1208,3 +1208,47 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 0 on 264 of 1,316 windows
      - SIGNOFF FAIL, 23 passed; slack and electrical open, four checks failing only on old pending rows
      - :doc:`top_relayout`
+   * - top's second ECO round (slew at 10%, setup 5 ps, hold 6 ps), kept
+     - 9d13a22
+     - s2ac_top
+     - final report
+     - -28.6
+     - -28.6
+     - +6.4 at FF
+     - none
+     - 0 markers
+     - 61,608
+     - :doc:`top_relayout`
+   * - the same round with the slew limit on every pin, slew at 15%, setup 12 ps
+     - 230bc86
+     - s2ac_top
+     - ECO stage, routed
+     - -19.6
+     - -19.6
+     - -4.6 at FF
+     - none
+     - 0 markers
+     - 61,715
+     - :doc:`top_relayout`
+   * - ECO B on the second round
+     - 9d13a22
+     - s2ac_top_eco
+     - ECO stage, routed
+     - -62.0
+     - -9,625.1
+     - +6.4 at FF
+     - none
+     - 762 markers
+     - 61,673
+     - :doc:`eco_b`
+   * - sign-off of the second round
+     - 9d13a22
+     - s2ac_top
+     - whole run with --record, 12 jobs
+     - -27.0
+     - -27.0
+     - +6.8
+     - 
+     - 0 on 264 of 1,316 windows
+     - SIGNOFF OPEN, 27 passed; slack and electrical (one pin at 329.6 ps) open
+     - :doc:`top_relayout`

@@ -30,16 +30,16 @@ s2ac_bank_eco,timed_endpoints,15912
 s2ac_bank_eco,wire_length_um,121522
 s2ac_top,bench_hit_latency_cycles,8
 s2ac_top,bench_lookups_per_cycle,4
-s2ac_top,cell_area_um2,8946.45
+s2ac_top,cell_area_um2,8951.45
 s2ac_top,core_area_um2,124077
 s2ac_top,die_area_um2,127247
 s2ac_top,excepted_endpoints,988
 s2ac_top,exceptions,18
-s2ac_top,hold_slack_ns,0.008598
+s2ac_top,hold_slack_ns,0.006837
 s2ac_top,max_delays_ns,3.443
 s2ac_top,period_ns,0.943
-s2ac_top,power_mw,204.196
-s2ac_top,setup_slack_ns,-0.050569
+s2ac_top,power_mw,204.186
+s2ac_top,setup_slack_ns,-0.026995
 s2ac_top,synth_cells,44961
 s2ac_top,timed_endpoints,41138
-s2ac_top,wire_length_um,736460
+s2ac_top,wire_length_um,736672

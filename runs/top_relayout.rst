@@ -270,15 +270,134 @@ start, on the first round's database beside the sign-off run::
 Sizing alone took the walk_req_ready path from -42.8 ps to +6.6 ps in the
 flow's view. Three minutes into detailed routing, at 328 markers, the
 out-of-memory killer ended it (33 GB beside the sign-off run's 15 GB). It
-was started again alone at 12 threads once the sign-off run had ended. Its
-repair is the same as above: ``repair_design`` found 63 slew violations
-and inserted 55 buffers in 46 nets and resized 21 cells, sizing cleared 7
-setup endpoints, and hold repair 9. Its detailed routing of the 211 nets
-left 2,469 markers after iteration 0 (14.6 minutes, peak 39.3 GB) and about
-1,350 at 90% of iteration 1, when this record was written. It has not
-ended, and no ``5_4_eco.odb`` exists yet.
+was started again alone at 12 threads, with the same repair, and once more
+in a later session after that start had died with its session. The third
+start routed the 211 nets clean in seven iterations (41.5 minutes, peak
+39.7 GB)::
+
+  [INFO DRT-0199]   Number of violations = 2469.
+  [INFO DRT-0199]   Number of violations = 1253.
+  ...
+  [INFO DRT-0199]   Number of violations = 2.
+  [INFO DRT-0199]   Number of violations = 0.
+  eco: detailed route violations 0
+  eco: placement and routing took 2750 s
+  eco: routed setup wns_ps -19.9 tns_ps -19.9
+  eco: routed hold wns_ps 1.2 tns_ps 0.0
+
+The stage saved its database under the name of a tie pin's handle, because
+the loop that gives tie nets their own cells used the stage's output
+variable as its own; the files were renamed to ``5_4_eco.odb`` and
+``5_4_eco.spef``, and the loop's variable is renamed since (commit
+230bc86). The finish stage and the final report on it (commit 9d13a22)::
+
+  final: func ss setup wns_ps -28.6 tns_ps -28.6
+  final: func ff hold wns_ps 6.4 tns_ps 0.0
+  final: shift ss setup wns_ps 1878.4 tns_ps 0.0
+  final: shift ff hold wns_ps 6.4 tns_ps 0.0
+  final: func unclocked registers 0 of 9926
+
+The path that misses is the same. Its input ``walk_req_ready`` enters on
+the top edge at (168.8, 463.5) um; the advance logic (``cell_3697``,
+``cell_3698`` and a BUFx24 driving 49 loads) stands in the miss-merge
+table's area at y = 286 um, 177 um south, and the bit's mux (``cell_3791``,
+``cell_3792``) at x = 231 um beside it; a BUFx6f at (184.0, 307.0) um then
+drives the 136 um wire back to the register by its output port. About 180
+ps of the 488 ps from the port to the D pin are wire. Sizing shortens the
+cells only, and the round's estimate of the changed nets, from their
+global routes, was 26 ps better than their detailed routes.
+
+An own slew scan of the routed round (a scratch STA session on
+``5_4_eco.odb`` with its SPEF, every input pin at SS) found 15 pins over
+320 ps, every one an input of the partition copies ``u_bank0`` and
+``u_bank3`` (``op_data``, worst 398.0 ps at ``u_bank3/op_data[21]``). The
+partition's timing views carry no transition limit on their pins, so the
+flow never judged those wires. Sign-off's electrical check lists none of
+them (below); whether it leaves the partition's pins out or reads them under
+the limit on its own extraction was not looked into.
+
+A variant of the round, with ``set_max_transition 320`` on the whole design
+in both top constraint files, slew repair at a 15% margin and setup at 12 ps
+(commit 230bc86), found 126 slew violations (160 buffers in 102 nets), sized
+setup to +12.0 ps and routed 518 nets clean in seven iterations (3,966
+markers after the first). It read -19.6 ps of setup on the same path and
+-4.6 ps of hold after routing, so it brought nothing on setup and lost hold.
+Its stage then stopped on a line of ``flow/eco.tcl`` that had been edited
+while it ran, and make deleted its database. The constraints and settings
+went back to those of the kept round (commit 9d13a22), so the committed
+flow rebuilds the kept database.
+
+Own checks on the second round
+------------------------------
+
+On the finished second round, with the partition's final netlist and SPEF
+in its four copies (flow of 9d13a22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - flat timing (``make check-flat``)
+     - func -21.7 ps setup at SS on the same ``walk_req_ready`` path, +2.6 ps
+       hold at FF; shift passes at SS and FF; 0 of 25,026 registers
+       unclocked in either mode; skew over every level 116.4 ps at SS. The
+       check fails on the setup miss.
+   * - scan shift (``make check-scan-final``)
+     - ``SCAN SHIFT PASS``, the partition's 4 chains and the top's 24 chains
+       (24,995 flops) deliver the pattern after exactly their length
+   * - SLVT share (``make check-slvt-final``)
+     - 10.00% of 123,232 cells, within 32%
+   * - IR split (``make check-ir``)
+     - ``IR SPLIT PASS``: top VDD 1.33%, VSS 1.17%; at the partition pins with
+       the partition's own drop, VDD 1.42% and VSS 1.53%, within 3.0%
+
+Sign-off of the second round
+----------------------------
+
+The whole sign-off run (``--record``, 12 jobs, 78 minutes) on the second
+round's finished database, alone on the machine::
+
+  OPEN  electrical   11 of 13 items passed, 1559 s
+          fail slew/func/SS: 1 pins over; worst u_distributor.cell_6828/Y 0.3296 ns (at most 0.32)
+          fail slew/shift/SS: 1 pins over; worst u_distributor.cell_6828/Y 0.3296 ns (at most 0.32)
+  OPEN  slack        41 of 42 items passed, 1560 s
+          fail setup/func/SS: -0.026995 ns (at least 0), walk_req_ready to u_miss_merge.walk_req_data[36]_reg/D; 1 of 20325 endpoints miss, by 0.027 ns in all
+  PASS  drc          3 of 3 items passed, 4026 s
+  PASS  routing      6 of 6 items passed, 4671 s
+  SIGNOFF OPEN s2ac_top (not signed off): 27 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First round (c09ef51)
+     - Second round (9d13a22)
+   * - setup at SS
+     - -50.6 ps, 5 endpoints
+     - -27.0 ps, 1 endpoint
+   * - hold at FF
+     - +8.6 ps
+     - +6.8 ps
+   * - pins over the slew limit at SS
+     - 33, worst 381.9 ps
+     - 1, 329.6 ps
+   * - verdict
+     - SIGNOFF FAIL, 23 passed (four stale pending rows)
+     - SIGNOFF OPEN, 27 passed
+   * - power
+     - 204.2 mW
+     - 204.2 mW
+   * - wire
+     - 736,460 um
+     - 736,672 um
+
+Every other check passes: equivalence, the RTL match (7 of 7), DRC on 264
+of 1,316 windows, LVS, IR, clocks, crossings, gate-level simulation (24 of
+24), macros, placement, grid and the rest. The own slew scan's 15
+partition inputs over 320 ps do not appear in the electrical check.
 
 .. image:: s2ac_top_relayout_route.png
 
-The routed top of the first round (``scripts/layout_picture.tcl`` at
+The routed top of the second round (``scripts/layout_picture.tcl`` at
 0.5 um a pixel, supplies hidden, reduced to 64 colours).

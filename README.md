@@ -29,35 +29,43 @@ was rebuilt from an empty build folder before the pin move (flow of
 58dc4ad, figures and views byte for byte), not since.
 
 The top `s2ac_top` is laid out again from synthesis on those views, with the
-RTL of 345c33e (flow of c09ef51, `runs/top_relayout.rst`): synthesis keeps
-the register slave's state encoding and gives each constant bit a tie cell,
-and the tree stage now builds fabric_clk's tree (91 registers within 2.8 ps
-at SS). It places at +2.4 ps and the tree stage ends at -61.9 ps. The route
-stage stops after two iterations of detailed routing, which serve the
-extraction (-54.1 ps of setup); the ECO stage's first round moves 28 port
-pins off the supply straps, repairs at margins of 12 ps (setup) and 14 ps
-(hold) with 456 cells sized and 2,683 added, and routes every net again to 0
-markers. Its final report reads -51.6 ps of setup at SS and +8.5 ps of hold
-at FF.
+RTL of 345c33e (flow of c09ef51 through the first ECO round, 9d13a22 for the
+second, `runs/top_relayout.rst`). Synthesis keeps the register slave's state
+encoding and gives each constant bit a tie cell, and the tree stage builds
+fabric_clk's tree (91 registers within 2.8 ps at SS). It places at +2.4 ps
+and the tree stage ends at -61.9 ps. The route stage stops after two
+iterations of detailed routing, which serve the extraction. The ECO stage's
+first round moves 28 port pins off the supply straps, repairs at margins of
+12 ps (setup) and 14 ps (hold) and routes every net again to 0 markers; its
+whole sign-off run ended SIGNOFF FAIL, 23 passed, with -50.6 ps of setup on
+one input path and 33 pins over the slew limit. The second round repairs
+slew, setup and hold on the extracted wires, adds 64 cells, resizes 29 and
+routes 211 nets to 0 markers. Its final report reads -28.6 ps of setup at SS
+and +6.4 ps of hold at FF. This second round is the top as laid out now.
 
-Its whole sign-off run (`--record`, 12 jobs) passes equivalence, the RTL
-match, DRC on its sample of 264 of 1,316 windows, LVS, IR, gate-level
-simulation (24 of 24), crossings, macros, placement, grid, power and
-corners; the RTL match and DRC end as FAIL only because their old pending
-rows no longer fail. The clock check (fabric_clk's tree, clock slew, the
-port registers' skew) and the routing checker pass every item too, and end
-as FAIL the same way. The run's verdict is SIGNOFF FAIL, 23 passed, with
-slack and electrical open on their rows; the four old rows are removed
-since, and no whole run has been made without them. It misses setup by 50.6
-ps on one wire of 136 um from the input `walk_req_ready` (5 endpoints miss,
-by 62.9 ps in all), and 33 pins are over the 320 ps slew limit at SS (worst
-381.9 ps); hold passes in every mode and corner. A second ECO round, which
-repairs slew, setup and hold on the extracted wires, sized the miss away
-(+6.6 ps in the flow's view, hold +6.3 ps, 63 slew violations repaired, 211
-nets to route). Its first start was ended by the out-of-memory killer
-beside the sign-off run; its second, alone, was still routing when this was
-written (2,469 markers after its first iteration), so the top as laid out is
-the first round's.
+Its whole sign-off run (`--record`, 12 jobs, 78 minutes) ends SIGNOFF OPEN
+(not signed off), 27 passed, with slack and electrical open on their rows
+and nothing failing. Setup misses by 27.0 ps on one path (1 of 20,325
+endpoints; the first round missed by 50.6 ps on 5), and one pin,
+`u_distributor.cell_6828/Y`, stands at 329.6 ps against the 320 ps slew
+limit at SS (the first round had 33). Hold passes in every mode and corner
+(+6.8 ps at FF). Equivalence, the RTL match (7 of 7 items), DRC on its
+sample of 264 of 1,316 windows, LVS, IR, gate-level simulation (24 of 24),
+clocks, crossings, routing, macros and the rest pass.
+
+The miss is one input path. `walk_req_ready` enters on the top edge, its
+advance logic stands in the miss-merge table's area 177 um south, and a
+buffer there drives a 136 um wire back to the register
+`u_miss_merge.walk_req_data[36]_reg` by its output port, so about 180 of
+the 488 ps from the port to the D pin are wire. Sizing cannot recover that,
+and a variant of the round with slew repaired at 15% and setup at 12 ps
+routed to -19.6 ps and lost hold (-4.6 ps), so it was not kept. The next
+step is placement: the advance logic and the output registers' multiplexers
+belong beside the port. An own slew scan of the round finds 15 inputs of
+the partition copies `u_bank0` and `u_bank3` (`op_data`) over 320 ps,
+worst 398.0 ps, which sign-off does not list. The partition's timing views
+carry no transition limit on their pins, so the flow never judges those
+wires, and the top's constraints need the limit on every pin.
 
 RTL freeze is declared at commit 1afcbd9. Later RTL changes need a reason
 from a report, a review finding or a failing test, and there are six.
@@ -80,9 +88,13 @@ revision's synthesis. On the earlier top's routed database (first ECO round
 of 5ce6f33), the edit alone (a scratch session without the stage's repair
 and routing) agrees with the ECO revision's synthesis at all 10,805 points,
 adds 65 cells and 8 flops, and passes the target check with core chains of
-1,402 to 1,403 flops and the scan shift simulation (`runs/eco_b.rst`). It
-has not run on the top laid out since, and its stage's repair and routing
-have not run at all.
+1,402 to 1,403 flops and the scan shift simulation (`runs/eco_b.rst`). On
+the top's second ECO round the edit again agrees at all 10,803 points (67
+cells and 8 flops added), but the stage routed it to 762 markers, most of
+them M1 and M2 spacing between clock nets and the rails, and to -62.0 ps of
+setup through the edit's own new gates: its repair had timed the script's
+new nets without wire. ECO B therefore has no usable layout and no sign-off
+run.
 
 The test command, `make ci`, runs the bench, coverage and mutants of both
 revisions at both levels, the partition through placement with its checks,
@@ -93,7 +105,8 @@ stage, which misses its 20-minute aim (`runs/ci_eco.rst`).
 
 The figures below come from the runs in `runs/index.rst`. Bench, coverage
 and mutant figures are from the CI of f724904, and the layout figures from
-the runs of the flow of 97d3470 (partition) and c09ef51 (top). The SRAMs have typical views only, derated
+the runs of the flow of 97d3470 (partition) and 9d13a22 (top, second ECO
+round; c09ef51 up to the first). The SRAMs have typical views only, derated
 by 10%, so every timing figure that involves them is an estimate. `signoff`
 judges both levels, and the project's own checks cover what it does not
 trace (scan chains, the IR split between levels, flat timing).
@@ -102,21 +115,21 @@ trace (scan chains, the IR split between levels, flat timing).
 |---|---|---|---|
 | Hit latency at most 9 core cycles | 8 cycles (`bench_hit_latency_cycles`) | bench, workload run; sign-off runs of both levels | met on RTL |
 | Four lookups a cycle on hits spread over the banks | 4.0 (`bench_lookups_per_cycle`) | bench, workload run | met on RTL |
-| Gate-level simulation from random start states | partition: 24 of 24 runs pass on both netlists; top: 24 of 24 on its final netlist | sign-off runs of the partition (97d3470) and of the top's first ECO round (c09ef51) | met |
+| Gate-level simulation from random start states | partition: 24 of 24 runs pass on both netlists; top: 24 of 24 on its final netlist | sign-off runs of the partition (97d3470) and of the top's second ECO round (9d13a22) | met |
 | Line and branch coverage at 90% | bank 100% and 98.75% in both revisions; top 99.61% and 99.48% (base), 99.61% and 99.49% (ECO revision) | coverage, both levels and revisions (CI of f724904) | met |
 | Mutants (85% and 70%) | bank 93.3% and 95.0%; top 90.0% and 90.0%, in both revisions | CI of f724904 | met |
 | Port budgets (500, 380, 350/380, 1,100 ps) | constraints pass the early check at both levels | CI early checks | met in constraints |
 | Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
 | Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 1.69 (die 274.48 x 463.59 um) | placement of 3356e77 | met |
-| SLVT at most 32% of cells | bank 7.61% routed; the routed top with its four partitions 10.00% of 123,168 cells | own SLVT check on the top's first ECO round (c09ef51) | met |
+| SLVT at most 32% of cells | bank 7.61% routed; the routed top with its four partitions 10.00% of 123,232 cells | own SLVT check on the top's second ECO round (9d13a22) | met |
 | Placed func-mode WNS at SS within -47 ps | bank +19.2 ps (975d7b4); top +2.4 ps on the partition's views (c09ef51) | placements of both levels | met |
-| Setup and hold after routing, every mode and corner | partition +17.4 ps setup at SS, +7.3 ps hold (sign-off of 97d3470); top setup -50.6 ps at SS on one input path (5 endpoints), hold met in every mode and corner (sign-off); -51.6 ps and +8.5 ps in the flow's final report | sign-off runs; first ECO round of c09ef51 (`runs/top_relayout.rst`) | open at the top |
-| Clock slew and port register skew | partition met (sign-off of 97d3470); top met: fabric_clk has a tree (91 registers), and clock slew and the port registers' skew pass every item | sign-off runs; top's first ECO round (c09ef51) | met |
-| Detailed routing without violations | partition none (97d3470); top 0 markers | first ECO round of c09ef51 (`runs/top_relayout.rst`) | met |
-| DRC and LVS | partition passes sign-off (97d3470) on 36 of its 110 windows, its pin `scan_in[3]` moved off its VSS strap; top passes DRC on 264 of 1,316 windows and LVS | sign-off runs; first ECO round of c09ef51 | met on the deck's samples |
-| Static IR drop at most 1.5% per level, 3% in all | partition 0.37% (own check), passes sign-off's IR check; top 1.33% on VDD (own check) and passes sign-off's IR check; 1.53% at the partition pins with the partition's own | own IR check and sign-off runs of the top's first ECO round (c09ef51) | met |
-| Sign-off of both levels | partition SIGNOFF PASS, 29 passed, ECO A SIGNOFF PASS, 30 passed (both 97d3470); top SIGNOFF FAIL, 23 passed: RTL match, DRC, clocks and routing fail only on old pending rows, slack and electrical open (c09ef51) | whole runs with `--record` | open at the top |
-| Flat timing in both modes at SS and FF | func -42.9 ps setup at SS (the `walk_req_ready` path) and +2.7 ps hold at FF; shift passes at SS and FF; every one of 25,026 registers clocked; skew over every level 116.1 ps at SS | flat timing of the top's first ECO round (c09ef51) | open |
+| Setup and hold after routing, every mode and corner | partition +17.4 ps setup at SS, +7.3 ps hold (sign-off of 97d3470); top setup -27.0 ps at SS on one input path (1 endpoint), hold +6.8 ps at FF and met in every mode and corner (sign-off); -28.6 ps and +6.4 ps in the flow's final report | sign-off runs; second ECO round of 9d13a22 (`runs/top_relayout.rst`) | open at the top |
+| Clock slew and port register skew | partition met (sign-off of 97d3470); top met: fabric_clk has a tree (91 registers), and clock slew and the port registers' skew pass every item | sign-off runs; top's second ECO round (9d13a22) | met |
+| Detailed routing without violations | partition none (97d3470); top 0 markers | second ECO round of 9d13a22 (`runs/top_relayout.rst`) | met |
+| DRC and LVS | partition passes sign-off (97d3470) on 36 of its 110 windows, its pin `scan_in[3]` moved off its VSS strap; top passes DRC on 264 of 1,316 windows and LVS | sign-off runs; second ECO round of 9d13a22 | met on the deck's samples |
+| Static IR drop at most 1.5% per level, 3% in all | partition 0.37% (own check), passes sign-off's IR check; top 1.33% on VDD (own check) and passes sign-off's IR check; 1.53% at the partition pins with the partition's own | own IR check and sign-off run of the top's second ECO round (9d13a22) | met |
+| Sign-off of both levels | partition SIGNOFF PASS, 29 passed, ECO A SIGNOFF PASS, 30 passed (both 97d3470); top SIGNOFF OPEN (not signed off), 27 passed: slack (-27.0 ps on one path) and electrical (one pin at 329.6 ps) open (second ECO round of 9d13a22) | whole runs with `--record` | open at the top |
+| Flat timing in both modes at SS and FF | func -21.7 ps setup at SS (the `walk_req_ready` path) and +2.6 ps hold at FF; shift passes at SS and FF; every one of 25,026 registers clocked; skew over every level 116.4 ps at SS | flat timing of the top's second ECO round (9d13a22) | open |
 
 Closed: the specification and its protocol model check, the full-size RTL of
 every unit, the self-checking bench (twelve runs, all passing, with directed
@@ -134,14 +147,16 @@ share, IR split, flat timing), each shown to fail on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's setup and slew. After the ECO stage's first round sign-off
-  reads -50.6 ps of setup on one input path (`walk_req_ready` to
-  `u_miss_merge.walk_req_data[36]_reg`, a 136 um wire behind one BUFx6f)
-  and 33 pins over the slew limit at SS; both come from wires that the
-  round judged on their global routes. The second ECO round repairs them on
-  the extracted wires and sized the path to +6.6 ps in the flow's view; its
-  routing has not ended. Before the ECO stage, the table's
-  loop and the request ports' input paths limited setup. Attempts on the
+- The top's setup and slew. Sign-off of the second ECO round reads -27.0
+  ps of setup on one input path (`walk_req_ready` to
+  `u_miss_merge.walk_req_data[36]_reg`), whose logic stands 177 um from the
+  port, and one pin at 329.6 ps against the 320 ps slew limit; an own slew
+  scan also finds 15 partition inputs over the limit, which the flow does
+  not judge because the partition's views carry none. Three ECO rounds on
+  that path (the first round, -50.6 ps at sign-off; the second, -27.0 ps;
+  its variant, -19.6 ps and -4.6 ps of hold in the flow's view) could size
+  only its cells, so the next attempt is the placement of its logic by the
+  port. Before the ECO stage, the table's loop and the request ports' input paths limited setup. Attempts on the
   table's loop, each with its record: the offer stage, allocation staging,
   parallel match and AND-OR selects in the RTL (above); mapping the table
   for its own delay and after restructuring (`runs/top_loop_mapping.rst`,
@@ -150,17 +165,17 @@ Open, each listed in `signoff/pending` with its figure:
   `runs/top_tree_rules.rst`); a clock branch of its own for the loop's
   registers, in two forms, and the port entry gates hung late
   (`runs/top_mended.rst`). None met timing on global routes.
-- The top's sign-off and flat timing. The whole sign-off run of the first
-  round ends SIGNOFF FAIL: four checks failed only on old pending rows that
-  no longer fail (removed since), and slack and electrical are open on their
-  rows. Flat timing reads -42.9 ps of setup at SS on the same input path and
-  +2.7 ps of hold at FF (`runs/top_relayout.rst`); its budgets count from a
-  reference register that it picks over every register of the flat design,
-  the partitions' too, so its port paths differ from sign-off's by the two
-  references' arrival (12.5 ps on the earlier top).
-- ECO B's layout on the current base. Its stage has not run on the top as
-  laid out now, so the ECO revision of the top has no layout and no
-  sign-off run.
+- The top's sign-off and flat timing. The whole sign-off run of the second
+  round ends SIGNOFF OPEN (not signed off), 27 passed, with slack and electrical open on
+  their rows. Flat timing reads -21.7 ps of setup at SS on the same input
+  path and +2.6 ps of hold at FF (`runs/top_relayout.rst`); its budgets
+  count from a reference register that it picks over every register of the
+  flat design, the partitions' too, so its port paths differ from sign-off's
+  by the two references' arrival (12.5 ps on an earlier top).
+- ECO B's layout on the current base. Its stage ran on the second round
+  and left 762 markers and -62.0 ps of setup through the edit's new gates,
+  whose nets its repair timed without wire (`runs/eco_b.rst`); the ECO
+  revision of the top has no usable layout and no sign-off run.
 - `make signoff` has not been run from a clean checkout to its end. In a
   fresh clone it repeated the partition's second pass exactly through three
   iterations of detailed routing and was stopped for lack of time; the
