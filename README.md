@@ -99,9 +99,10 @@ run.
 The test command, `make ci`, runs the bench, coverage and mutants of both
 revisions at both levels, the partition through placement with its checks,
 the early constraint checks and the project's own checks with their bad
-inputs. On a clean clone of c09ef51 with an empty HOME it ended with 24
-passed and 0 failed in 26 minutes held to four cores beside the top's ECO
-stage, which misses its 20-minute aim (`runs/ci_eco.rst`).
+inputs. On a clean clone of 4c2a236 with an empty HOME it ended with 24
+passed and 0 failed in 24 minutes held to eight cores, alone on the
+machine; on four cores (clone of c09ef51) it took 26 minutes, which misses
+its 20-minute aim (`runs/ci_eco.rst`).
 
 The figures below come from the runs in `runs/index.rst`. Bench, coverage
 and mutant figures are from the CI of f724904, and the layout figures from
@@ -180,7 +181,7 @@ Open, each listed in `signoff/pending` with its figure:
   fresh clone it repeated the partition's second pass exactly through three
   iterations of detailed routing and was stopped for lack of time; the
   whole target needs about six hours on 8 threads.
-- CI on four cores misses its 20-minute aim (above).
+- CI misses its 20-minute aim: 24 minutes on eight cores, 26 on four (above).
 - The sizes: the partition is 14,320 placed cells against the estimate of
   25,000 and the top 39,327 synthesized cells (commit aa409c2) against
   15,000, as the plan's section Sizes explains.
