@@ -409,6 +409,27 @@ check-power-up-fault:
 	@grep -q 'read of SCRATCH gave' $(BUILD)/checks/power_up_fault.log
 	@echo "the power-up check rejects a slave that serves its held access after the reset"
 
+# Faults of the RTL that the sign-off command's draw of mutants can miss,
+# each with the bench run and error that must catch it
+check-bench-fault:
+	scripts/bench_fault --patch tests/cases/miss_merge_owed_kept.patch --run +test=core_reset \
+		--expect 'WALKS after entries made stale before their walks: read of 018 gave' \
+		--out $(BUILD)/checks/bench_fault_owed
+
+# The same build and run without a patch passes, and a patch that changes no
+# logic is not taken as caught; both outside CI
+check-bench-fault-control:
+	scripts/bench_fault --run +test=core_reset --out $(BUILD)/checks/bench_fault_control
+
+check-bench-fault-reject:
+	@mkdir -p $(BUILD)/checks
+	@if scripts/bench_fault --patch tests/cases/miss_merge_comment.patch --run +test=core_reset \
+		--expect 'WALKS after entries made stale before their walks' --out $(BUILD)/checks/bench_fault_comment \
+		> $(BUILD)/checks/bench_fault_reject.log 2>&1; then \
+		echo "the fault run took a patch that changes no logic as caught"; exit 1; fi
+	@grep 'the bench passed the RTL with' $(BUILD)/checks/bench_fault_reject.log
+	@echo "the fault run rejects a patch that the bench can't see"
+
 # Every reset synchronizer is followed by two plain retiming flops
 check-reset-retime: $(BUILD)/s2ac_top/1_synth.v
 	scripts/reset_retime $(BUILD)/s2ac_top/1_synth.v --top s2ac_top --out $(BUILD)/checks/reset_retime/s2ac_top
@@ -636,6 +657,6 @@ ci test:
 
 .PHONY: signoff check-flat check-flat-fault check-floorplan-bank check-floorplan-top check-eco-floorplan-bank check-eco-floorplan-top check-scan-eco check-scan-final check-slvt-final
 .PHONY: check-reset-retime check-reset-retime-fault check-reset-retime-final
-.PHONY: check-power-up check-power-up-eco check-power-up-fault
+.PHONY: check-power-up check-power-up-eco check-power-up-fault check-bench-fault check-bench-fault-control check-bench-fault-reject
 .PHONY: check-floorplan check-floorplan-fault check-landing-fault check-utilization-fault check-reset check-reset-fault check-scan check-scan-fault check-slvt check-slvt-fault ci test
 .PHONY: check-ir check-ir-fault report-global-route check-unclocked-fault

@@ -115,6 +115,7 @@ if [ -f build/eco/src.manifest ]; then
 else
     step power_up_eco eco_missing
 fi
+step bench_fault make check-bench-fault
 step reset_retime make check-reset-retime
 step reset_retime_reject make check-reset-retime-fault
 step scan_shift make check-scan

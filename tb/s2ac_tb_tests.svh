@@ -1200,6 +1200,47 @@
     end
   endtask
 
+  // Core reset while all 16 walk entries wait for their walks. The walker
+  // drops those walks with the reset, so no result comes back for them.
+  // After the release walk_req is held low, so that most of the new misses'
+  // entries have not yet sent their walk when an invalidation of everything
+  // makes them stale. Such an entry owes no walk and is free again once its
+  // parked misses are read out, so WALKS reads 0 when everything has drained.
+  task automatic reset_with_full_walk_table();
+    logic [39:0] pages [8];
+    logic [15:0] page_domains [8];
+    $display("core_reset: reset with 16 walks outstanding, then entries made stale before their walks");
+    hold_results = 1;
+    for (int index = 0; index < 16; index++) begin
+      send(index % 4, random_domain(), fresh_page(2'(index / 4)));
+    end
+    wait_until_walks(16);
+    cycles(20);
+    core_reset_pulse();
+    hold_results = 0;
+
+    // Eight misses take eight entries; walk_req holds their walk requests
+    req_ready_mode = 2;
+    for (int index = 0; index < 8; index++) begin
+      pages[index] = fresh_page(2'(index % 4));
+      page_domains[index] = random_domain();
+      send(index % 4, page_domains[index], pages[index]);
+    end
+    cycles(100);
+    ahb_expect_read(REG_WALKS, 32'd8, "eight entries behind a held walk_req");
+    invalidate(KIND_INV_ALL, '0, '0);
+    cycles(60);
+    req_ready_mode = 0;
+    wait_drained("entries made stale before their walks");
+    ahb_expect_read(REG_WALKS, 32'd0, "WALKS after entries made stale before their walks");
+    for (int index = 0; index < 8; index++) begin
+      if (walk_total(page_domains[index], pages[index]) < 1) begin
+        fail($sformatf("entries made stale before their walks: no walk for domain %h page %h",
+                       page_domains[index], pages[index]));
+      end
+    end
+  endtask
+
   // CORE_READY reads 0 from the 5th fabric edge after core_rst_n falls and 1
   // from the 5th edge after its release, and a core register access whose
   // address phase is taken there is served
@@ -1287,6 +1328,7 @@
     // Walker state and release timing
     wait_drained("before the directed resets");
     reset_with_walk_outstanding();
+    reset_with_full_walk_table();
     core_ready_around_reset();
   endtask
 
