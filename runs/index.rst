@@ -1252,3 +1252,14 @@ parasitics and ideal clocks. Cells exclude taps and fill.
      - 0 on 264 of 1,316 windows
      - SIGNOFF OPEN, 27 passed; slack and electrical (one pin at 329.6 ps) open
      - :doc:`top_relayout`
+   * - bench fault run: owed-walk flag kept at allocation
+     - 519fc92
+     - s2ac_top
+     - bench, ``core_reset`` run on a patched copy
+     - 
+     - 
+     - 
+     - 
+     - 
+     - caught (WALKS read 6, expected 0); unpatched run passes
+     - :doc:`bench_faults`

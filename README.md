@@ -99,13 +99,13 @@ run.
 The test command, `make ci`, runs the bench, coverage and mutants of both
 revisions at both levels, the partition through placement with its checks,
 the early constraint checks and the project's own checks with their bad
-inputs. On a clean clone of 4c2a236 with an empty HOME it ended with 24
-passed and 0 failed in 24 minutes held to eight cores, alone on the
-machine; on four cores (clone of c09ef51) it took 26 minutes, which misses
+inputs. On a clean clone of 519fc92 with an empty HOME it ended with 25
+passed and 0 failed in 24 minutes (1,413 s) held to eight cores, alone on
+the machine; on four cores (clone of c09ef51) it took 26 minutes, which misses
 its 20-minute aim (`runs/ci_eco.rst`).
 
 The figures below come from the runs in `runs/index.rst`. Bench, coverage
-and mutant figures are from the CI of f724904, and the layout figures from
+and mutant figures are from the CI of 519fc92, and the layout figures from
 the runs of the flow of 97d3470 (partition) and 9d13a22 (top, second ECO
 round; c09ef51 up to the first). The SRAMs have typical views only, derated
 by 10%, so every timing figure that involves them is an estimate. `signoff`
@@ -116,9 +116,9 @@ trace (scan chains, the IR split between levels, flat timing).
 |---|---|---|---|
 | Hit latency at most 9 core cycles | 8 cycles (`bench_hit_latency_cycles`) | bench, workload run; sign-off runs of both levels | met on RTL |
 | Four lookups a cycle on hits spread over the banks | 4.0 (`bench_lookups_per_cycle`) | bench, workload run | met on RTL |
-| Gate-level simulation from random start states | partition: 24 of 24 runs pass on both netlists; top: 24 of 24 on its final netlist | sign-off runs of the partition (97d3470) and of the top's second ECO round (9d13a22) | met |
-| Line and branch coverage at 90% | bank 100% and 98.75% in both revisions; top 99.61% and 99.48% (base), 99.61% and 99.49% (ECO revision) | coverage, both levels and revisions (CI of f724904) | met |
-| Mutants (85% and 70%) | bank 93.3% and 95.0%; top 90.0% and 90.0%, in both revisions | CI of f724904 | met |
+| Gate-level simulation from random start states | partition: 24 of 24 runs pass on both netlists; top: 24 of 24 on its final netlist; both with the bench before its `core_reset` phase of a full walk table across a reset (`runs/bench_faults.rst`), which has run on RTL only | sign-off runs of the partition (97d3470) and of the top's second ECO round (9d13a22) | met with the earlier bench |
+| Line and branch coverage at 90% | bank 100% and 98.75% in both revisions; top 99.61% and 99.48% (base), 99.61% and 99.49% (ECO revision) | coverage, both levels and revisions (CI of 519fc92) | met |
+| Mutants (85% and 70%) | bank 93.3% and 95.0%; top 90.0% and 95.0%, in both revisions | CI of 519fc92 | met |
 | Port budgets (500, 380, 350/380, 1,100 ps) | constraints pass the early check at both levels | CI early checks | met in constraints |
 | Partition utilization 46% | 46.4% routed (own check, 45% to 47%) | partition of 4f37eda | met |
 | Channels at most 10 um, top ratio 1.5 to 2.5 | 6.02 um, 1.69 (die 274.48 x 463.59 um) | placement of 3356e77 | met |
@@ -144,7 +144,9 @@ session of its own), the partition's sign-off in both revisions, the top's
 equivalence, RTL match, DRC on its sample of windows, LVS, IR, clocks and
 routing checks, and the project's own checks (floorplan and scan targets,
 four-state reset on a netlist, power-up, reset retiming, scan shift, SLVT
-share, IR split, flat timing), each shown to fail on a bad input.
+share, IR split, flat timing, and the bench's fault run on a miss-merge
+table that keeps its owed-walk flag, `runs/bench_faults.rst`), each shown to
+fail on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -188,8 +190,8 @@ Open, each listed in `signoff/pending` with its figure:
 - Weaknesses found and not yet mended. Four mutants of the top survive: the
   offer stage's marker key gate clocked inverted, which no rising-edge test
   can tell apart, the never-reset first stage of a reset synchronizer, a
-  fill-push term of bank 3's fill buffer, and a constant bit of the bank's
-  replacement-update compare. The directed offer-stage tests bring a
+  fill-push term of bank 3's fill buffer, and the replacement-update compare
+  of bank 1 inverted (CI of 519fc92). The directed offer-stage tests bring a
   registered read-out start's credit count to wrap but do not lose the
   replay, so only the random `mixed` run catches that variant. Under B0 the
   fill buffer sits out the slot after three fill operations even when no
@@ -262,6 +264,9 @@ every OpenROAD session (8 unless set).
 | `make check-power-up` | the register slave powered up in its deferred state with drawn held fields, both resets held for their minimum length, the slave unselected; HREADYOUT, HRESP and every register's reset value checked over 16 trials, with the bus's ready and with the slave's own ready looped back (Icarus, RTL) |
 | `make check-power-up-eco` | the same on the ECO revision's sources |
 | `make check-power-up-fault` | the same on a slave whose reset keeps the deferred state, which it must fail |
+| `make check-bench-fault` | the bench built in Verilator on a copy of the RTL with `tests/cases/miss_merge_owed_kept.patch` (a miss-merge table that keeps an entry's owed-walk flag at allocation), whose `core_reset` run must end in its `WALKS` error (`runs/bench_faults.rst`) |
+| `make check-bench-fault-control` | the same build and run without a patch, which must pass (outside CI) |
+| `make check-bench-fault-reject` | the same on a patch that rewords a comment, which the check must not take as caught (outside CI) |
 | `make check-unclocked-fault` | the partition's placement check in shift mode with the case analysis left on the `scan_en` port, which must fail on the registers behind clock gates |
 | `make signoff` | every level and ECO layout from a clean checkout to GDS, then the sign-off command at each level and ECO level and the own checks (outside CI; takes hours, not yet run to the end) |
 
