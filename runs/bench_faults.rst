@@ -1,5 +1,5 @@
-Faults the bench missed
-=======================
+Bench fault runs
+================
 
 This record gives a one-line fault of the miss-merge table, the case in
 which it shows at the ports, the bench phase that catches it, and the runs
